@@ -16,3 +16,75 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["flow/leine_hsu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/leine_hsu.shift.sdc"]
+
+# ============================================================================
+# Corners: pad views beside the kit's cells
+# ============================================================================
+
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ============================================================================
+# Output pads
+# ============================================================================
+
+[[timing.macro_pin]]
+name   = ["*u_pad_rdo_data/pad", "u_pad_rdo_clk/pad", "u_pad_rdo_valid/pad", "u_pad_irq/pad", "u_pad_ring_out/pad"]
+reason = "The strongest output pad of the kit has a Liberty limit of 2.6 pF and 1.2 ns at the slow corner, below the 10 pF board load, while its delay tables reach 30 pF and 6.0 ns. The SDC holds these pins to that range."
+
+# ============================================================================
+# Asynchronous inputs
+# ============================================================================
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "In test mode the reset synchronizers pass rst_n straight through, so the tester controls every reset."
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "Chip reset, asserted asynchronously and released through one reset synchronizer per domain."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["frame_strobe"]
+reason = "Host frame request, at least 30 ns high and low, into a two-stage synchronizer on core_clk."
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*"]
+stage  = "layout"
+reason = "Scan flip-flops, eight chains from scan_in to the rdo_data test multiplexer, and the scan enable of inferred clock gates are added after synthesis."
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "Lockup latches where a scan chain passes from one clock domain to another."

@@ -1,0 +1,145 @@
+# ============================================================================
+# lib.tcl : procedures shared by the OpenROAD stages
+# ============================================================================
+
+source flow/setup.tcl
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Views and databases
+# ----------------------------------------------------------------------------
+
+proc read_kit_lefs {} {
+    global tech_lef cell_lef io_lef sram_lefs
+    read_lef $tech_lef
+    read_lef $cell_lef
+    read_lef $io_lef
+    foreach lef $sram_lefs {
+        read_lef $lef
+    }
+}
+
+# Setup is judged at slow and hold at fast, so both are loaded in every stage.
+proc read_kit_libs {} {
+    global libs
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach lib $libs($corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# Wire estimate before extraction: the kit's 0.103 ohm per square at the
+# 0.2 um minimum width of Metal2 to Metal5, and about 0.17 fF/um.
+proc read_constraints {{mode func}} {
+    global design
+    read_sdc flow/$design.$mode.sdc
+    set_wire_rc -signal -resistance 5.2e-4 -capacitance 1.7e-4
+    set_wire_rc -clock  -resistance 5.2e-4 -capacitance 1.7e-4
+}
+
+proc load_stage {name} {
+    global build
+    read_db $build/$name.odb
+    read_kit_libs
+    read_constraints
+}
+
+proc save_stage {name} {
+    global build
+    write_db $build/$name.odb
+    puts "flow: wrote $build/$name.odb"
+}
+
+# ----------------------------------------------------------------------------
+# Units and queries
+# ----------------------------------------------------------------------------
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {units} {
+    return [expr {double($units) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# The pad cell whose pad pin carries the given top port.
+proc pad_of {port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "no port $port"
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "pad"} {
+            return [$iterm getInst]
+        }
+    }
+    error "no pad on port $port"
+}
+
+# Walks back from an instance pin through buffers, clock gates and the
+# functional input of clock muxes, to the top port that drives it.
+proc source_port {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        switch -glob $master {
+            sg13g2_IOPadIn   { set next pad }
+            sg13g2_buf_*     { set next A }
+            sg13g2_slgcp_*   { set next CLK }
+            sg13g2_mux2_*    { set next A0 }
+            default          { return "" }
+        }
+        set iterm [$inst findITerm $next]
+    }
+    return ""
+}
+
+proc instances_of {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+proc report_stage_timing {stage} {
+    global reports
+    set file $reports/$stage.timing.rpt
+    report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 3 > $file
+    report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+        -digits 3 >> $file
+    set setup_wns [sta::worst_slack_cmd max]
+    set setup_tns [sta::total_negative_slack_cmd max]
+    set hold_wns  [sta::worst_slack_cmd min]
+    set summary [format "%s setup_wns %.3f setup_tns %.3f hold_wns %.3f" $stage \
+        [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $setup_tns] [sta::time_sta_ui $hold_wns]]
+    puts "flow: $summary"
+    set channel [open $reports/$stage.summary w]
+    puts $channel $summary
+    close $channel
+}

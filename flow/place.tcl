@@ -1,0 +1,56 @@
+# ============================================================================
+# place.tcl : global placement, scan chains, repair, legal placement
+# ============================================================================
+
+source flow/lib.tcl
+
+# make ci-flow stops after global placement
+set last_stage [expr {[info exists ::env(LAST_STAGE)] ? $::env(LAST_STAGE) : "3_5_place_dp"}]
+
+load_stage 2_4_pdn
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+source flow/scan_stitch.tcl
+global_connect
+
+estimate_parasitics -placement
+report_stage_timing 3_3_place_gp
+save_stage 3_3_place_gp
+
+if {$last_stage eq "3_3_place_gp"} {
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design
+global_connect
+
+save_stage 3_4_place_resized
+
+# ----------------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage_timing 3_5_place_dp
+report_design_area
+
+# Every instance's supply pins must reach the grid, which reaches the pads.
+check_power_grid -net VDD -dont_require_terminals -error_file $reports/3_5_place_dp.vdd.rpt
+check_power_grid -net VSS -dont_require_terminals -error_file $reports/3_5_place_dp.vss.rpt
+
+save_stage 3_5_place_dp
