@@ -1,0 +1,115 @@
+// ============================================================================
+// hsu_merge_sync.v : SYNC lane buffer and bound on link 0's timeline
+// ============================================================================
+
+module hsu_merge_sync (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        clear,
+    input  wire        flush,
+    input  wire        live,
+    input  wire        frozen,
+    input  wire        hold,
+    input  wire        s_valid,
+    input  wire [17:0] s_time,
+    input  wire        s_marker,
+    input  wire        s_drained,
+    output wire        s_pop,
+    input  wire [17:0] mark_time,
+    input  wire [17:0] merge_time,
+    input  wire        lane_pop,
+    output wire        lane_valid,
+    output wire [17:0] lane_time,
+    output wire        lane_marker,
+    output wire [17:0] bound_time,
+    output wire [17:0] next_bound_time,
+    output wire        active
+);
+
+    // ------------------------------------------------------------------------
+    // Feed from the front end
+    // ------------------------------------------------------------------------
+
+    reg  [1:0] count;
+    wire       feed = (live | frozen) & !clear & !hold & !flush;
+
+    wire [17:0] merge_age = mark_time - merge_time;
+    wire [17:0] head_age  = mark_time - s_time;
+    wire        late     = head_age > merge_age;
+
+    // A SYNC found before R can no longer be placed in order. It goes on as
+    // a loss marker at R, so the sync reference is dropped rather than kept
+    // one SYNC too old.
+    wire [18:0] head_entry = late ? {1'b1, merge_time} : {s_marker, s_time};
+
+    wire push = feed & s_valid & (count != 2'd2);
+
+    assign s_pop = push;
+
+    // ------------------------------------------------------------------------
+    // Lane buffer
+    // ------------------------------------------------------------------------
+
+    reg [18:0] entry0;
+    reg [18:0] entry1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count <= 2'd0;
+        end else if (clear | flush) begin
+            count <= 2'd0;
+        end else if (lane_pop & !push) begin
+            count <= count - 2'd1;
+        end else if (push & !lane_pop) begin
+            count <= count + 2'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (lane_pop & push) begin
+            entry0 <= head_entry;
+        end else if (lane_pop) begin
+            entry0 <= entry1;
+        end else if (push & (count == 2'd0)) begin
+            entry0 <= head_entry;
+        end
+
+        if (push & !lane_pop & (count == 2'd1)) begin
+            entry1 <= head_entry;
+        end
+    end
+
+    assign lane_valid  = (count != 2'd0) & !clear;
+    assign lane_time   = entry0[17:0];
+    assign lane_marker = entry0[18];
+
+    // ------------------------------------------------------------------------
+    // Bound of the front-end side
+    // ------------------------------------------------------------------------
+
+    wire        bound_known = (s_valid & !late) | (!s_valid & s_drained);
+    wire [17:0] bound_next  = s_valid ? s_time : mark_time;
+
+    reg        known;
+    reg [17:0] bound_hold;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            known      <= 1'b0;
+            bound_hold <= 18'd0;
+        end else if (clear | hold | !(live | frozen)) begin
+            known      <= 1'b0;
+        end else if (bound_known) begin
+            known      <= 1'b1;
+            bound_hold <= bound_next;
+        end
+    end
+
+    wire [17:0] far_bound = known ? bound_hold : merge_time;
+
+    // The bound after the head is consumed serves a hit taken beside it.
+    assign bound_time      = lane_valid ? lane_time : far_bound;
+    assign next_bound_time = (count == 2'd2) ? entry1[17:0] : far_bound;
+    assign active          = lane_valid | live | (frozen & s_valid);
+
+endmodule

@@ -1,0 +1,112 @@
+// ============================================================================
+// hsu_merge_watch.v : link set-aside watchdog and join state
+// ============================================================================
+
+module hsu_merge_watch (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        clear,
+    input  wire        enable,
+    input  wire        mark_valid,
+    input  wire [17:0] mark_time,
+    input  wire        mark_update,
+    input  wire        mark_ahead,
+    input  wire        merge_valid,
+    input  wire        force_join,
+    output wire        live,
+    output wire        frozen,
+    output wire        usable,
+    output reg         aside,
+    output reg         changed
+);
+
+    reg        joined;
+    reg        moved;
+    reg        stirred;
+    reg        last_valid;
+    reg [17:0] last_mark;
+    reg [9:0]  idle_cycles;
+
+    assign usable = mark_valid & enable & !clear;
+    assign live   = usable & joined;
+
+    // Mark advance
+    wire advance = mark_update & mark_valid & (!last_valid | (mark_time != last_mark));
+
+    // The TDC time counts 256 LSB per core cycle, so after n cycles a fresh
+    // mark lies about n x 256 past the last trusted one, modulo one wrap
+    // (1,024 cycles). A word that was held in a stopped link carries an old
+    // time instead, and its mark is not trusted.
+    // The window is 64 cycles either way.
+    wire on_time = (mark_time - last_mark - {idle_cycles, 8'd0} + 18'h04000) < 18'h08000;
+    wire trusted = advance & (!last_valid | joined | on_time);
+
+    // A set-aside link feeds its queues only while its snapshot stands still.
+    assign frozen = usable & aside & !stirred & !advance;
+
+    wire timeout = live & !advance & (idle_cycles == 10'd63);
+    wire rejoin  = usable & !joined & (moved | trusted) & mark_ahead & merge_valid;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_valid <= 1'b0;
+            last_mark  <= 18'd0;
+        end else if (clear) begin
+            last_valid <= 1'b0;
+        end else if (mark_update & !mark_valid) begin
+            last_valid <= 1'b0;
+        end else if (trusted) begin
+            last_valid <= 1'b1;
+            last_mark  <= mark_time;
+        end
+    end
+
+    // Cycles since the last trusted mark, modulo one wrap
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            idle_cycles <= 10'd0;
+        end else if (trusted | !usable) begin
+            idle_cycles <= 10'd0;
+        end else begin
+            idle_cycles <= idle_cycles + 10'd1;
+        end
+    end
+
+    // Live, set aside or out
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            joined  <= 1'b0;
+            aside   <= 1'b0;
+            moved   <= 1'b0;
+            stirred <= 1'b0;
+            changed <= 1'b0;
+        end else if (!usable) begin
+            joined  <= 1'b0;
+            aside   <= 1'b0;
+            moved   <= 1'b0;
+            stirred <= 1'b0;
+            changed <= joined | aside;
+        end else if (force_join & !aside) begin
+            joined  <= 1'b1;
+            moved   <= 1'b0;
+            changed <= !joined;
+        end else if (timeout) begin
+            joined  <= 1'b0;
+            aside   <= 1'b1;
+            moved   <= 1'b0;
+            stirred <= 1'b0;
+            changed <= 1'b1;
+        end else if (rejoin) begin
+            joined  <= 1'b1;
+            aside   <= 1'b0;
+            moved   <= 1'b0;
+            stirred <= 1'b0;
+            changed <= 1'b1;
+        end else begin
+            moved   <= moved | (trusted & !joined);
+            stirred <= stirred | (advance & aside);
+            changed <= (trusted & !joined & !moved) | (advance & aside & !stirred);
+        end
+    end
+
+endmodule
