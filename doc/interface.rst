@@ -122,7 +122,10 @@ SYNC, SYNC lane full                        mark = t, dropped, SYNC_LOST
 ==========================================  ================================
 
 Every link has four queues of 64 hits, one for each channel. Link 0 also has
-a SYNC lane of 32 entries. The last free entry of the SYNC lane is used for a
+a SYNC lane of 32 entries. Beyond the queues, the merge holds up to two hits
+of each link and two SYNC entries in its lane buffers, so while the merge is
+held back a link keeps its two earliest hits there and its queues fill to 64
+hits each behind them. The last free entry of the SYNC lane is used for a
 loss marker: a SYNC that finds only one entry free is stored as a marker with
 its timestamp and counted in SYNC_LOST, and SYNC words that find the lane full
 are dropped and counted. When the merge reaches the marker's time it
@@ -147,7 +150,8 @@ SYNC is consumed beside a hit in the same cycle and takes no output slot.
 
 A link is live when its mark is valid, it is enabled and it is not set aside.
 A link whose mark has not advanced for 64 core cycles is set aside: STATE and
-IRQ_STATUS show it, and it no longer holds back R. It returns when its mark
+IRQ_STATUS show it, and it no longer holds back R. Its hits wait, also those
+already in the merge's lane buffer. It returns when its mark
 advances and lies at or after R. The following hits are dropped without an
 output slot and counted in DROPSn of their link:
 
@@ -156,7 +160,8 @@ output slot and counted in DROPSn of their link:
 * stale: the hit lies more than 3 x 2^16 LSB (7.68 us) before its own link's
   mark.
 
-When acquisition is armed, R starts at the earliest valid mark.
+When acquisition is armed, R starts at the earliest valid mark. Once started,
+R keeps advancing while acquisition is disarmed, so clusters still close.
 
 3.2 Combiner
 ------------
@@ -301,7 +306,7 @@ Addr     Name          Access  Fields
 0x06     IRQ_MASK      RW      as IRQ_STATUS
 0x07     STATE         RO      [0] armed, [1] clearing, [2] frame busy,
                                [7:4] set aside now, [11:8] mark valid
-0x08+n   HITSn         RO      hits of link n taken from its queues by the merge
+0x08+n   HITSn         RO      hits of link n passed by the merge to the combiner
 0x0C+n   DROPSn        RO      hits of link n dropped: queue full, late or stale
 0x10     EVENTS        RO      events counted in the histogram
 0x11     FORCED        RO      forced closures of the window
