@@ -16,7 +16,8 @@ foreach lib $libs(slow) {
     yosys read_liberty -lib $lib
 }
 
-yosys read_slang --std 1364-2005 --top $design {*}$::env(RTL_FILES)
+# Submodules that the file list leaves out are found by name in rtl/.
+yosys read_slang --std 1364-2005 --top $design --libdir rtl {*}$::env(RTL_FILES)
 yosys hierarchy -check -top $design
 
 # ----------------------------------------------------------------------------
