@@ -25,6 +25,8 @@ STALE_LSB = 3 << 16
 SET_ASIDE_CYCLES = 64
 QUEUE_DEPTH = 64
 SYNC_LANE_DEPTH = 32
+LANE_DEPTH = 2
+SYNC_BUFFER_DEPTH = 2
 WINDOW_DEPTH = 8
 WINDOW_MAX = 51
 SHIFT_MAX = 10
@@ -180,7 +182,9 @@ class Chip:
         self.arrivals = []                  # (visible time, sequence, link, action, payload)
         self.arrival_sequence = 0
         self.queues = [[collections.deque() for _ in range(4)] for _ in range(4)]
+        self.lanes = [collections.deque() for _ in range(4)]
         self.sync_lane = collections.deque()
+        self.sync_buffer = collections.deque()
         self.core_mark = [None] * 4         # unwrapped mark as the merge sees it
         self.last_advance = [0] * 4
         self.set_aside = [False] * 4
@@ -309,7 +313,10 @@ class Chip:
             self.arm_pending = False
             self.armed = True
             self.sync_valid = False
+            now = core_edge(self.cycle)
+            self.links[0].sync_pops.extend([now] * len(self.sync_lane))
             self.sync_lane.clear()
+            self.sync_buffer.clear()
             self.clusters = []
             marks = [self.core_mark[n] for n in range(4) if self._live(n)]
             self.merge_time = min(marks) if marks else None
@@ -349,8 +356,10 @@ class Chip:
         self.arrivals = [entry for entry in self.arrivals if entry[2] != n]
         for channel in range(4):
             self.queues[n][channel].clear()
+        self.lanes[n].clear()
         if n == 0:
             self.sync_lane.clear()
+            self.sync_buffer.clear()
         self.core_mark[n] = None
         self.set_aside[n] = False
 
@@ -496,10 +505,27 @@ class Chip:
         return (self.core_mark[n] is not None and (self.control >> (4 + n)) & 1
                 and not self.set_aside[n] and not self.link_in_reset[n])
 
+    def _fill_lanes(self, now):
+        """Each link node moves its earliest queue heads into its two-entry lane buffer."""
+        for n in range(4):
+            lane = self.lanes[n]
+            while len(lane) < LANE_DEPTH:
+                heads = [(queue[0][0], channel) for channel, queue in enumerate(self.queues[n]) if queue]
+                if not heads:
+                    break
+                stamp, channel = min(heads)
+                charge = self.queues[n][channel].popleft()[1]
+                self.links[n].pops[channel].append(now)
+                lane.append((stamp, channel, charge))
+        while len(self.sync_buffer) < SYNC_BUFFER_DEPTH and self.sync_lane:
+            self.sync_buffer.append(self.sync_lane.popleft())
+            self.links[0].sync_pops.append(now)
+
     def _bound(self, n, with_sync=True):
-        heads = [queue[0][0] for queue in self.queues[n] if queue]
-        if n == 0 and with_sync and self.sync_lane:
-            heads.append(self.sync_lane[0][0])
+        heads = [self.lanes[n][0][0]] if self.lanes[n] else []
+        heads += [queue[0][0] for queue in self.queues[n] if queue]
+        if n == 0 and with_sync and self.sync_buffer:
+            heads.append(self.sync_buffer[0][0])
         return min(heads) if heads else self.core_mark[n]
 
     def _drop_old_heads(self, now):
@@ -507,34 +533,34 @@ class Chip:
             mark = self.core_mark[n]
             if mark is None:
                 continue
-            for channel, queue in enumerate(self.queues[n]):
-                while queue:
-                    stamp = queue[0][0]
-                    late = self.merge_time is not None and stamp < self.merge_time <= mark
-                    stale = mark - stamp > STALE_LSB
-                    if not (late or stale):
-                        break
-                    queue.popleft()
-                    self.links[n].pops[channel].append(now)
-                    self._count("DROPS%d" % n)
+            lane = self.lanes[n]
+            while lane:
+                stamp = lane[0][0]
+                late = self.merge_time is not None and stamp < self.merge_time <= mark
+                stale = mark - stamp > STALE_LSB
+                if not (late or stale):
+                    break
+                lane.popleft()
+                self._count("DROPS%d" % n)
+                self._fill_lanes(now)
 
     def _merge_and_combine(self, now):
         if self.merge_time is None:
             marks = [self.core_mark[n] for n in range(4) if self._live(n)]
             if self.armed and marks:
                 self.merge_time = min(marks)
+        self._fill_lanes(now)
         self._drop_old_heads(now)
         live = [n for n in range(4) if self._live(n)]
         took_hit = None
 
         # SYNC lane, first in tie order
-        if self.sync_lane and (0 in live or self.core_mark[0] is not None):
-            stamp, marker = self.sync_lane[0]
+        if self.sync_buffer and (0 in live or self.core_mark[0] is not None):
+            stamp, marker = self.sync_buffer[0]
             ready = all(stamp <= self._bound(n, with_sync=False) for n in live if n != 0)
-            ready = ready and all(stamp <= queue[0][0] for queue in self.queues[0] if queue)
+            ready = ready and not (self.lanes[0] and self.lanes[0][0][0] < stamp)
             if ready:
-                self.sync_lane.popleft()
-                self.links[0].sync_pops.append(now)
+                self.sync_buffer.popleft()
                 if marker:
                     self.sync_valid = False
                 else:
@@ -542,26 +568,18 @@ class Chip:
                     self.sync_time = stamp
                 self.merge_time = stamp if self.merge_time is None else max(self.merge_time, stamp)
 
-        # earliest hit head among live links
+        # earliest lane head among live links; a set-aside link's hits wait
         best = None
-        for n in range(4):
-            if n not in live and not (self.set_aside[n] and self.core_mark[n] is not None):
+        for n in live:
+            if not self.lanes[n]:
                 continue
-            for channel in range(4):
-                queue = self.queues[n][channel]
-                if not queue:
-                    continue
-                stamp = queue[0][0]
-                if n not in live and self.merge_time is not None and stamp < self.merge_time:
-                    continue
-                key = (stamp, 4 * n + channel)
-                if best is None or key < best[0]:
-                    best = (key, n, channel)
+            stamp, channel, _ = self.lanes[n][0]
+            key = (stamp, 4 * n + channel)
+            if best is None or key < best[0]:
+                best = (key, n)
         if best is not None:
-            (stamp, anode), n, channel = best
-            ready = True
-            if self.sync_lane and not stamp < self.sync_lane[0][0]:
-                ready = False
+            (stamp, anode), n = best
+            ready = not (self.sync_buffer and not stamp < self.sync_buffer[0][0])
             for other in live:
                 if other == n:
                     continue
@@ -571,19 +589,15 @@ class Chip:
                 if other > n and not stamp <= bound:
                     ready = False
             if ready:
-                queue = self.queues[n][channel]
-                charge = queue.popleft()[1]
-                self.links[n].pops[channel].append(now)
+                charge = self.lanes[n].popleft()[2]
                 self._count("HITS%d" % n)
                 took_hit = (anode, charge, stamp)
                 self.merge_time = stamp if self.merge_time is None else max(self.merge_time, stamp)
+        self._fill_lanes(now)
 
         # R advances to the earliest live bound when nothing waits before it
         if took_hit is None and live:
-            bounds = [self._bound(n) for n in live]
-            waiting = [queue[0][0] for n in range(4) if self.set_aside[n] for queue in self.queues[n] if queue
-                       and (self.merge_time is None or queue[0][0] >= self.merge_time)]
-            target = min(bounds + waiting)
+            target = min(self._bound(n) for n in live)
             if self.merge_time is None or target > self.merge_time:
                 self.merge_time = target
 

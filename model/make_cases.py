@@ -1155,6 +1155,30 @@ def links():
     read_status(ctl)
     ctl.write("IRQ_STATUS", 0xFF)
 
+    # link 2 set aside with five hits in its lane buffer and queues while link 3 crawls: they wait
+    # and no longer hold R back, and once link 2 returns they lie before R and are dropped as late.
+    # The stop stays under 2^17 LSB, so that link 2's next word is not an order error.
+    cycle = ctl.cycle() + 100
+    idle_links(case, core_edge(cycle))
+    base = max(link.stamp_now() for link in case.links) + 1000
+    crawl(case.links[3], 80, base - 50)
+    waiting = case.links[2]
+    for k in range(5):
+        stamp = base + 200 + 100 * k
+        waiting.word(word(model.HIT, k % 4, stamp, 20 + k), stamp)
+    waiting.stop(400 * CORE_PS)
+    for n in (0, 1, 3):
+        case.links[n].idle_until(core_edge(cycle + 480))
+    ctl.until(cycle + 150)
+    ctl.read("HITS2")
+    ctl.read("IRQ_STATUS")
+    cycle += 1000
+    idle_links(case, core_edge(cycle))
+    ctl.until(cycle)
+    read_all(ctl, ["HITS2", "DROPS2", "HITS3"])
+    ctl.read("STATE", mask=0xFF1)
+    ctl.write("IRQ_STATUS", 0xFF)
+
     # link 1 reset with its enable set, first word in the first cycle after release
     cycle = ctl.cycle() + 200
     ctl.until(cycle)
@@ -1311,20 +1335,21 @@ def synclane():
     start = 1400
     idle_links(case, core_edge(start))
 
-    # link 1 crawls; link 0 sends SYNC at minimum spacing, and hits around the loss marker only,
-    # so that no hit waits long enough to go stale
+    # link 1 crawls while link 0 sends SYNC at minimum spacing: one SYNC passes, two wait in the merge,
+    # 31 fill the lane, one more becomes the loss marker and the last two are dropped
     base = max(link.stamp_now() for link in case.links) + 1000
-    syncs = 40
+    syncs = 37
     crawl(case.links[1], syncs * 8 + 6, base - 50)
     link = case.links[0]
     for k in range(syncs * 8):
         stamp = base + 1024 * k
         if k % 8 == 0:
             link.word(word(model.SYNC, 0, stamp, 0), stamp)
-        elif 30 * 8 <= k < 36 * 8 and k % 2:
-            link.word(word(model.HIT, (k // 2) % 4, stamp + 100, k % 256), stamp + 100)
         else:
             link.word(word(model.IDLE, 0, stamp + 100, 0), stamp + 100)
+
+    # 34 waiting SYNC words at 8192 LSB span more than a wrap, so the merge's order among them is
+    # not defined by offsets; link 0 therefore carries no hit until the lane has drained
     release = cycle_at(case.links[1].edge)
     case.links[1].idle_run(4, link.last_stamp + 2000, 1024)
     for n in (2, 3):
@@ -1333,14 +1358,14 @@ def synclane():
     ctl.read("SYNC_LOST")
     ctl.read("IRQ_STATUS")
 
-    # hits go on without SYNC for some 15 us, then SYNC resumes
+    # hits go on without SYNC for some 15 us, SYNC resumes for 8 us, then stops for over 2^17 LSB
     cycle = release + 400
     for n in range(4):
         case.links[n].idle_until(core_edge(cycle))
-    slots = make_slots(case, cycle + 2300)
+    slots = make_slots(case, cycle + 3300)
     for slot in range(2, slots[0].count, 3):
         slots[0].put(slot, model.HIT, slot % 4, slots[0].stamp(slot) - 100, 50)
-    place_syncs(slots, slots[0].count - 200, slots[0].count, 16, phase=1)
+    place_syncs(slots, slots[0].count - 450, slots[0].count - 250, 16, phase=1)
     emit(slots)
     end = cycle_at(max(entry.edge for entry in case.links)) + 300
     idle_links(case, core_edge(end + 6000))
@@ -1375,6 +1400,7 @@ def overflow():
     for n in range(3):
         case.links[n].idle_until(core_edge(cycle))
     ctl.until(cycle - 300)
+    ctl.read("HITS0")
     ctl.read("DROPS0")
     ctl.read("IRQ_STATUS")
 
