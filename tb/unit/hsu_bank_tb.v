@@ -383,6 +383,10 @@ module hsu_bank_tb;
     // Host
     // ------------------------------------------------------------------------
 
+    integer start_cycle;
+    integer frame_cycles;
+    integer clear_cycles;
+    integer hot_cycles;
     integer host_bytes;
     integer host_edges;
     integer host_index;
@@ -435,11 +439,6 @@ module hsu_bank_tb;
     // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
-
-    integer start_cycle;
-    integer frame_cycles;
-    integer clear_cycles;
-    integer hot_cycles;
 
     task frame_begin;
         begin
