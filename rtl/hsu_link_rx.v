@@ -63,17 +63,22 @@ module hsu_link_rx #(
 
     // The pads drive these flip-flops with nothing in between, because the
     // input hold check leaves little room for link clock insertion.
+    // Neither stage has a reset. After a link reset the link side can still be
+    // in reset on the fifth link edge after the clearing write, while an
+    // accepted word can start on the fourth, so its beats wait here.
     reg [7:0] data_capture;
     reg       frame_capture;
+    reg [7:0] data_beat;
+    reg       frame_beat;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            data_capture  <= 8'd0;
-            frame_capture <= 1'b0;
-        end else begin
-            data_capture  <= link_data;
-            frame_capture <= link_frame;
-        end
+    always @(posedge clk) begin
+        data_capture  <= link_data;
+        frame_capture <= link_frame;
+    end
+
+    always @(posedge clk) begin
+        data_beat  <= data_capture;
+        frame_beat <= frame_capture;
     end
 
     // ------------------------------------------------------------------------
@@ -89,7 +94,7 @@ module hsu_link_rx #(
     reg         framing_error;
 
     wire in_word   = beat != 2'd0;
-    wire next_beat = !frame_capture && in_word;
+    wire next_beat = !frame_beat && in_word;
     wire word_done = next_beat && (beat == 2'd3);
 
     // beat counts the beats taken of the current word, 0 between words
@@ -99,21 +104,21 @@ module hsu_link_rx #(
             word_valid    <= 1'b0;
             framing_error <= 1'b0;
         end else begin
-            if (frame_capture) begin
+            if (frame_beat) begin
                 beat <= 2'd1;
             end else if (in_word) begin
                 beat <= beat + 2'd1;
             end
             word_valid    <= word_done;
-            framing_error <= frame_capture && in_word;
+            framing_error <= frame_beat && in_word;
         end
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             byte0 <= 6'd0;
-        end else if (frame_capture) begin
-            byte0 <= {data_capture[7:6], data_capture[3:0]};
+        end else if (frame_beat) begin
+            byte0 <= {data_beat[7:6], data_beat[3:0]};
         end
     end
 
@@ -121,7 +126,7 @@ module hsu_link_rx #(
         if (!rst_n) begin
             byte1 <= 8'd0;
         end else if (next_beat && (beat == 2'd1)) begin
-            byte1 <= data_capture;
+            byte1 <= data_beat;
         end
     end
 
@@ -129,7 +134,7 @@ module hsu_link_rx #(
         if (!rst_n) begin
             byte2 <= 8'd0;
         end else if (next_beat && (beat == 2'd2)) begin
-            byte2 <= data_capture;
+            byte2 <= data_beat;
         end
     end
 
@@ -139,7 +144,7 @@ module hsu_link_rx #(
         if (!rst_n) begin
             word <= 30'd0;
         end else if (word_done) begin
-            word <= {byte0, byte1, byte2, data_capture};
+            word <= {byte0, byte1, byte2, data_beat};
         end
     end
 
