@@ -87,9 +87,9 @@ module hsu_bank #(
 
     // H1 may stay valid while the gate is closed. It shifts out before a new
     // op reaches U1, so it does not hold the gate open.
-    // The gate also opens in reset. A reset that is low from power-up never
-    // falls, so without a clock edge the clear flag would keep its power-up
-    // value and the post-reset clear would not run.
+    // The gate also opens in reset. A reset that is low from power-up has no
+    // falling edge in simulation, so the flip-flops take it only on a clock
+    // edge, and with the gate shut the post-reset clear would never start.
     assign enable = ev_hit | rq_hit | pending_valid | u0_valid | u1_valid | u2_valid | w_valid | clearing | ~rst_n;
 
     hsu_clock_gate u_clock_gate (
