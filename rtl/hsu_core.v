@@ -376,7 +376,10 @@ module hsu_core (
         .set_aside        (set_aside)
     );
 
-    hsu_combiner u_combiner (
+    // Six entries bring the chip nearest its planned 31,000 cells.
+    hsu_combiner #(
+        .WINDOW_DEPTH (6)
+    ) u_combiner (
         .clk              (core_clk),
         .rst_n            (rst_core_n),
         .test_enable      (scan_en),
