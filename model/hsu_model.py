@@ -178,6 +178,7 @@ class Chip:
         self.arm_pending = False
         self.clear_end = None
         self.frame_busy_until = None
+        self.frame_counted = True
         self.links = [LinkSide(n) for n in range(4)]
         self.arrivals = []                  # (visible time, sequence, link, action, payload)
         self.arrival_sequence = 0
@@ -324,22 +325,28 @@ class Chip:
 
     # ---------------- frames ------------------------------------------------
 
-    def strobe(self, time):
+    def strobe(self, time, counted=True):
         at = time + 3 * CORE_PS
         self.run_until(at)
-        self._frame_request(time, at)
+        self._frame_request(time, at, counted)
 
-    def _frame_request(self, request, at):
+    def _frame_request(self, request, at, counted=True):
         if self.in_reset or self.clearing() or self.frame_busy():
             self.notes["frame request ignored"] += 1
             return False
         start = cycle_at(at)
-        self.frames.append(request)
+        if counted:
+            self.frames.append(request)
+        else:
+            self.notes["frame ended by reset"] += 1
+        self.frame_counted = counted
         self.frame_busy_until = start + 4 * FRAME_WORDS + 32
         return True
 
     def _end_frames(self):
         if self.frame_busy_until is not None and self.cycle == self.frame_busy_until:
+            if not self.frame_counted:
+                raise ValueError("a frame that a chip reset should end has completed")
             self.registers["FRAMES"] += 1
             self.irq_status |= 1
 

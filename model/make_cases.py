@@ -31,6 +31,7 @@ RING_FIRST_PS = 10000
 RING_PS = 50000
 RING_DRIVE_PS = 5000
 LINK_PS = 10000
+DELAY_STEP_PS = 1500
 LSB_PER_PS = 256 / CORE_PS
 US = 1000000
 
@@ -190,15 +191,15 @@ class Control:
         self.events.append((self.time, "irq", index))
         self.checks.append((index, "irq", dict(level=level)))
 
-    def strobe(self, high_ps=40000, expect_start=True):
-        self.events.append((self.time, "strobe", None))
-        if expect_start:
-            self.last_request = self.time
-        self.ops.append(control_op(C_STROBE, a=int(expect_start), c=high_ps))
-        if expect_start:
+    def strobe(self, high_ps=40000, expect_start=True, delay_ps=0, cut=False):
+        """cut: a frame may start and must be ended by a chip reset that is already scheduled."""
+        start = self.time + delay_ps
+        self.events.append((start, "strobe", not cut))
+        self.ops.append(control_op(C_STROBE, a=int(expect_start or cut), b=delay_ps, c=high_ps))
+        if expect_start and not cut:
+            self.last_request = start
             self.requests += 1
-        start = self.time
-        self.time += 2 * high_ps
+        self.time = start + 2 * high_ps
         return start
 
     def frame(self, mode, frame_number, limit_cycles=4 * 8192 + 32 + 10, prefix=0, pair_first=None, total_acc=None,
@@ -240,11 +241,12 @@ class Stream:
     """One link's beats. edge is the rising edge that opens the next beat cycle;
     a beat driven in that cycle is sampled on the edge after it."""
 
-    def __init__(self, index, phase_ps, delay_ps):
+    def __init__(self, index, phase_ps, delays):
         self.index = index
         self.period = LINK_PS
         self.edge = phase_ps
-        self.ops = [stream_op(L_PHASE, phase_ps), stream_op(L_DELAY, delay_ps)]
+        low, high, step = delays
+        self.ops = [stream_op(L_PHASE, phase_ps), stream_op(L_DELAY, (high << 16) | low, step=step)]
         self.events = []
         self.last_stamp = None
 
@@ -348,12 +350,12 @@ class Stream:
 # ----------------------------------------------------------------------------
 
 class Case:
-    # link phases 2.5 ns apart share their edges; each data change falls on a core edge,
-    # 1.5 or 4.0 ns after its own link edge
-    def __init__(self, name, limit_us, phases=(1000, 3500, 6000, 8500), delays=(4000, 1500, 4000, 1500)):
+    # link phases 2.5 ns apart share their edges. Every beat draws its data delay from 1.0, 2.5 and
+    # 4.0 ns after its own link edge; a finer grid adds time steps and some 40% to the run time.
+    def __init__(self, name, limit_us, phases=(1000, 3500, 6000, 8500)):
         self.name = name
         self.control = Control(limit_us)
-        self.links = [Stream(n, phases[n], delays[n]) for n in range(4)]
+        self.links = [Stream(n, phases[n], (1000, 4000, DELAY_STEP_PS)) for n in range(4)]
         self.slack = 200 * CORE_PS
         self.ranges = {}
 
@@ -379,7 +381,7 @@ class Case:
                 chip.run_until(time)
                 values[payload] = chip.irq()
             elif kind == "strobe":
-                chip.strobe(time)
+                chip.strobe(time, counted=payload)
             elif kind == "word":
                 chip.link_word(*payload)
             elif kind == "error":
@@ -901,7 +903,7 @@ def pixels():
 # ----------------------------------------------------------------------------
 
 def reset_case():
-    case = Case("reset", limit_us=1200)
+    case = Case("reset", limit_us=1400)
     ctl = case.control
     randomizer = random.Random(5)
 
@@ -948,7 +950,7 @@ def reset_case():
         ctl.note(30 + link)
         cycle = link_reset(case, randomizer, cycle, [link])
     ctl.note(34)
-    cycle = link_reset(case, randomizer, cycle, [0, 1, 2, 3])
+    cycle = link_reset(case, randomizer, cycle, [0, 1, 2, 3], shortest=True)
     ctl.until(cycle)
     ctl.write("CONTROL", CONTROL_ALL | ARM | 0x200)
     ctl.reset(1000000)
@@ -968,13 +970,30 @@ def reset_case():
     fill_traffic(slots, randomizer, 2, slots[0].count - 20, window=51, coincidence=0.2, hit_share=0.5)
     emit(slots)
     end = cycle_at(max(link.edge for link in case.links)) + 300
-    idle_links(case, core_edge(end + 40000))
+    idle_links(case, core_edge(end + 52000))
     ctl.until(end)
     read_all(ctl, ["HITS0", "HITS1", "HITS2", "HITS3", "EVENTS", "SYNCLESS", "OUT_OF_RANGE", "FRAMES"])
     ctl.strobe()
     ctl.frame(0, 1)
     ctl.after_frame()
     ctl.read("FRAMES")
+
+    # chip resets swept against a frame strobe, falling from 3 cycles before its rising edge to 7 cycles
+    # after it in steps of 1.3 cycles, and once in the frame's first words; the reset ends the frame
+    offsets = list(range(-30000, 75000, 13000)) + [903300]
+    for step, offset in enumerate(offsets):
+        ctl.until(ctl.cycle() + 10)
+        ctl.note(50 + step)
+        fall, rise = ctl.reset(1000000, delay_ps=max(0, offset), background=True)
+        ctl.strobe(delay_ps=max(0, -offset), expect_start=False, cut=offset > 0)
+        ctl.until(cycle_at(rise) + 1)
+        ctl.ring_after_reset()
+        ctl.read("STATE", mask=0x7)
+        ctl.read("FRAMES")
+        ctl.until(cycle_at(rise) + model.CLEAR_CYCLES + 60)
+    ctl.strobe()
+    ctl.frame(0, 2, prefix=64)
+    ctl.after_frame()
 
     # a frame request during the bank clear is ignored; last, since a wrong frame would hide later checks
     ctl.reset(1000000)
@@ -1027,47 +1046,50 @@ def reset_in_traffic(case, randomizer, cycle, step):
     return ctl.cycle() + 100
 
 
-def link_reset(case, randomizer, cycle, resetting):
-    """Reset some links for the shortest time the ring allows while the others carry hits."""
+def link_reset(case, randomizer, cycle, resetting, shortest=False):
+    """Reset some links while the others carry hits. shortest releases them with the next ring write."""
     ctl = case.control
     idle_links(case, core_edge(cycle))
     write_at = cycle + 600
-    release_at = write_at + 500
+    release_at = write_at + (220 if shortest else 500)
     keep = [n for n in range(4) if n not in resetting]
     slots = make_slots(case, release_at + 900)
     if 0 in keep:
         place_syncs(slots, 1, slots[0].count, 16)
     fill_traffic(slots, randomizer, 1, slots[0].count, window=51, coincidence=0.0,
                  anodes=[a for a in range(16) if a >> 2 in keep])
+    for n in keep:
+        slots[n].emit()
+    ctl.until(write_at)
+    bits = sum(1 << (8 + n) for n in resetting)
+    hold = ctl.write("CONTROL", CONTROL_ALL | ARM | bits)
+
+    # The specification's 1 us minimum of link_reset cannot be reached over the ring: one CONTROL write
+    # shifts 41 ring_clk cycles (2.05 us), so back-to-back writes hold the bit for about 2.1 us.
+    if not shortest:
+        ctl.read("STATE", mask=sum(1 << (8 + n) for n in range(4)))
+        ctl.until(release_at)
+    execute = ctl.write("CONTROL", CONTROL_ALL | ARM)
+
     # the resetting links carry hits until 400 cycles before the write, and again while held in reset
     for n in resetting:
         entry = slots[n]
         for slot in range(entry.count):
             beat = entry.first_beat(slot)
-            quiet = core_edge(write_at - 400) < beat < core_edge(write_at + 250)
-            late = core_edge(release_at - 100) < beat
-            if not quiet and not late and entry.free(slot) and slot % 2:
+            before = beat < core_edge(write_at - 400)
+            held = hold + 45 * CORE_PS < beat < execute - 60 * CORE_PS
+            if (before or held) and entry.free(slot) and slot % 2:
                 entry.put(slot, model.HIT, slot % 4, entry.stamp(slot) - 200, 40)
-    for n in keep:
-        slots[n].emit()
-    ctl.until(write_at)
-    bits = sum(1 << (8 + n) for n in resetting)
-    ctl.write("CONTROL", CONTROL_ALL | ARM | bits)
-    ctl.read("STATE", mask=sum(1 << (8 + n) for n in range(4)))
-    ctl.until(release_at)
-    execute = ctl.write("CONTROL", CONTROL_ALL | ARM)
-    for n in resetting:
-        entry = slots[n]
-        entry.count = entry.slot_of(tdc_now(core_edge(release_at - 100)))
+        entry.count = entry.slot_of(tdc_now(execute - 60 * CORE_PS))
         entry.emit()
         link = case.links[n]
         link.align_after(1, ctl.execs, execute, 4)
         stamp = tdc_now(execute) + 2000
         link.word(word(model.HIT, 1, stamp, 77), stamp)
-        link.idle_until(core_edge(release_at + 900))
+        link.idle_until(execute + 700 * CORE_PS)
     for n in keep:
-        case.links[n].idle_until(core_edge(release_at + 900))
-    ctl.until(release_at + 1000)
+        case.links[n].idle_until(execute + 700 * CORE_PS)
+    ctl.until(cycle_at(execute) + 800)
     read_all(ctl, ["HITS%d" % n for n in range(4)] + ["DROPS%d" % n for n in range(4)] + ["EVENTS", "SYNCLESS"])
     ctl.read("STATE", mask=0xFF1)
     return ctl.cycle() + 100

@@ -138,6 +138,9 @@ module leine_hsu_tb;
     reg        ring_align_reset;
 
     longint    acc [0:15];
+    real       delay_low_ps  [0:3];
+    real       delay_step_ps [0:3];
+    integer    delay_steps   [0:3];
     real       watchdog_ns;
     real       background_delay_ps;
     real       background_low_ps;
@@ -209,11 +212,13 @@ module leine_hsu_tb;
     // Link drivers
     // ========================================================================
 
-    // a beat changes delay_ps after the rising edge; the case files put that on a time the
-    // other clocks already use, because every distinct time step costs a full evaluation
-    task automatic link_beat(input integer n, input real period_ps, input real delay_ps, inout reg [31:0] lfsr,
+    // a beat changes a drawn delay after the rising edge, on a grid of delay_step_ps from delay_low_ps;
+    // a coarse grid keeps the number of distinct time steps, each a full evaluation, small
+    task automatic link_beat(input integer n, input real period_ps, inout reg [31:0] lfsr,
                              input reg frame_bit, input reg [7:0] value);
+        real delay_ps;
         lfsr = {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
+        delay_ps = delay_low_ps[n] + delay_step_ps[n] * (lfsr[15:8] % delay_steps[n]);
         link_clk[n] = 1'b1;
         #(delay_ps * scale / 1000.0);
         link_frame[n] = frame_bit;
@@ -223,23 +228,21 @@ module leine_hsu_tb;
         #(period_ps / 2.0 * scale / 1000.0);
     endtask
 
-    task automatic link_gap(input integer n, input real period_ps, input real delay_ps, inout reg [31:0] lfsr);
-        link_beat(n, period_ps, delay_ps, lfsr, 1'b0, lfsr[27:20]);
+    task automatic link_gap(input integer n, input real period_ps, inout reg [31:0] lfsr);
+        link_beat(n, period_ps, lfsr, 1'b0, lfsr[27:20]);
     endtask
 
-    task automatic link_word(input integer n, input real period_ps, input real delay_ps, inout reg [31:0] lfsr,
-                             input reg [31:0] word);
-        link_beat(n, period_ps, delay_ps, lfsr, 1'b1, word[31:24]);
-        link_beat(n, period_ps, delay_ps, lfsr, 1'b0, word[23:16]);
-        link_beat(n, period_ps, delay_ps, lfsr, 1'b0, word[15:8]);
-        link_beat(n, period_ps, delay_ps, lfsr, 1'b0, word[7:0]);
+    task automatic link_word(input integer n, input real period_ps, inout reg [31:0] lfsr, input reg [31:0] word);
+        link_beat(n, period_ps, lfsr, 1'b1, word[31:24]);
+        link_beat(n, period_ps, lfsr, 1'b0, word[23:16]);
+        link_beat(n, period_ps, lfsr, 1'b0, word[15:8]);
+        link_beat(n, period_ps, lfsr, 1'b0, word[7:0]);
     endtask
 
     task automatic link_run(input integer n);
         integer    pc;
         reg [63:0] op;
         real       period_ps;
-        real       delay_ps;
         reg [31:0] lfsr;
         reg [31:0] word;
         reg [17:0] stamp;
@@ -249,7 +252,9 @@ module leine_hsu_tb;
         real       event_time;
         pc = n * STREAM_DEPTH;
         period_ps = 10000.0;
-        delay_ps = 2000.0;
+        delay_low_ps[n] = 2000.0;
+        delay_step_ps[n] = 0.0;
+        delay_steps[n] = 1;
         lfsr = 32'h1D872B41 ^ (n * 32'h01010101);
         forever begin
             op = stream[pc];
@@ -259,7 +264,7 @@ module leine_hsu_tb;
                     pc = pc + 1;
                 end
                 L_WORD: begin
-                    link_word(n, period_ps, delay_ps, lfsr, op[31:0]);
+                    link_word(n, period_ps, lfsr, op[31:0]);
                     pc = pc + 1;
                 end
                 L_RUN: begin
@@ -267,17 +272,17 @@ module leine_hsu_tb;
                     stamp = word[25:8];
                     for (count = 0; count < op[59:44]; count++) begin
                         word[25:8] = stamp;
-                        link_word(n, period_ps, delay_ps, lfsr, word);
+                        link_word(n, period_ps, lfsr, word);
                         stamp = stamp + op[43:32];
                     end
                     pc = pc + 1;
                 end
                 L_GAP: begin
-                    repeat (op[31:0]) link_gap(n, period_ps, delay_ps, lfsr);
+                    repeat (op[31:0]) link_gap(n, period_ps, lfsr);
                     pc = pc + 1;
                 end
                 L_BEAT: begin
-                    link_beat(n, period_ps, delay_ps, lfsr, op[8], op[7:0]);
+                    link_beat(n, period_ps, lfsr, op[8], op[7:0]);
                     pc = pc + 1;
                 end
                 L_PERIOD: begin
@@ -285,7 +290,10 @@ module leine_hsu_tb;
                     pc = pc + 1;
                 end
                 L_DELAY: begin
-                    delay_ps = op[31:0];
+                    // data delay from op[15:0] to op[31:16] ps in steps of op[43:32] ps
+                    delay_low_ps[n] = op[15:0];
+                    delay_step_ps[n] = op[43:32];
+                    delay_steps[n] = (op[43:32] == 0) ? 1 : (op[31:16] - op[15:0]) / op[43:32] + 1;
                     pc = pc + 1;
                 end
                 L_STOP: begin
@@ -296,7 +304,7 @@ module leine_hsu_tb;
                     // the first beat of the next word is sampled on the edge named here
                     target = op[31:0];
                     if (op[35:32] == 4'd0) begin
-                        while (cycle < target) link_gap(n, period_ps, delay_ps, lfsr);
+                        while (cycle < target) link_gap(n, period_ps, lfsr);
                     end else begin
                         if ((op[35:32] == 4'd1 && ring_execs >= target) || (op[35:32] == 4'd2 && reset_rises >= target))
                             fail($sformatf("link %0d reached its alignment after the event it waits for", n));
@@ -311,13 +319,13 @@ module leine_hsu_tb;
                                 if (event_time < $realtime) edges = edges + 1;
                             end
                             if (edges == op[47:40] - 1) break;
-                            link_gap(n, period_ps, delay_ps, lfsr);
+                            link_gap(n, period_ps, lfsr);
                         end
                     end
                     pc = pc + 1;
                 end
                 default: begin
-                    link_gap(n, period_ps, delay_ps, lfsr);
+                    link_gap(n, period_ps, lfsr);
                 end
             endcase
         end
@@ -644,6 +652,7 @@ module leine_hsu_tb;
                     acc[op[67:64]] = 0;
                 end
                 C_STROBE: begin
+                    #(op[63:32] * scale / 1000.0);
                     if (op[64])
                         request_frame();
                     frame_strobe = 1'b1;
@@ -770,6 +779,9 @@ module leine_hsu_tb;
             link_clk[n] = 1'b0;
             link_data[n] = 8'd0;
             link_frame[n] = 1'b0;
+            delay_low_ps[n] = 2000.0;
+            delay_step_ps[n] = 0.0;
+            delay_steps[n] = 1;
         end
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
