@@ -201,9 +201,11 @@ module hsu_anode_fifo (
     wire       read_issue = want != 4'd0;
     reg        read_valid;
     reg        data_valid;
-    wire       fifo_busy = clear || read_issue || read_valid || data_valid || (q_pop != 4'd0);
+    wire       fifo_busy = clear || read_issue || read_valid || data_valid || (q_pop != 4'd0) || !rst_n;
     wire       gated_clk;
 
+    // The gate also opens in reset, so a reset with no falling edge (power-up
+    // in simulation) still reaches these flip-flops.
     hsu_clock_gate u_clock_gate (
         .clk         (clk),
         .enable      (fifo_busy),

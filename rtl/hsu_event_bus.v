@@ -31,7 +31,9 @@ module hsu_event_bus (
 
             // Each fork has its own gate, so only the channel that takes the
             // event is clocked and the four copies stay apart in synthesis.
-            assign enable = for_channel | fork_valid;
+            // The gate also opens in reset, so a reset with no falling
+            // edge (power-up in simulation) still reaches these flip-flops.
+            assign enable = for_channel | fork_valid | ~rst_n;
 
             hsu_clock_gate u_clock_gate (
                 .clk         (clk),

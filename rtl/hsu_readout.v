@@ -54,7 +54,9 @@ module hsu_readout (
     wire enable;
 
     assign start  = frame_start & ~frame_busy & ~(|clearing);
-    assign enable = frame_busy | start | frame_done;
+    // The gate also opens in reset, so a reset with no falling edge (power-up
+    // in simulation) still reaches these flip-flops.
+    assign enable = frame_busy | start | frame_done | ~rst_n;
 
     hsu_clock_gate u_clock_gate (
         .clk         (clk),

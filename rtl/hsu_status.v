@@ -218,7 +218,9 @@ module hsu_status (
                          | (|(set_aside ^ set_aside_previous))
                          | (irq_next ^ irq);
 
-    wire clock_enable = write_request | input_active | stage_active | follower_active;
+    // The gate also opens in reset, so a reset with no falling edge (power-up
+    // in simulation) still reaches these flip-flops.
+    wire clock_enable = write_request | input_active | stage_active | follower_active | ~rst_n;
     wire gated_clk;
 
     hsu_clock_gate u_clock_gate (

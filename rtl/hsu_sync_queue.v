@@ -61,9 +61,11 @@ module hsu_sync_queue (
     wire        waiting = fetch != snap_wr_ptr;
     wire        load    = waiting && (!s_valid || s_pop);
     wire [18:0] next    = entries[19*fetch[4:0] +: 19];
-    wire        busy    = clear || s_flush || s_pop || load;
+    wire        busy    = clear || s_flush || s_pop || load || !rst_n;
     wire        gated_clk;
 
+    // The gate also opens in reset, so a reset with no falling edge (power-up
+    // in simulation) still reaches these flip-flops.
     hsu_clock_gate u_clock_gate (
         .clk         (clk),
         .enable      (busy),
