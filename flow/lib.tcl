@@ -126,6 +126,24 @@ proc instances_of {pattern} {
 # Reports
 # ----------------------------------------------------------------------------
 
+# Standard cells without fill, SRAMs, and the core, in um2
+proc placed_area {} {
+    set block [ord::get_db_block]
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {[$master isCore] && ![string match sg13g2_fill_* [$master getName]]} {
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    set core [$block getCoreArea]
+    return [list $cell_area $macro_area [expr {[microns [$core dx]] * [microns [$core dy]]}]]
+}
+
 proc report_stage_timing {stage} {
     global reports
     set file $reports/$stage.timing.rpt
@@ -136,8 +154,11 @@ proc report_stage_timing {stage} {
     set setup_wns [sta::worst_slack_cmd max]
     set setup_tns [sta::total_negative_slack_cmd max]
     set hold_wns  [sta::worst_slack_cmd min]
-    set summary [format "%s setup_wns %.3f setup_tns %.3f hold_wns %.3f" $stage \
-        [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $setup_tns] [sta::time_sta_ui $hold_wns]]
+    set hold_tns  [sta::total_negative_slack_cmd min]
+    lassign [placed_area] cell_area macro_area core_area
+    set summary [format "%s setup_wns %.3f setup_tns %.3f hold_wns %.3f hold_tns %.3f cell_area %.0f utilization %.2f" \
+        $stage [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $setup_tns] [sta::time_sta_ui $hold_wns] \
+        [sta::time_sta_ui $hold_tns] $cell_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
     puts "flow: $summary"
     set channel [open $reports/$stage.summary w]
     puts $channel $summary

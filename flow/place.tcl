@@ -38,6 +38,17 @@ global_connect
 save_stage 3_4_place_resized
 
 # ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Setup at the slow corner. The forwarded rdo_clk is ideal here, so its
+# output paths read about 1 ns short until the tree is built and no repair
+# at this stage can mend them.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
+global_connect
+
+# ----------------------------------------------------------------------------
 # Legal placement
 # ----------------------------------------------------------------------------
 

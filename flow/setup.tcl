@@ -77,8 +77,10 @@ set dont_use {
 # ----------------------------------------------------------------------------
 
 set utilization       0.52
-# Scan, the clock tree, hold cells and repair grow the synthesized area.
-set area_growth       1.30
+# Scan, repair, the clock tree and hold cells grow the synthesized cell
+# area. Measured on the full RTL: 1.31 at legal placement, before timing
+# repair, the tree and hold cells.
+set area_growth       1.40
 set site              CoreSite
 set row_height        3.78
 set site_width        0.48
