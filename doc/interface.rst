@@ -171,7 +171,7 @@ the WINDOW register (0 to 51 LSB, up to 1.99 ns). A hit at time t is taken in
 these steps:
 
 1. Every open cluster whose newest member lies more than W before t closes.
-2. If the window holds WINDOW_DEPTH (8) members, the cluster with the oldest
+2. If the window holds WINDOW_DEPTH (6) members, the cluster with the oldest
    member is closed and counted in FORCED. This repeats until a member
    entry is free.
 3. The hit joins every open cluster that holds a member on an edge-adjacent

@@ -119,7 +119,7 @@ Nothing moves while ``hit_ready`` is low. Other inputs: ``arm`` (level),
 5. Combiner to binner
 =====================
 
-``hsu_combiner`` (parameter ``WINDOW_DEPTH``, default 8) takes the merge
+``hsu_combiner`` (parameter ``WINDOW_DEPTH``, 6 in ``hsu_core``) takes the merge
 outputs above, ``window[5:0]``, ``arm`` and ``arm_start``, and gives:
 
 ==================  =====  ======================================================
