@@ -51,6 +51,7 @@ module hsu_merge (
     reg [17:0] merge_now;
     reg [1:0]  settle;
     reg [3:0]  force_join;
+    reg        stall;
 
     wire [3:0] live;
     wire [3:0] frozen;
@@ -66,7 +67,7 @@ module hsu_merge (
     wire wake = (|q_valid) | s_valid | (|mark_update) | (|link_clear) | (|changed) | scan_request;
 
     wire busy = (|lane_valid) | sync_lane_valid | hit_valid | sync_valid | (|taken) | (|dropped)
-              | scanning | (|force_join) | (settle != 2'd0);
+              | scanning | stall | (|force_join) | (settle != 2'd0);
 
     assign gate_enable = wake | busy;
 
@@ -93,6 +94,19 @@ module hsu_merge (
     // ------------------------------------------------------------------------
 
     wire [3:0]  mark_ahead;
+    wire [3:0]  purge;
+    wire [3:0]  joining;
+
+    // R of the previous cycle serves the watchdogs and keeps load off R.
+    reg  [17:0] merge_last;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            merge_last <= 18'd0;
+        end else begin
+            merge_last <= merge_now;
+        end
+    end
 
     genvar n;
     generate
@@ -107,11 +121,14 @@ module hsu_merge (
                 .mark_update (mark_update[n]),
                 .mark_ahead  (mark_ahead[n]),
                 .merge_valid (merge_valid),
+                .merge_time  (merge_last),
                 .force_join  (force_join[n]),
                 .live        (live[n]),
                 .frozen      (frozen[n]),
                 .usable      (usable[n]),
                 .aside       (set_aside[n]),
+                .purge       (purge[n]),
+                .joining     (joining[n]),
                 .changed     (changed[n])
             );
         end
@@ -130,6 +147,7 @@ module hsu_merge (
     wire [71:0] bound_time;
     wire [71:0] held_time;
     wire [3:0]  active;
+    wire [3:0]  lane_behind;
 
     generate
         for (n = 0; n < 4; n = n + 1) begin : link
@@ -139,6 +157,7 @@ module hsu_merge (
                 .clear        (link_clear[n]),
                 .live         (live[n]),
                 .frozen       (frozen[n]),
+                .purge        (purge[n]),
                 .hold         (hold),
                 .sample       (scan_start),
                 .q_valid      (q_valid[4*n +: 4]),
@@ -156,6 +175,7 @@ module hsu_merge (
                 .bound_time   (bound_time[18*n +: 18]),
                 .held_time    (held_time[18*n +: 18]),
                 .active       (active[n]),
+                .lane_behind  (lane_behind[n]),
                 .mark_ahead   (mark_ahead[n]),
                 .dropped      (dropped[n])
             );
@@ -167,6 +187,8 @@ module hsu_merge (
     // ------------------------------------------------------------------------
 
     wire        sync_pop;
+    wire        sync_advance = hit_ready & !hold;
+    wire        sync_lost;
     wire [17:0] sync_lane_time;
     wire        sync_lane_marker;
     wire [17:0] sync_bound_time;
@@ -194,6 +216,8 @@ module hsu_merge (
         .lane_valid      (sync_lane_valid),
         .lane_time       (sync_lane_time),
         .lane_marker     (sync_lane_marker),
+        .advance         (sync_advance),
+        .lost            (sync_lost),
         .bound_time      (sync_bound_time),
         .next_bound_time (sync_next_bound_time),
         .active          (sync_active)
@@ -262,8 +286,22 @@ module hsu_merge (
     assign beside_sync[2] = among_links[2] & !next_le2;
     assign beside_sync[3] = among_links[3] & !next_le3;
 
-    wire       sync_go   = !hold & first_sync & sync_lane_valid;
-    wire [3:0] hit_pick  = sync_go ? (beside_sync & lane_valid) : (first_link & lane_valid & {4{!hold}});
+    // A link back from set-aside may still hold entries behind R in its
+    // lane. Nothing moves in its first live cycle, nor while such an entry
+    // is seen, so R cannot pass the entries that follow them. The stall is
+    // registered to keep the lane compares off the release path.
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stall <= 1'b0;
+        end else begin
+            stall <= (|joining) | (|(lane_behind & live));
+        end
+    end
+
+    wire pause = hold | stall;
+
+    wire       sync_go   = !pause & first_sync & sync_lane_valid;
+    wire [3:0] hit_pick  = sync_go ? (beside_sync & lane_valid) : (first_link & lane_valid & {4{!pause}});
     wire       hit_go    = |hit_pick;
 
     wire [17:0] pick_time = {18{hit_pick[0]}} & lane_time[17:0]
@@ -295,7 +333,7 @@ module hsu_merge (
 
     wire [17:0] merge_next = hit_go ? pick_time : (any_active ? first_bound : merge_now);
 
-    wire advance = hit_ready & !hold;
+    wire advance = hit_ready & !pause;
 
     assign lane_pop = hit_pick & {4{advance}};
     assign sync_pop = sync_go & advance;
@@ -373,8 +411,8 @@ module hsu_merge (
             sync_marker <= 1'b0;
         end else if (hit_ready) begin
             hit_valid   <= hit_go;
-            sync_valid  <= sync_go;
-            sync_marker <= sync_go & sync_lane_marker;
+            sync_valid  <= sync_go | sync_lost;
+            sync_marker <= sync_go ? sync_lane_marker : sync_lost;
         end
     end
 
@@ -398,6 +436,8 @@ module hsu_merge (
     end
 
     assign merge_time       = merge_now;
-    assign merge_time_valid = arm & merge_valid & !scanning & (|live);
+    // R keeps its meaning once started, so the combiner can close its last
+    // clusters while acquisition is disarmed.
+    assign merge_time_valid = merge_valid & !scanning & (|live);
 
 endmodule

@@ -8,6 +8,7 @@ module hsu_merge_link (
     input  wire        clear,
     input  wire        live,
     input  wire        frozen,
+    input  wire        purge,
     input  wire        hold,
     input  wire        sample,
     input  wire [3:0]  q_valid,
@@ -25,6 +26,7 @@ module hsu_merge_link (
     output wire [17:0] bound_time,
     output wire [17:0] held_time,
     output wire        active,
+    output wire        lane_behind,
     output wire        mark_ahead,
     output reg         dropped
 );
@@ -71,6 +73,10 @@ module hsu_merge_link (
     assign stale[1] = (wrap1 == wrap_limit) ? (time1 < stale_limit) : wrap1;
     assign stale[2] = (wrap2 == wrap_limit) ? (time2 < stale_limit) : wrap2;
     assign stale[3] = (wrap3 == wrap_limit) ? (time3 < stale_limit) : wrap3;
+
+    // Lane head against R, for a link back from set-aside
+    wire lane_wrap = lane_time > mark_time;
+    wire lane_late = (lane_wrap == wrap_merge) ? (lane_time < merge_time) : lane_wrap;
 
     wire [3:1] before_mark;
 
@@ -123,8 +129,8 @@ module hsu_merge_link (
     wire       space = count != 2'd2;
     wire       feed  = (live | frozen) & !clear & !hold;
 
-    wire push = feed & any_head & !head_drop & head_go & space;
-    wire drop = feed & any_head & head_drop;
+    wire push = feed & any_head & !head_drop & head_go & space & !purge;
+    wire drop = (feed & head_drop | purge & !clear & !hold) & any_head;
 
     assign q_pop = (push | drop) ? first : 4'd0;
 
@@ -153,29 +159,35 @@ module hsu_merge_link (
     reg [27:0] entry0;
     reg [27:0] entry1;
 
+    // A set-aside link's lane waits outside the final node. Once its mark
+    // is back at or after R, entries that R has passed leave as late, one
+    // per cycle and never beside a queue pop, so each is counted alone.
+    wire head_moves = any_head & (feed & (head_drop | head_go & space) | purge);
+    wire lane_drop  = (count != 2'd0) & lane_late & !head_moves & !hold & !clear;
+    wire lane_out   = lane_pop | lane_drop;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count <= 2'd0;
         end else if (clear) begin
             count <= 2'd0;
-        end else if (lane_pop & !push) begin
+        end else if (lane_out & !push) begin
             count <= count - 2'd1;
-        end else if (push & !lane_pop) begin
+        end else if (push & !lane_out) begin
             count <= count + 2'd1;
         end
     end
 
     // Push only below two entries, so a push with a pop meets one entry.
-    always @(posedge clk) begin
-        if (lane_pop & push) begin
-            entry0 <= head_entry;
-        end else if (lane_pop) begin
-            entry0 <= entry1;
-        end else if (push & (count == 2'd0)) begin
-            entry0 <= head_entry;
-        end
+    // The late pop from the final node selects last, ahead of the drop.
+    wire [27:0] shifted = push ? head_entry : entry1;
+    wire [27:0] kept    = (lane_drop | push & (count == 2'd0)) ? (lane_drop ? shifted : head_entry) : entry0;
+    wire        fill    = push & (count == 2'd1) & !lane_drop;
 
-        if (push & !lane_pop & (count == 2'd1)) begin
+    always @(posedge clk) begin
+        entry0 <= lane_pop ? shifted : kept;
+
+        if (fill & !lane_pop) begin
             entry1 <= head_entry;
         end
     end
@@ -216,15 +228,16 @@ module hsu_merge_link (
     end
 
     // A link without a known bound holds R where it is.
-    assign bound_time = lane_valid ? lane_time : (known ? bound_hold : merge_time);
-    assign held_time  = bound_hold;
-    assign active     = lane_valid | live | (frozen & any_head);
+    assign bound_time  = lane_valid ? lane_time : (known ? bound_hold : merge_time);
+    assign held_time   = bound_hold;
+    assign active      = live;
+    assign lane_behind = lane_valid & lane_late;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             dropped <= 1'b0;
         end else begin
-            dropped <= drop;
+            dropped <= drop | lane_drop;
         end
     end
 

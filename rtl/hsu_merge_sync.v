@@ -21,6 +21,8 @@ module hsu_merge_sync (
     output wire        lane_valid,
     output wire [17:0] lane_time,
     output wire        lane_marker,
+    input  wire        advance,
+    output wire        lost,
     output wire [17:0] bound_time,
     output wire [17:0] next_bound_time,
     output wire        active
@@ -37,14 +39,16 @@ module hsu_merge_sync (
     wire [17:0] head_age  = mark_time - s_time;
     wire        late     = head_age > merge_age;
 
-    // A SYNC found before R can no longer be placed in order. It goes on as
-    // a loss marker at R, so the sync reference is dropped rather than kept
-    // one SYNC too old.
-    wire [18:0] head_entry = late ? {1'b1, merge_time} : {s_marker, s_time};
+    // A SYNC found before R can no longer be placed in order. Once the lane
+    // buffer is empty it leaves at once as a loss marker beside this cycle's
+    // hit, so the sync reference is dropped rather than kept one SYNC too
+    // old. It never enters the buffer, where its time would lie behind R.
+    wire [18:0] head_entry = {s_marker, s_time};
 
-    wire push = feed & s_valid & (count != 2'd2);
+    wire push = feed & s_valid & !late & (count != 2'd2);
 
-    assign s_pop = push;
+    assign lost  = feed & s_valid & late & (count == 2'd0) & advance;
+    assign s_pop = push | lost;
 
     // ------------------------------------------------------------------------
     // Lane buffer
@@ -90,6 +94,11 @@ module hsu_merge_sync (
     wire        bound_known = (s_valid & !late) | (!s_valid & s_drained);
     wire [17:0] bound_next  = s_valid ? s_time : mark_time;
 
+    // The head that moves into the lane buffer is no bound for what follows
+    // it. The next SYNC lies at least 8192 LSB later by the link's SYNC
+    // spacing, which lets a hit go beside this one in the very next cycle.
+    wire [17:0] spacing_bound = s_time + 18'd8192;
+
     reg        known;
     reg [17:0] bound_hold;
 
@@ -99,6 +108,9 @@ module hsu_merge_sync (
             bound_hold <= 18'd0;
         end else if (clear | hold | !(live | frozen)) begin
             known      <= 1'b0;
+        end else if (push) begin
+            known      <= 1'b1;
+            bound_hold <= spacing_bound;
         end else if (bound_known) begin
             known      <= 1'b1;
             bound_hold <= bound_next;

@@ -12,11 +12,14 @@ module hsu_merge_watch (
     input  wire        mark_update,
     input  wire        mark_ahead,
     input  wire        merge_valid,
+    input  wire [17:0] merge_time,
     input  wire        force_join,
     output wire        live,
     output wire        frozen,
     output wire        usable,
     output reg         aside,
+    output reg         purge,
+    output wire        joining,
     output reg         changed
 );
 
@@ -25,13 +28,18 @@ module hsu_merge_watch (
     reg        stirred;
     reg        last_valid;
     reg [17:0] last_mark;
+    reg        seen_valid;
+    reg [17:0] seen_mark;
     reg [9:0]  idle_cycles;
+    reg        idle_wrapped;
 
     assign usable = mark_valid & enable & !clear;
     assign live   = usable & joined;
 
-    // Mark advance
-    wire advance = mark_update & mark_valid & (!last_valid | (mark_time != last_mark));
+    // Mark advance against the last snapshot. A stopped link that repeats
+    // one stale mark must not count as moving, or it would look on time
+    // again once the cycle count comes round near a whole wrap.
+    wire advance = mark_update & mark_valid & (!seen_valid | (mark_time != seen_mark));
 
     // The TDC time counts 256 LSB per core cycle, so after n cycles a fresh
     // mark lies about n x 256 past the last trusted one, modulo one wrap
@@ -46,6 +54,20 @@ module hsu_merge_watch (
 
     wire timeout = live & !advance & (idle_cycles == 10'd63);
     wire rejoin  = usable & !joined & (moved | trusted) & mark_ahead & merge_valid;
+
+    assign joining = usable & !joined & ((force_join & !aside) | rejoin);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seen_valid <= 1'b0;
+            seen_mark  <= 18'd0;
+        end else if (clear) begin
+            seen_valid <= 1'b0;
+        end else if (mark_update) begin
+            seen_valid <= mark_valid;
+            seen_mark  <= mark_time;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -64,11 +86,33 @@ module hsu_merge_watch (
     // Cycles since the last trusted mark, modulo one wrap
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            idle_cycles <= 10'd0;
+            idle_cycles  <= 10'd0;
+            idle_wrapped <= 1'b0;
         end else if (trusted | !usable) begin
-            idle_cycles <= 10'd0;
+            idle_cycles  <= 10'd0;
+            idle_wrapped <= 1'b0;
         end else begin
-            idle_cycles <= idle_cycles + 10'd1;
+            idle_cycles  <= idle_cycles + 10'd1;
+            idle_wrapped <= idle_wrapped | (&idle_cycles);
+        end
+    end
+
+    // Within one wrap of the last trusted mark, last_mark + 256 n is the
+    // current time. A set-aside link whose mark is not on time and lies
+    // before R on that scale holds only words before R, and they are
+    // dropped as late. Offsets from the link's own mark cannot show this
+    // once the link has been away for most of a wrap.
+    wire [17:0] now_time    = last_mark + {idle_cycles, 8'd0};
+    wire [17:0] mark_age    = now_time - mark_time;
+    wire [17:0] merge_age   = now_time - merge_time;
+    wire        mark_behind = mark_age > merge_age;
+    wire        stale_mark  = usable & aside & !joined & last_valid & !idle_wrapped & !on_time;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            purge <= 1'b0;
+        end else begin
+            purge <= stale_mark & mark_behind & merge_valid;
         end
     end
 

@@ -459,7 +459,18 @@ module hsu_merge_tb;
                 if (dropped[check_link]) begin
                     hits_dropped[check_link] = hits_dropped[check_link] + 1;
                     if (last_pop[check_link] < 0) begin
-                        fail("drop without a pop");
+                        // a late entry left the lane buffer: the oldest one still held
+                        found = 1'b0;
+                        for (out_index = 0; out_index < 8; out_index = out_index + 1) begin
+                            delta = 8 * check_link + (pend_head[check_link] + out_index) % 8;
+                            if (!found && out_index < pend_count[check_link] && !pend_drop[delta]) begin
+                                pend_drop[delta] = 1'b1;
+                                found = 1'b1;
+                            end
+                        end
+                        if (!found) begin
+                            fail("drop without a pop or a held hit");
+                        end
                     end else begin
                         pend_drop[8 * check_link + last_pop[check_link]] = 1'b1;
                         pend_count[check_link] = pend_count[check_link] - 1;
@@ -1071,8 +1082,8 @@ module hsu_merge_tb;
             @(negedge clk);
             arm = 1'b0;
             wait_cycles(2);
-            if (merge_time_valid) begin
-                fail("merge time valid while disarmed");
+            if (!merge_time_valid) begin
+                fail("merge time lost on disarming");
             end
             wait_cycles(500);
             if (outstanding(0) > 0) begin
