@@ -36,7 +36,7 @@ signoff_step() {
 
 mkdir -p build/ci
 
-step "signoff function" signoff_step build/ci/function --only lock,design,bench,mutants,coverage
+step "signoff function" signoff_step build/ci/function --only lock,design,bench,mutants,coverage -j 8
 step "flow to global placement" make ci-flow
 step "signoff early" signoff_step build/ci/early --early build/leine_hsu/3_3_place_gp.odb
 step "floorplan and scan targets" make check-floorplan
