@@ -707,25 +707,40 @@ def saturated(case, begin_cycle):
     base = max(link.stamp_now() for link in case.links) + 4096
     sent = [0, 0, 0, 0]
 
-    # link 3 holds the merge back while links 0 to 2 fill their queues
-    crawl_words = 300
-    case.links[3].idle_run(crawl_words, base - 150, 1)
-    lead = 32
-    words = 25000 // 4 + 300
-    for n in range(3):
+    # Word slot k of link n carries time base + 64 k + 16 n, so the four links share one time base.
+    # At 64 LSB a slot, SYNC at its minimum spacing takes one link 0 slot in 128 and the links still
+    # bring 1.008 hits per core cycle.
+    def stamp_of(n, slot):
+        return base + 64 * slot + 16 * n
+
+    def send(n, slot, channel):
         link = case.links[n]
-        for k in range(words + crawl_words):
-            stamp = base + 256 * k + 64 * n
-            if n == 0 and k % 32 == 0:
-                link.word(word(model.SYNC, 0, stamp, 0), stamp)
-            else:
-                link.word(word(model.HIT, k % 4, stamp, (37 * k + n) % 256), stamp)
-                sent[n] += 1
-    link = case.links[3]
-    for k in range(words):
-        stamp = base + 256 * (k + lead) + 192
-        link.word(word(model.HIT, k % 4, stamp, (53 * k) % 256), stamp)
-        sent[3] += 1
+        stamp = stamp_of(n, slot)
+        if n == 0 and slot % 128 == 0:
+            link.word(word(model.SYNC, 0, stamp, 0), stamp)
+            return
+        link.word(word(model.HIT, channel, stamp, (37 * slot + 11 * n) % 256), stamp)
+        sent[n] += 1
+
+    # fill: link 3 crawls below the time base and holds the merge back while links 0 to 2 queue hits
+    fill_words = 128
+    crawl(case.links[3], fill_words, base - fill_words - 16)
+    for n in range(3):
+        for slot in range(fill_words):
+            send(n, slot, slot % 4)
+
+    # catch-up: link 3 covers two slots a word, so the merge falls behind every link at once
+    for k in range(fill_words):
+        for n in range(3):
+            send(n, fill_words + k, (fill_words + k) % 4)
+        send(3, 2 * k, k % 4)
+
+    # backlogged: all four links on the common time base
+    words = 24000 // 4
+    for slot in range(2 * fill_words, 2 * fill_words + words):
+        for n in range(4):
+            send(n, slot, slot % 4)
+
     # the links go on at the saturated time base; a jump to their real time would be an order error
     stop_time = max(link.edge for link in case.links)
     for link in case.links:
@@ -734,7 +749,7 @@ def saturated(case, begin_cycle):
         link.idle_run(words, link.last_stamp + 256, 256)
 
     # two snapshots 21,000 cycles apart while every queue is backlogged
-    first = fill_start + crawl_words * 4 + 1500
+    first = fill_start + 8 * fill_words + 1000
     ctl.until(first)
     ctl.write("COMMAND", 2)
     ctl.read("SNAP_EVENTS", check="none", acc=7, subtract=True)
