@@ -167,6 +167,8 @@ module leine_hsu_tb;
     reg        rdo_sample_ready;
     reg        rdo_stray;
     reg        rdo_stray_byte;
+    reg        judging;
+    integer    reset_low_edges;
     real       rdo_sample_time;
 
     task automatic fail(input string message);
@@ -342,9 +344,18 @@ module leine_hsu_tb;
         rdo_sample_time = $realtime;
     end
 
+    // The power-up state is random until the first core_clk edge in reset, so outputs are judged
+    // only from the core_clk edge after two falling edges with rst_n low.
+    always @(negedge core_clk) begin
+        if (!rst_n && reset_low_edges < 2)
+            reset_low_edges = reset_low_edges + 1;
+        if (reset_low_edges >= 2)
+            judging = 1'b1;
+    end
+
     // a stray readout is reported once until the next request or reset
     always @(posedge rdo_clk) begin
-        if ($realtime > 1.0) begin
+        if (judging) begin
             if (!rdo_allowed && !rdo_stray) begin
                 fail("rdo_clk runs while no frame is requested or sent");
                 rdo_stray = 1'b1;
@@ -390,7 +401,7 @@ module leine_hsu_tb;
     // ========================================================================
 
     always @(posedge core_clk) begin
-        if ($realtime > 1.0 && !rst_n && ($realtime - reset_fall_time) > 20.0 * scale) begin
+        if (judging && !rst_n && ($realtime - reset_fall_time) > 20.0 * scale) begin
             if (rdo_valid !== 1'b0)
                 fail("rdo_valid is not low in reset");
             if (irq !== 1'b0)
@@ -774,6 +785,8 @@ module leine_hsu_tb;
         rdo_stray = 1'b0;
         rdo_stray_byte = 1'b0;
         rdo_sample_time = 0.0;
+        judging = 1'b0;
+        reset_low_edges = 0;
         for (int i = 0; i < 16; i++) acc[i] = 0;
         for (int n = 0; n < 4; n++) begin
             link_clk[n] = 1'b0;
