@@ -88,3 +88,48 @@ reason = "Scan flip-flops, eight chains from scan_in to the rdo_data test multip
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "Lockup latches where a scan chain passes from one clock domain to another."
+
+# ============================================================================
+# Crossings between the core, link and ring domains
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.req_toggle", "u_core.ack_toggle", "u_core.g_front[*].u_anode_fifo.request", "u_core.g_front[*].u_anode_fifo.acknowledge"]
+reason = "Toggle handshakes of the register ring and of each link's pointer and mark snapshot, each through a two-stage synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.arm", "u_core.g_front[*].u_link_rx.link_enable"]
+reason = "Static configuration bits of the core, arm and link enable, into two-stage synchronizers on each link clock."
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core.link_reset"]
+modes  = ["func"]
+reason = "Link reset bits of CONTROL, asserted asynchronously into each link's reset synchronizer and released through it."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.g_front[*].u_anode_fifo.held_wr_ptr", "u_core.g_front[*].u_anode_fifo.held_sync_wr_ptr", "u_core.g_front[*].u_anode_fifo.held_mark", "u_core.g_front[*].u_anode_fifo.held_mark_valid", "u_core.g_front[*].u_anode_fifo.held_full_drop_count", "u_core.g_front[*].u_anode_fifo.held_error_count", "u_core.g_front[*].u_anode_fifo.held_discard_count", "u_core.g_front[*].u_anode_fifo.held_sync_lost_count"]
+reason = "Snapshot bundle of a link, held on the link clock from its request toggle until the acknowledge, and loaded in the core only after the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.g_front[*].u_anode_fifo.return_rd_ptr", "u_core.g_front[*].u_anode_fifo.return_sync_rd_ptr"]
+reason = "Popped pointers returned with the acknowledge, held on the core clock and loaded on the link clock only after the synchronized acknowledge."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.g_front[*].g_sync_lane.u_sync_queue.entries"]
+reason = "SYNC lane entries written on the link 0 clock, read on the core clock only below the write pointer of a snapshot that arrived through the handshake."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.req_write", "u_core.req_addr", "u_core.req_wdata"]
+reason = "Ring request fields, held on the ring clock from the request toggle until the acknowledge, and used in the core only after the synchronized toggle."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.ack_rdata"]
+reason = "Read data held on the core clock from the acknowledge toggle, loaded into the segment only after the synchronized acknowledge."
