@@ -39,6 +39,14 @@ proc read_constraints {{mode func}} {
     set_wire_rc -clock  -resistance 5.2e-4 -capacitance 1.7e-4
 }
 
+# With two corners in one session, the forwarded rdo_clk takes the latency
+# of one corner where the other is timed, so its output checks read several
+# ns wrong both ways. Sessions with both corners leave the readout outputs
+# to sessions with one corner alone.
+proc hide_forwarded_outputs {} {
+    set_false_path -to [get_ports {rdo_data[*] rdo_valid}]
+}
+
 proc load_stage {name} {
     global build
     read_db $build/$name.odb

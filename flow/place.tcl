@@ -32,7 +32,12 @@ if {$last_stage eq "3_3_place_gp"} {
 # Repair
 # ----------------------------------------------------------------------------
 
+# The timer holds scan_en and test_mode constant in function, and the
+# resizer skips constant nets, so their case analysis is lifted while their
+# fanout trees are built.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_connect
 
 save_stage 3_4_place_resized
