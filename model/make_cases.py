@@ -865,6 +865,7 @@ def pixel_events(randomizer):
             events.append([(first, charge_a), (second, charge_b)])
     for shape in ([0, 1, 4], [5, 6, 9, 10], [10, 11, 14, 15], [1, 2, 3], [4, 8, 12]):
         events.append([(anode, 0) for anode in shape])
+    events += heavy_events()
     covered = {model.centroid(event) for event in events}
     tries = 0
     while len(covered) < 64:
@@ -880,6 +881,17 @@ def pixel_events(randomizer):
             events.append(event)
         if tries > 200000:
             raise ValueError("pixels not covered: %s" % sorted(set(range(64)) - covered))
+    return events
+
+
+def heavy_events():
+    """Five members at high charge on the last column, or the last row, and one neighbour of varied charge.
+    These give the largest weighted sums, whose remainders reach bit 14 in the dividers."""
+    events = []
+    for charge, neighbour, neighbour_charge in ((255, 6, 255), (255, 2, 0), (255, 2, 255), (255, 10, 165), (200, 2, 240)):
+        column = [(3, charge), (7, charge), (11, charge), (15, charge), (7, charge), (neighbour, neighbour_charge)]
+        events.append(column)
+        events.append([(((anode & 3) << 2) | (anode >> 2), hit_charge) for anode, hit_charge in column])
     return events
 
 
