@@ -1471,9 +1471,14 @@ def overflow():
     read_all(ctl, ["FORCED", "EVENTS", "HITS0", "HITS1", "DROPS0"])
     idle_links(case, core_edge(ctl.cycle() + 100))
 
-    # 65,600 hits of anode 4 in one bin: the count saturates and the time wraps many times
+    # 65,600 hits of anode 4 in one bin: the count saturates and the time wraps many times.
+    # Links 2 and 3 are disabled and their clocks stopped meanwhile, which shortens the run.
+    execute = ctl.write("CONTROL", 0x30 | ARM)
+    for n in (2, 3):
+        case.links[n].idle_until(execute + 50 * CORE_PS)
+    idle_links(case, case.links[2].edge + 100 * CORE_PS)
     repeats = 8200
-    base = max(link.stamp_now() for link in case.links) + 2000
+    base = max(case.links[n].stamp_now() for n in (0, 1)) + 2000
     for k in range(repeats):
         case.links[0].word(word(model.SYNC, 0, base + 8192 * k, 0), base + 8192 * k)
         case.links[0].idle_run(7, base + 8192 * k + 1024, 1024)
@@ -1482,10 +1487,11 @@ def overflow():
     for k in range(repeats):
         hits.hit_run(8, model.HIT, 0, base + 8192 * k + 100, 1, 120)
     finish = max(case.links[0].edge, hits.edge)
-    for n in (2, 3):
-        case.links[n].idle_until(finish)
     cycle = cycle_at(finish) + 300
-    idle_links(case, core_edge(cycle + 14000))
+    for n in (2, 3):
+        case.links[n].stop(core_edge(cycle + 14000) - case.links[n].edge)
+    for n in (0, 1):
+        case.links[n].idle_until(core_edge(cycle + 14000))
     ctl.until(cycle)
     read_all(ctl)
     read_status(ctl)
