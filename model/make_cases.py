@@ -1305,15 +1305,49 @@ def arming():
         link.idle_until(core_edge(after))
     jump = max(link.stamp_now() for link in case.links) + 2000
     case.links[3].idle_run(20, jump, 1024)
-    idle_links(case, core_edge(after + 40000))
     ctl.until(after + 300)
     read_all(ctl)
     read_status(ctl)
+    idle_links(case, core_edge(ctl.cycle() + 100))
+    rearm_lagging(case, ctl.cycle() + 100)
+    idle_links(case, core_edge(ctl.cycle() + 40000))
     ctl.strobe()
     ctl.frame(0, 0)
     ctl.after_frame()
     ctl.read("FRAMES")
     return case
+
+
+def rearm_lagging(case, cycle):
+    """Re-arm with link 0 disabled while link 2's time runs 4096 LSB behind links 1 and 3. R restarts at
+    link 2's mark, the earliest, so link 2's hits just after it pass the merge."""
+    ctl = case.control
+    ctl.until(cycle)
+    disarm = ctl.write("CONTROL", 0xE0)
+    lagging = case.links[2]
+    lagging.idle_until(disarm + 100 * CORE_PS)
+    lagging.idle_run(8, lagging.last_stamp + 512, 512)
+    for n in (1, 3):
+        case.links[n].idle_until(disarm + 300 * CORE_PS)
+    arm = ctl.write("CONTROL", 0xE1)
+
+    # link 2 keeps its lag, and six hits follow the arming
+    words = (arm + 100 * CORE_PS - lagging.edge) // (4 * LINK_PS)
+    lagging.idle_run(words, lagging.last_stamp + 1024, 1024)
+    for k in range(12):
+        stamp = lagging.last_stamp + 1024
+        if k % 2:
+            lagging.word(word(model.HIT, k % 4, stamp - 300, 60 + k), stamp - 300)
+        else:
+            lagging.word(word(model.IDLE, 0, stamp, 0), stamp)
+    words = (arm + 500 * CORE_PS - lagging.edge) // (4 * LINK_PS)
+    lagging.idle_run(words, lagging.last_stamp + 1024, 1024)
+    for n in (1, 3):
+        case.links[n].idle_until(arm + 500 * CORE_PS)
+    ctl.until(cycle_at(arm) + 400)
+    read_all(ctl, ["HITS2", "DROPS2", "SYNCLESS", "EVENTS"])
+    ctl.read("STATE", mask=0xFF1)
+    ctl.write("CONTROL", CONTROL_ALL)
 
 
 # ----------------------------------------------------------------------------
