@@ -160,7 +160,11 @@ output slot and counted in DROPSn of their link:
 * stale: the hit lies more than 3 x 2^16 LSB (7.68 us) before its own link's
   mark.
 
-When acquisition is armed, R starts at the earliest valid mark. Once started,
+A SYNC that lies before R when it reaches the merge, which happens only when
+link 0 returns from set-aside, is taken as a loss marker at R.
+
+When acquisition is armed, R starts at the earliest of the valid marks and the
+hits already waiting in the merge's lane buffers. Once started,
 R keeps advancing while acquisition is disarmed, so clusters still close.
 
 3.2 Combiner
