@@ -14,9 +14,12 @@ Run          Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area
 ===========  =============  ========  ========  =========  ========  =====  ==========  ===============
 place_first  3_5_place_dp   -1.146    -3.154    -0.662     not run   n/a    2,875,805   place_first.rst
 place_core   3_5_place_dp   -1.355    -52.266   -0.661     not run   n/a    3,381,296   place_core.rst
+place_repair 3_5_place_dp   +0.002    0.000     -0.660     not run   n/a    3,403,869   place_repair.rst
+cts_first    4_3_cts        -0.081    -0.081    +0.024     not run   n/a    3,492,393   cts_first.rst
 ===========  =============  ========  ========  =========  ========  =====  ==========  ===============
 
 The area is the placed standard cells and SRAMs. The first run used a
-stand-in core, the second the full RTL. WNS and TNS cover every group,
-rdo_clk included, whose forwarded clock is ideal before the tree. Overflow and DRC count
-belong to global and detailed routing, which no run has reached yet.
+stand-in core, the others the full RTL. WNS and TNS cover every group,
+rdo_clk included, whose forwarded clock is ideal before the tree. From the
+tree on, the rdo_clk outputs are timed in a session with one corner alone
+(cts_first). Overflow and DRC count belong to global and detailed routing.
