@@ -35,6 +35,58 @@ clock_tree_synthesis \
     -apply_ndr none \
     -dont_use_dummy_load
 
+# The tree builder leaves some trunk nets with 16 loads. Each is split by
+# location into groups of 8, each group on a buf_8 of its own.
+proc clock_drivers {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clkbuf_* [$inst getName]] || [string match clksplit_* [$inst getName]]} {
+            lappend found [$inst findITerm X]
+        } elseif {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+            lappend found [$inst findITerm GCLK]
+        }
+    }
+    return $found
+}
+
+set fanout_limit 8
+set split 0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set crowded 0
+    foreach driver [clock_drivers] {
+        set net [$driver getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $driver && ![$iterm isOutputSignal]} {
+                set box [[$iterm getInst] getBBox]
+                lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] $iterm]
+            }
+        }
+        if {[llength $loads] <= $fanout_limit} {
+            continue
+        }
+        incr crowded
+        set loads [lsort -integer -index 0 $loads]
+        for {set first 0} {$first < [llength $loads]} {incr first $fanout_limit} {
+            set pins {}
+            foreach entry [lrange $loads $first [expr {$first + $fanout_limit - 1}]] {
+                set iterm [lindex $entry 1]
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $pins \
+                -buffer_name clksplit_$split -net_name clksplit_net_$split
+            incr split
+        }
+    }
+    if {!$crowded} {
+        break
+    }
+}
+puts "flow: $split buffers split crowded clock nets"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -setup -digits 3 > $reports/4_1_cts.skew.rpt
@@ -58,6 +110,10 @@ report_stage_timing 4_1_cts
 # ----------------------------------------------------------------------------
 # Setup and hold repair
 # ----------------------------------------------------------------------------
+
+# Enable nets of the clock gates and other data nets that the tree moved
+# are repaired for slew and capacitance first.
+repair_design
 
 # Setup is repaired against the slow corner and hold against the fast one,
 # both loaded. The delay cells serve hold only. A margin of 30 ps was seen

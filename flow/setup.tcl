@@ -78,9 +78,10 @@ set dont_use {
 
 set utilization       0.52
 # Scan, repair, the clock tree and hold cells grow the synthesized cell
-# area. Measured on the full RTL: 1.31 at legal placement, before timing
-# repair, the tree and hold cells.
-set area_growth       1.40
+# area. Measured on the full RTL from 679,034 um2: 1.32 at legal placement,
+# 1.41 with the clock trees and 1.46 after setup and hold repair, so 1.47
+# leaves room for antenna diodes and the routed ECO.
+set area_growth       1.47
 set site              CoreSite
 set row_height        3.78
 set site_width        0.48
