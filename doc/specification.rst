@@ -1,0 +1,491 @@
+=================================
+Leine-HSU design specification
+=================================
+
+Leine-HSU is a flat IHP SG13G2 chip with a 96-pad ring. It takes the hit words
+of four TDC front ends over four 8-bit links, merges the 16 anode streams into
+time order, joins coincident hits on edge-adjacent anodes into events, and
+counts each event in a 64-pixel by 256-bin histogram held in eight SRAM
+banks. A host reads and clears the histogram one frame at a time and
+configures the chip over a register ring. The core runs at 100 MHz and holds
+about 31,000 standard cells and 12 SRAM macros.
+
+What is seen at the ports and registers is given in the Leine-HSU interface
+specification, and the ports between units in the Leine-HSU unit ports
+document. This document covers the internal structure, the floorplan, the
+clocks, the budgets and the results of the protocol models.
+
+1. Block diagram
+================
+
+The data flows from the west and east pads to the south of the core, up
+through the bank field and out at the north pads:
+
+1. Four link receivers (``hsu_link_rx``) capture the link beats beside their
+   pads, assemble 32-bit words, check them and keep each link's time mark.
+2. Four anode FIFOs (``hsu_anode_fifo``), one 256x32 two-port SRAM per link,
+   hold four 64-entry queues each. The write side runs on the link clock. The
+   write pointers and the time mark cross into the core together as one
+   snapshot, by handshake.
+3. The SYNC lane (``hsu_sync_queue``) holds the SYNC words of link 0 in 32
+   flip-flop entries.
+4. The merge (``hsu_merge``) releases the hits and SYNCs of all live links in
+   time order and keeps the merge time R.
+5. The combiner (``hsu_combiner``) forms clusters in a window of
+   ``WINDOW_DEPTH`` entries and computes each cluster's pixel, time and sync
+   reference.
+6. The binner (``hsu_binner``) bins the event against its sync reference and
+   registers it in E0.
+7. The event bus (``hsu_event_bus``) carries E0 up the spine to station E1,
+   which has one copy for each of the four bank pin channels.
+8. Eight banks (``hsu_bank``), one 1024x32 two-port SRAM each, count the
+   events with a read-modify-write pipeline and serve read-and-clear requests
+   of the readout.
+9. The readout (``hsu_readout``) sequences the frame, gathers the 32-bit words
+   from the banks, and sends them as bytes with the forwarded ``rdo_clk``.
+10. The register ring (``hsu_ring``) and the status block (``hsu_status``)
+    hold the configuration, the counters and the interrupt.
+
+2. Units and pipeline
+=====================
+
+2.1 Units
+---------
+
+The units and their planned sizes are listed below. The cell counts are the
+plan's estimates and will be replaced by the synthesized counts at RTL freeze.
+
+=====================  ===========  ======================================  ========  ======
+Unit                   Domain       Function                                Memories  Cells
+=====================  ===========  ======================================  ========  ======
+hsu_link_rx x4         linkN        capture, word check, time mark                    2,400
+hsu_anode_fifo x4      linkN, core  four queues, head buffers, snapshot     256x32    3,600
+hsu_sync_queue         link0, core  SYNC lane, 32 entries with loss marker            500
+hsu_merge              core         link nodes, final node, R, set-aside              3,000
+hsu_combiner           core         window, clusters, centroid, sync ref              5,800
+hsu_binner             core         bin from sync reference, E0                       500
+hsu_event_bus          core         station E1, four channel copies                   300
+hsu_bank x8            core         read-modify-write, forwarding, clear    1024x32   9,600
+hsu_readout            core         frame sequencer, gather, serializer               1,800
+hsu_ring, hsu_status   ring, core   register ring, counters, interrupt                2,600
+wrappers and ties      all          SRAM, clock, reset and sync wrappers              900
+=====================  ===========  ======================================  ========  ======
+
+2.2 Merge
+---------
+
+Each queue and the SYNC lane is a source with a tie key (SYNC lane first,
+then the global anode). The bound of a source of a live link is its head, or
+the mark of the last snapshot when the source has no head and every word of
+that snapshot has been popped. A source that has a word of the snapshot still
+on its way to the head buffer has no known bound. The merge releases the
+earliest head when every other live source has a known bound, the head lies
+no later than each bound, and strictly before the bound of a source with a
+lower tie key. This rule holds inside a link as well as across links, so a
+hit that has the same time as its own link's mark waits for the next word of
+that link (four cycles at most while the link runs).
+
+A head that is late or stale is dropped before anything is released behind
+it, and it hides the next entry of its queue until then. R moves to the
+earliest live bound in every cycle in which nothing waits. The handling of
+set-aside and returning links is given in the interface specification,
+section 3.1. Section 8.3 lists the cases in which the merge model finds that
+handling incomplete.
+
+2.3 Bank pipeline
+-----------------
+
+Bank b holds pixel column x = b at word address {y[2:0], bin[7:1]}. The
+pipeline has a fixed length, so the update latency is the same for every
+event. The following table gives the register at each core clock edge,
+counted from the edge at which the event leaves the combiner.
+
+====  ==============  ============================================================
+Edge  Register        Action
+====  ==============  ============================================================
+0     E0              binner output
+1     E1              spine station, one copy per pin channel
+2     U0              bank match, or the waiting readout request in a free slot
+3     SRAM port A     read of the word
+4     U2              read data captured beside the DOUT pins
+5     W               forward from W, H1, H2, then increment the half selected
+                      by bin[0] (saturating at 65535), or clear to zero
+6     SRAM port B     write of W, which moves to H1 (H1 moves to H2)
+====  ==============  ============================================================
+
+An operation that reads at edge n is written at edge n + 3. The three
+operations ahead of it are written at edges n + 2, n + 1 and n, so its read
+misses all three. The read at edge n and the write at edge n meet on one
+address when they match, and the SRAM gives undefined data then. At the W
+step the three missed words are held in W (written at the coming edge), H1
+(written at the last edge) and H2 (written at the edge before). Forwarding
+from them, newest first, therefore covers every hazard. A read-and-clear uses
+the same forwarding, returns the forwarded word to the readout, and writes
+zero.
+
+A readout request waits in the bank until E1 carries no event for the bank.
+When it has waited 8 cycles, the readout holds the combiner for one cycle.
+The bubble reaches U0 two edges later, so the request enters U0 on the 11th
+edge after it arrived at the latest. The hold is raised once for each
+request, when ``starve`` rises. A hold that lasts as long as ``starve`` would
+cost three event slots for each request.
+
+2.4 Update latency
+------------------
+
+The count of an event is written 6 core cycles after the event leaves the
+combiner. The requirement is at most 8. The latency follows from the table in
+section 2.3 and is checked by the bank pipeline model (section 8.1).
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The clocks are listed below. All are asynchronous to each other.
+
+=============  =========  ==========================================================
+Clock          Frequency  Loads
+=============  =========  ==========================================================
+core_clk       100 MHz    merge, combiner, binner, banks, readout, status, FIFO reads
+link0..3_clk   100 MHz    link receiver and FIFO write port of each link
+ring_clk       20 MHz     register ring
+rdo_clk        100 MHz    generated from core_clk, forwarded on its pad
+=============  =========  ==========================================================
+
+3.2 Clock gating
+----------------
+
+Most flip-flops hold their value in idle, so the gating sits near the root.
+The first level gates the tree of each core unit with one ``hsu_clock_gate``
+beside the clock root: each FIFO read side, the merge, the combiner, each
+bank, the readout and the status block. The second level gates groups of
+registers that load on an enable: the head buffers of each queue, the
+counters, the configuration registers, and each link's word register, which
+loads once in four beats. Only the synchronizers, the watchdogs, the cycle
+counter and each link's beat capture run on an ungated clock. The test enable
+of every gate is driven from ``scan_en``.
+
+3.3 Resets
+----------
+
+The resets and their lengths are given in the interface specification,
+section 7. Inside the core, ``hsu_reset_sync`` releases each domain and
+``link_clear`` clears the core side of a link (unit ports, section 2). The
+core side of a link is released first, so the link side can't present a
+snapshot that the core side has not cleared.
+
+3.4 Scan
+--------
+
+With ``test_mode`` high, a ``hsu_clock_mux`` for each link clock and for the
+ring clock selects ``core_clk``, and every reset comes from ``rst_n``. The
+flip-flops are stitched into eight chains of about equal length, from
+``scan_in[7:0]`` to ``rdo_data[7:0]`` behind a ``test_mode`` multiplexer.
+Shift runs at 25 MHz from the ``core_clk`` pad.
+
+4. Floorplan
+============
+
+4.1 Die and core
+----------------
+
+The core area is derived from the macro area, an estimate of the standard
+cell area and the 52% utilization target. The figures below are estimates
+until RTL freeze, when the core is fixed from the measured cell area. The
+macro sizes are read from the kit's LEF files.
+
+==================================================  ===============
+Item                                                Area or size
+==================================================  ===============
+Bank SRAM (RM_IHPSG13_2P_1024x32_c2_bm_bist)        685.49 x 385.37 um
+FIFO SRAM (RM_IHPSG13_2P_256x32_c2_bm_bist)         702.83 x 136.97 um
+8 bank SRAMs                                        2.113 mm2
+4 FIFO SRAMs                                        0.385 mm2
+6,500 scan flip-flops x 68.9 um2 (sdfrbp_1)         0.448 mm2
+24,500 other cells x 10 um2                         0.245 mm2
+1,000 hold delay cells x 16.3 um2 (dlygate4sd3_1)   0.016 mm2
+Clock gates, tree and repair buffers                0.041 mm2
+Standard cells, total                               0.75 mm2
+Core area, (2.498 + 0.75) / 0.52                    6.25 mm2
+Core side                                           2,500 um
+Core ring and its feeds from the supply pads        40 um
+Pad cells                                           180 um
+Bond pads                                           70 um
+Seal ring zone                                      70 um
+Die side, 2,500 + 2 x (40 + 180 + 70 + 70)          3,220 um
+==================================================  ===============
+
+Each side holds 24 pads of 80 um between two 180 um corner cells. The pad
+row starts 140 um inside the die edge, so 3,220 - 2 x 140 - 2 x 180 =
+2,580 um lie between the corners for 1,920 um of pads. The remaining 660 um
+on each side is I/O filler. The pad order is given in the integration notes,
+section 6.
+
+4.2 Regions
+-----------
+
+The data flow sets the placement. The regions are given below in core
+coordinates with the origin at the south-west corner and C = 2,500 um. The
+east regions mirror the west ones.
+
+==================================  ============================  =====================================================
+Region                              Place (um)                    Contents
+==================================  ============================  =====================================================
+FIFO corner, west                   x 0 to 703, y 0 to 414        FIFO0 (MX) and FIFO1 (R0) facing a 140 um channel,
+                                                                  write and read sides, link merge nodes
+Receiver strip, west                x 0 to 100, y 470 to 2330     link 0 and 1 receivers beside their pads
+South centre                        x 703 to C - 703, y 0 to 550  final merge node, SYNC lane, combiner, binner, ring,
+                                                                  status, reset synchronizers, clock root
+Bank column, west                   x 100 to 785, y 470 to 2330   banks 0 to 3 as two pairs, each pair facing a
+                                                                  140 um pin channel that holds both bank pipelines
+Spine                               x 785 to C - 785              event bus trunk and E1, readout request bus,
+                                                                  readout gather trunk, readout engine at the top
+North strip                         y 2330 to C                   readout output registers, rdo_clk gate, scan
+                                                                  output multiplexers
+==================================  ============================  =====================================================
+
+The SRAM pins lie on one long edge on Metal2, so the macros are placed at R0
+or MX with their pins facing a channel. Four banks with two 140 um channels
+and 40 um between back-to-back pairs take 4 x 385.37 + 2 x 140 + 40 =
+1,861 um of height. The bus plan gives the lengths, layers and stations of
+the long buses.
+
+5. Power grid
+=============
+
+Metal1 rails feed the rows. TopMetal1 vertical and TopMetal2 horizontal
+straps form the core mesh and join a core ring on the same layers, which the
+VDD and VSS pads feed. Over every SRAM, horizontal Metal5 stripes cross the
+macro's Metal4 supply pins (VDD, VDDARRAY, VSS) and join TopMetal1. Their
+pitch leaves Metal5 tracks for the buses that cross the bank field. TopMetal2
+carries power only.
+
+The kit's TM2.bR rule asks for 5 um between TopMetal2 lines where one of them
+is wider than 5 um and they run side by side for more than 50 um. The straps
+and the ring are spaced for it, and the project measures it on the final
+layout. The static IR drop must stay within 3% of 1.2 V (36 mV) on each rail,
+fed at the pads, at the typical corner.
+
+6. Timing budget
+================
+
+The figures below come from the kit's Liberty files. Setup is taken at the
+slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C for
+the cells and pads, -55 C for the SRAMs), with 5% OCV and the clock
+uncertainty of the interface specification. Slews of about 0.1 ns and loads
+of about 10 fF are assumed inside the core. The SRAM views are the kit's
+abstract models, so the SRAM figures are estimates.
+
+6.1 Bank read
+-------------
+
+The bank read from port A to U2 is the critical path. It is budgeted below
+from RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C and
+sg13g2_stdcell_slow_1p08V_125C.
+
+========================================================  ========
+Item                                                      ns
+========================================================  ========
+Period                                                    10.00
+Setup uncertainty                                         -0.30
+A_CLK to A_DOUT, 0.1 ns clock slew, 10 fF (7.41 to 7.60)  -7.45
+Late derate, 5% of the clock-to-output                    -0.37
+U2 setup (sg13g2_dfrbp_1)                                 -0.25
+Early derate on the capture clock, 5% of about 1 ns       -0.05
+Left for the DOUT wire                                    1.58
+========================================================  ========
+
+U2 is therefore placed beside the DOUT pins, and nothing else lies on that
+path. The address side has room: A_ADDR has a setup of -0.66 ns and a hold
+of 0.85 ns at the slow corner (0.34 ns at the fast corner), against about
+0.4 ns of clock-to-output of U0. The address and data inputs of the 12 SRAMs
+therefore need hold delay cells, about 1,000 in all, which are in the area
+estimate of section 4.1.
+
+6.2 FIFO read
+-------------
+
+RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C gives 5.25 to 5.57 ns from
+A_CLK to A_DOUT (5.29 ns at 0.1 ns and 10 fF, 5.55 ns with the late derate).
+After 0.3 ns of uncertainty and 0.25 ns of setup, about 3.9 ns remain for the
+wire and the head buffer select.
+
+6.3 Link inputs
+---------------
+
+Link data arrive at least 1.0 ns after their clock edge at the pin. Data and
+clock enter through the same ``sg13g2_IOPadIn`` (0.05 to 0.1 ns at the fast
+corner, sg13g2_io_fast_1p32V_3p6V_m40C), so the pad delays nearly cancel. The
+capture flip-flop's hold is -0.04 to 0.0 ns (sg13g2_stdcell_fast_1p32V_m40C),
+and the hold uncertainty is 0.05 ns. About 0.9 ns is therefore left for the
+link clock insertion at the capture flip-flops, and the receivers are placed
+at their pads. Setup has room: 4.0 ns of input delay, about 0.4 ns of pad
+delay at the slow corner and 0.3 ns of uncertainty leave over 4 ns.
+
+6.4 Readout outputs
+-------------------
+
+``rdo_clk`` leaves through the same ``sg13g2_IOPadOut30mA`` as the data. At
+10 pF the pad rises in 1.83 ns and falls in 1.46 ns at the fast corner, and
+rises in 4.11 ns and falls in 3.91 ns at the slow corner
+(sg13g2_io_fast_1p32V_3p6V_m40C and sg13g2_io_slow_1p08V_3p0V_125C, 0.1 ns
+input slew). A falling data bit thus reaches the pin 0.37 ns before the
+rising clock that launched it. With the 0.05 ns uncertainty and the skew
+between the output registers and the ``rdo_clk`` gate, ``rdo_data`` and
+``rdo_valid`` carry at least 0.7 ns of hold delay at the fast corner. At the
+slow corner that delay is about 1.4 ns. The data then reach the pin about
+1.6 ns after the clock edge, against the 5.2 ns that the 4.5 ns output delay
+and 0.3 ns uncertainty leave, so about 3.5 ns of setup slack remains.
+
+The output pads' Liberty capacitance limit (2.63 pF at the slow corner) lies
+below the 10 pF board load, although their delay tables reach 30 pF. The
+output pad pins are therefore listed as macro pins in the sign-off
+configuration and held to the range of the tables.
+
+7. Power
+========
+
+The standard-cell idle power must be at most 15% of the full-load power. Full
+load is the activity of the workload testbench run (4 x 25 Mhit/s with
+coincidences, SYNCs and a frame readout). Idle is the activity of the idle
+run, in which the links send IDLE words and acquisition is armed. Both are
+computed on the final netlist with its extracted parasitics at the typical
+corner, and the SRAM macros are left out of both figures. The project's idle
+power script gives the ratio.
+
+8. Protocol models
+==================
+
+The bank pipeline and the merge release rule are checked with two Murphi
+models (model/), built with Rumur, compiled with ``cc -O2 -mcx16`` and run
+with two threads by ``make model``. Each run is limited to five minutes.
+
+8.1 Bank pipeline model
+-----------------------
+
+The bank model steps the pipeline of section 2.3 edge by edge. One bank has
+two words with one count each, saturating at 3. In every cycle the bank
+receives an event on either word or a bubble, and the readout may ask for
+either word. A read that meets a write of its word returns undefined data,
+so any use of it is an error. A reference count per word is updated in
+pipeline order. The model checks the following properties:
+
+* every result at W equals the reference count (no lost or doubled update);
+* every read-and-clear returns the reference count (each event in one frame);
+* the memory, or W where it holds the word, equals the reference;
+* the write happens 6 edges after E0;
+* a readout request enters U0 within 11 edges, with one hold per request.
+
+The run explores 483,022 states in about 7 s with no error. Changed copies of
+the model were run to show that the checks find the faults they are meant
+for. The results are given below.
+
+=================================================  ===========================================  ========
+Change                                             Result                                       States
+=================================================  ===========================================  ========
+forwarding without H2                              undefined read data used                     3,305
+forwarding oldest first                            readout word wrong                           941
+hold for as long as ``starve`` is high             three holds for one request                  431,084
+no hold                                            readout request starves                      417,475
+request limit of 10 edges instead of 11            readout request starves                      432,524
+=================================================  ===========================================  ========
+
+The model leaves out the two halves of a word, the other banks, the
+post-reset clear, and readout requests to one bank closer than one read in
+flight (the readout asks each bank once in 32 cycles).
+
+8.2 Merge model
+---------------
+
+The merge model has two links. Link 0 has one hit queue and the SYNC lane,
+and link 1 has one hit queue. Every queue holds two entries, except the link
+1 queue, which holds one. Times are absolute inside the model, so that the
+order of the outputs can be checked, and the rules use them modulo a wrap of
+4 steps (a step stands for 2^16 LSB). A running link sends at least one word
+in each step, its snapshot crosses at any time within the step, and the core
+settles before the next step. Link clocks may stop and start twice in all,
+and the watchdog sets a stopped link aside. The model checks the following
+properties:
+
+* the outputs are in time order, and in tie order at equal times;
+* a hit is binned only against the last SYNC that the TDC sent before it,
+  and never against one a wrap old;
+* only words that were queued before their link restarted R are dropped as
+  late;
+* the marks of live links lie less than a wrap after R;
+* once time has moved past every word, nothing that crossed is still queued.
+
+The model in model/ holds the set-aside and join rules of section 8.3, with
+which it explores 11,846,872 states in 181 s with no error. Time runs to 5
+steps, one wrap and one step.
+
+8.3 Findings and decisions
+--------------------------
+
+The counterexamples below were found while the model was built. Each led to
+a rule and to a named testbench case.
+
+==================================================  ====================================  ========================
+Counterexample                                      Rule taken                            Testbench case
+==================================================  ====================================  ========================
+a head is released while another queue of its link  a source with a word of the snapshot  links, fetch gap
+has a word of the snapshot still being fetched      still on its way has no known bound
+hit and SYNC of link 0 at one time, SYNC second     tie order also inside a link          links, tie in one link
+a late head looks like a far bound and lets a       a late or stale head is dropped       links, late hit with tie
+later tie pass                                      before anything behind it leaves
+a stopped link whose last word is a hit at its      set-aside does not wait for an empty  links, stop after hit
+mark blocks the merge for good                      link
+a hold as long as ``starve`` loses three slots      one hold for each request             hotcolumn, one hold
+forwarding depth or order changed                   W, H1, H2, newest first               hotcolumn, forward
+                                                                                          distance
+==================================================  ====================================  ========================
+
+With the set-aside and join rules of the interface specification, section
+3.1, as written (the hits of a set-aside link wait, a link returns when its
+mark lies at or after R), the model fails in the four ways listed below. The
+first three were found with a copy of the model that follows that wording,
+and the fourth while the model was built. Each row gives the rule under which
+the model passes.
+
+==================================================  ====================================  ========================
+Counterexample                                      Rule with which the model passes      Testbench case
+==================================================  ====================================  ========================
+a link that starts late joins with its mark at R    a link joins only on a mark strictly  links, late start at R
+and then sends a SYNC at R after a hit at R of      after R and less than 2^17 LSB on
+another link has left
+a late-starting link brings a hit at R that was     words that cross while their link is  links, late start with
+queued before it joined, and it leaves after a hit  out are dropped (an older SYNC left   a queued hit
+of a higher anode at R                              in the lane becomes the loss marker)
+a stopped link's hit at its last mark waits for     the words queued at set-aside leave   links, stop after hit
+good, because the link never returns                in time order against the live
+                                                    bounds, and R does not pass them
+link 0 set aside while other links count events     sync reference invalid while link 0   synclane, SYNC link aside
+against its old SYNC, although SYNCs are missed     is out, and a dropped SYNC makes it
+                                                    invalid
+==================================================  ====================================  ========================
+
+Three further rules were needed before the model passed with these. R waits
+for every queued word of a set-aside link, including one still being
+fetched. A link joins only on a mark that has moved within the watchdog's 64
+cycles, so a link that was out for more than half a wrap can't join on an
+aliased mark. When no link is live, R restarts at the joining link's mark
+once the queued words of set-aside links have left.
+
+The watchdog is taken to fire only for a stopped link clock, because a
+running link sends a word at least every four cycles. In the model R starts
+at the first joining link's mark. At arming the design starts R at the
+earliest of the marks and the waiting hits, which the model leaves out.
+
+8.4 What the merge model leaves out
+-----------------------------------
+
+The merge model leaves out the third and fourth link, the other three queues
+of each link, the lane buffers of the merge, the link reset, arming, the
+combiner and the counters. Its wrap is 4 steps instead of 2^18 LSB, so the
+stale limit (3 steps), the sync reference life (2 steps) and the half-wrap
+join window are scaled with it. The queues hold at most two entries, so
+queue-full drops come early. Runs with 8 steps to the wrap and 10 steps of
+time, and with 4 steps to the wrap and 6 steps of time, went past five
+minutes and were cut down to the size above.
