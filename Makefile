@@ -18,9 +18,10 @@ RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 SDC_FILES   := flow/$(DESIGN).func.sdc flow/$(DESIGN).shift.sdc
 FLOW_COMMON := flow/setup.tcl flow/lib.tcl
 
-.PHONY: all synth floorplan place ci-flow check-floorplan model bench ci clean FORCE
+.PHONY: all synth floorplan place cts route eco gds views checks signoff signoff-here \
+        ci-flow check-floorplan model bench ci clean FORCE
 
-all: place
+all: views
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -35,6 +36,11 @@ SOURCES_scan      = flow/scan_replace.tcl
 SOURCES_macro     = flow/macro_place.tcl
 SOURCES_pdn       = flow/pdn.tcl
 SOURCES_place     = flow/place.tcl flow/scan_stitch.tcl
+SOURCES_cts       = flow/cts.tcl flow/cts_outputs.tcl
+SOURCES_route     = flow/route.tcl
+SOURCES_eco       = flow/eco.tcl
+SOURCES_gds       = flow/gds.py
+SOURCES_views     = flow/views.tcl
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(STAMPS)
@@ -67,6 +73,99 @@ $(BUILD)/2_4_pdn.odb: $(BUILD)/2_3_macro.odb $(STAMPS)/pdn.sha
 
 $(BUILD)/3_5_place_dp.odb: $(BUILD)/2_4_pdn.odb $(STAMPS)/place.sha
 	$(OPENROAD) flow/place.tcl -log $(LOGS)/3_place.log > /dev/null
+
+cts: $(BUILD)/4_3_cts_outputs.odb
+route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+views: $(BUILD)/views/$(DESIGN).slow.lib
+
+$(BUILD)/4_3_cts_outputs.odb: $(BUILD)/3_5_place_dp.odb $(STAMPS)/cts.sha
+	$(OPENROAD) flow/cts.tcl -log $(LOGS)/4_cts.log > /dev/null
+	$(OPENROAD) flow/cts_outputs.tcl -log $(LOGS)/4_cts_outputs.log > /dev/null
+
+$(BUILD)/5_2_route.odb: $(BUILD)/4_3_cts_outputs.odb $(STAMPS)/route.sha
+	$(OPENROAD) flow/route.tcl -log $(LOGS)/5_route.log > /dev/null
+
+$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb $(STAMPS)/eco.sha
+	$(OPENROAD) flow/eco.tcl -log $(LOGS)/6_eco.log > /dev/null
+
+# ----------------------------------------------------------------------------
+# GDS: kit layouts, seal ring, fill
+# ----------------------------------------------------------------------------
+
+KIT         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KLAYOUT     := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+SRAMS       := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
+KIT_LEFS    := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+               $(KIT)/sg13g2_io/lef/sg13g2_io.lef $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
+KIT_GDS     := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+               $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
+
+# The seal ring spans the die, whose size is read from the DEF.
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(STAMPS)/gds.sha
+	LEFS="$(KIT_LEFS)" GDS_FILES="$(KIT_GDS)" $(KLAYOUT) -r flow/gds.py \
+	    -rd source=$(BUILD)/6_final.def -rd output=$(BUILD)/6_1_merged.gds -rd top=$(DESIGN) \
+	    > $(LOGS)/6_gds.log 2>&1
+	die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000; exit}' $(BUILD)/6_final.def); \
+	$(KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(BUILD)/6_1_merged.gds \
+	    -rd output=$(BUILD)/6_2_sealed.gds -rd width=$$die -rd height=$$die >> $(LOGS)/6_gds.log 2>&1
+	$(KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(BUILD)/6_final.gds -rd no_activ \
+	    $(BUILD)/6_2_sealed.gds >> $(LOGS)/6_gds.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+$(BUILD)/views/$(DESIGN).slow.lib: $(BUILD)/6_final.gds $(STAMPS)/views.sha
+	for corner in typ fast slow; do \
+	    CORNER=$$corner $(OPENROAD) flow/views.tcl -log $(LOGS)/7_views_$$corner.log > /dev/null || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Own sign-off checks
+# ----------------------------------------------------------------------------
+
+# Each check prints its verdict and exits non-zero on a failure. All run,
+# and the target fails if any failed.
+CHECKS := \
+    "$(KLAYOUT) -r scripts/check_tm2_spacing.py -rd input=$(BUILD)/6_final.gds -rd top=$(DESIGN)" \
+    "$(OPENROAD) scripts/check_utilization.tcl" \
+    "$(OPENROAD) scripts/check_bus_plan.tcl" \
+    "bash scripts/scan_shift.sh" \
+    "bash scripts/reset_x.sh" \
+    "bash scripts/update_latency.sh" \
+    "bash scripts/idle_power.sh"
+
+checks: $(BUILD)/views/$(DESIGN).slow.lib
+	@failed=0; \
+	for check in $(CHECKS); do \
+	    echo "checks: $$check"; \
+	    eval "$$check" || { failed=$$((failed + 1)); echo "checks: FAILED $$check"; }; \
+	done; \
+	echo "checks: $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Sign-off from a clean checkout
+# ----------------------------------------------------------------------------
+
+# The committed tree is cloned and built from nothing, so no file that is
+# not in git and no stale stage can reach the verdict.
+CHECKOUT := build/signoff_checkout
+
+signoff:
+	rm -rf $(CHECKOUT)
+	git clone -q . $(CHECKOUT)
+	$(MAKE) -C $(CHECKOUT) signoff-here THREADS=$(THREADS)
+
+signoff-here:
+	@status=0; \
+	$(MAKE) views || status=1; \
+	$(SIGNOFF) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

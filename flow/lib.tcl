@@ -47,6 +47,19 @@ proc hide_forwarded_outputs {} {
     set_false_path -to [get_ports {rdo_data[*] rdo_valid}]
 }
 
+# Global routing layers. Clock nets stay off Metal2, which carries most of
+# the pin access. Lower layers give up more of their tracks to pin access
+# and the macro field, so Metal2 and Metal3 are derated the most.
+proc set_global_routing {} {
+    global signal_layers
+    set_routing_layers -signal $signal_layers -clock Metal3-TopMetal1
+    set_global_routing_layer_adjustment Metal2    0.65
+    set_global_routing_layer_adjustment Metal3    0.50
+    set_global_routing_layer_adjustment Metal4    0.15
+    set_global_routing_layer_adjustment Metal5    0.15
+    set_global_routing_layer_adjustment TopMetal1 0.15
+}
+
 proc load_stage {name} {
     global build
     read_db $build/$name.odb

@@ -54,6 +54,19 @@ name   = ["*u_pad_rdo_data/pad", "u_pad_rdo_clk/pad", "u_pad_rdo_valid/pad", "u_
 reason = "The strongest output pad of the kit has a Liberty limit of 2.6 pF and 1.2 ns at the slow corner, below the 10 pF board load, while its delay tables reach 30 pF and 6.0 ns. The SDC holds these pins to that range."
 
 # ============================================================================
+# Power feeds
+# ============================================================================
+
+# The core supply pads feed the pad ring rail, and the core ring taps that
+# rail beside the west and east VDD and VSS pads. Those taps' outer ends are
+# the feed points (scripts/pad_feeds.tcl). The north and south pads have no
+# tap of their own and feed the core only along the pad ring rail, so they
+# are left out and the drop is measured from two pads on each rail.
+[power]
+sources.VDD = [["TopMetal2", 281.00, 1689.99], ["TopMetal2", 3036.00, 1689.99]]
+sources.VSS = [["TopMetal2", 301.00, 1716.65], ["TopMetal2", 3016.00, 1716.65]]
+
+# ============================================================================
 # Asynchronous inputs
 # ============================================================================
 

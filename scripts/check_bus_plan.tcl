@@ -1,0 +1,253 @@
+# ============================================================================
+# check_bus_plan.tcl : long buses on the routed database against the plan
+# ============================================================================
+
+# Run from the project root: openroad -exit scripts/check_bus_plan.tcl
+# Reads the final database and its slow-corner SPEF from the hand-off views.
+# Optional: DB=FILE and SPEF=FILE, PLAN=FILE for another bus plan. SPEF=none
+# estimates the wires from placement, for a database that is not routed.
+
+source flow/setup.tcl
+
+set file [expr {[info exists ::env(DB)] ? $::env(DB) : "$build/6_final.odb"}]
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build/views/$design.slow.spef"}]
+set plan [expr {[info exists ::env(PLAN)] ? $::env(PLAN) : "doc/bus_plan.rst"}]
+
+read_db $file
+define_corners slow
+foreach lib $libs(slow) {
+    read_liberty -corner slow $lib
+}
+set ::clock_tree_built 1
+read_sdc flow/$design.func.sdc
+if {$spef eq "none"} {
+    source flow/lib.tcl
+    estimate_parasitics -placement
+} else {
+    read_spef -corner slow $spef
+}
+
+set block [ord::get_db_block]
+set scale [$block getDbUnitsPerMicron]
+set failures {}
+
+# ----------------------------------------------------------------------------
+# Stations and pins of each bus
+# ----------------------------------------------------------------------------
+
+# Registers by a pattern on the instance name without its escapes.
+proc registers {pattern} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[regexp $pattern $name] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            lappend found [sta::find_instance [$inst getName]]
+        }
+    }
+    return $found
+}
+
+proc data_pins {instances} {
+    set found {}
+    foreach inst $instances {
+        foreach pin [get_pins -of_objects $inst] {
+            if {[get_property $pin lib_pin_name] eq "D"} {
+                lappend found $pin
+            }
+        }
+    }
+    return $found
+}
+
+# Write-port inputs of the FIFO SRAM of one link
+proc fifo_pins {link} {
+    foreach inst [$::block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[regexp "^u_core\\.g_front\\\[$link\\\]\\..*u_macro\$" $name]} {
+            set macro [sta::find_instance [$inst getName]]
+        }
+    }
+    set found {}
+    foreach pin [get_pins -of_objects $macro] {
+        if {[regexp {^A_(DIN|ADDR|MEN|WEN)} [get_property $pin lib_pin_name]]} {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+
+# Registers that drive the given pins
+proc drivers_of {pins} {
+    set found {}
+    foreach path_end [find_timing_paths -to $pins -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend found [get_cells -of_objects [get_property [lindex [get_property $path_end points] 0] pin]]
+    }
+    return [lsort -unique $found]
+}
+
+# Each bus is a list of segments {from-registers to-pins}, station to station.
+# A link's word register, wherever synthesis named it, is the station that
+# drives its FIFO's write port.
+for {set link 0} {$link < 4} {incr link} {
+    set words [drivers_of [fifo_pins $link]]
+    set segments(link$link) [list \
+        [list [registers "^u_core\\.g_front\\\[$link\\\]\\.u_link_rx\\."] [data_pins $words]] \
+        [list $words [fifo_pins $link]]]
+}
+set segments(event) [list \
+    [list [registers {^u_core\.e0_}] [data_pins [registers {^u_core\.e1_}]]] \
+    [list [registers {^u_core\.e1_}] [data_pins [registers {^u_core\.g_bank\[[0-7]\]\.u_bank\.u0_}]]]]
+set segments(gather) [list \
+    [list [registers {^u_core\.g_bank\[[0-7]\]\.u_bank\.rsp_data}] [data_pins [registers {^u_core\.u_readout\.station1_}]]] \
+    [list [registers {^u_core\.u_readout\.station1_}] [data_pins [registers {^u_core\.u_readout\.station2_}]]] \
+    [list [registers {^u_core\.u_readout\.station2_}] [data_pins [registers {^u_core\.u_readout\.buffer_}]]]]
+
+# ----------------------------------------------------------------------------
+# Measure
+# ----------------------------------------------------------------------------
+
+proc location {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+proc net_layers {iterm} {
+    set layers {}
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        return $layers
+    }
+    foreach shape [[$net getWire] getShapes] {
+        if {![$shape isVia]} {
+            lappend layers [[$shape getTechLayer] getName]
+        }
+    }
+    return [lsort -unique $layers]
+}
+
+set layer_order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+
+foreach bus {link0 link1 link2 link3 event gather} {
+    set length 0.0
+    set slack 1e9
+    set slew 0.0
+    set layers {}
+    set repeaters {}
+    set bits 0
+    foreach segment $segments($bus) {
+        lassign $segment from to
+        if {![llength $from] || ![llength $to]} {
+            lappend failures "$bus: a station has no registers or pins in the database"
+            continue
+        }
+        set paths [find_timing_paths -from $from -to $to -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+        set longest 0.0
+        foreach path_end $paths {
+            incr bits
+            set slack [expr {min($slack, [get_property $path_end slack])}]
+            set points [get_property $path_end points]
+            lassign [location [get_property [lindex $points 0] pin]] x1 y1
+            lassign [location [get_property [lindex $points end] pin]] x2 y2
+            set longest [expr {max($longest, double(abs($x2 - $x1) + abs($y2 - $y1)) / $::scale)}]
+            foreach point $points {
+                set pin [get_property $point pin]
+                set slew [expr {max($slew, [get_property $pin slew_max])}]
+                set iterm [sta::sta_to_db_pin $pin]
+                set master [[[$iterm getInst] getMaster] getName]
+                if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                    lappend repeaters [[$iterm getInst] getName]
+                }
+                if {[$iterm isOutputSignal]} {
+                    set layers [concat $layers [net_layers $iterm]]
+                }
+            }
+        }
+        set length [expr {$length + $longest}]
+    }
+    set used {}
+    foreach layer $layer_order {
+        if {$layer in $layers} {
+            lappend used $layer
+        }
+    }
+    set measured($bus) [list [format %.0f $length] [join $used ,] \
+        [expr {[llength $segments($bus)] - 1}] [llength [lsort -unique $repeaters]] \
+        [format %.3f $slack] [format %.3f $slew] $bits]
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+puts "check_bus_plan: $file"
+puts [format "check_bus_plan: %-7s %10s  %-36s %8s %9s %9s %9s %5s" \
+    bus length_um layers stations repeaters slack_ns slew_ns paths]
+foreach bus {link0 link1 link2 link3 event gather} {
+    lassign $measured($bus) length used stations count slack slew bits
+    puts [format "check_bus_plan: %-7s %10s  %-36s %8s %9s %9s %9s %5s" \
+        $bus $length $used $stations $count $slack $slew $bits]
+    if {$slack < 0.0} {
+        lappend failures "$bus: worst slack $slack ns"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Plan
+# ----------------------------------------------------------------------------
+
+# The plan's table of measured figures has one row a bus, in the columns
+# bus, length, layers, stations, repeaters, slack and slew. Lengths must
+# agree within 5%, slack and slew within 20 ps, the rest exactly.
+if {![file exists $plan]} {
+    lappend failures "no bus plan at $plan"
+} else {
+    set channel [open $plan]
+    set text [read $channel]
+    close $channel
+    foreach bus {link0 link1 link2 link3 event gather} {
+        set row ""
+        foreach line [split $text "\n"] {
+            if {[lindex $line 0] eq $bus && [llength $line] >= 7} {
+                set row $line
+            }
+        }
+        if {$row eq ""} {
+            lappend failures "$bus: no row of measured figures in $plan"
+            continue
+        }
+        lassign $row - length used stations count slack slew
+        lassign $measured($bus) routed_length routed_used routed_stations routed_count routed_slack routed_slew
+        if {abs($length - $routed_length) > 0.05 * $routed_length} {
+            lappend failures "$bus: plan gives $length um, routed $routed_length um"
+        }
+        if {$used ne $routed_used} {
+            lappend failures "$bus: plan gives layers $used, routed $routed_used"
+        }
+        if {$stations != $routed_stations} {
+            lappend failures "$bus: plan gives $stations stations, routed $routed_stations"
+        }
+        if {$count != $routed_count} {
+            lappend failures "$bus: plan gives $count repeaters, routed $routed_count"
+        }
+        if {abs($slack - $routed_slack) > 0.02 || abs($slew - $routed_slew) > 0.02} {
+            lappend failures "$bus: plan gives slack $slack ns and slew $slew ns, routed $routed_slack and $routed_slew"
+        }
+    }
+}
+
+foreach failure $failures {
+    puts "check_bus_plan: FAIL $failure"
+}
+if {[llength $failures]} {
+    puts "check_bus_plan: FAILED with [llength $failures] faults"
+    exit 1
+}
+puts "check_bus_plan: PASSED"
