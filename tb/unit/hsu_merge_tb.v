@@ -96,6 +96,9 @@ module hsu_merge_tb;
     integer cycle;
     integer errors;
     integer seed;
+    integer test_errors;
+    integer tests_run;
+    integer tests_failed;
 
     // Queue q = 4 x link + channel, slot s at q x 64 + s
     reg [17:0] queue_time   [0:1023];
@@ -194,7 +197,7 @@ module hsu_merge_tb;
         input [8*96-1:0] message;
         begin
             errors = errors + 1;
-            if (errors < 20) begin
+            if (errors - test_errors < 10) begin
                 $display("ERROR cycle %0d: %0s", cycle, message);
             end
         end
@@ -536,13 +539,20 @@ module hsu_merge_tb;
             if (hit_valid && merge_time != hit_time) begin
                 fail("merge time differs from the offered hit");
             end
-            if (sync_valid && !hit_valid && merge_time != sync_time) begin
+            // A loss marker's time field is unused by the combiner
+            if (sync_valid && !sync_marker && !hit_valid && merge_time != sync_time) begin
                 fail("merge time differs from the offered SYNC");
             end
 
             if (hit_ready && sync_valid) begin
+                // A marker made from a late SYNC stands for the entry popped
+                // for it.
                 if (sync_marker) begin
                     markers_out = markers_out + 1;
+                    if (spend_count > 0) begin
+                        spend_head  = (spend_head + 1) % 8;
+                        spend_count = spend_count - 1;
+                    end
                 end else if (spend_count == 0) begin
                     fail("SYNC output that was never popped");
                 end else begin
@@ -551,6 +561,9 @@ module hsu_merge_tb;
                     end
                     if (spend_utime[spend_head] < last_key_time) begin
                         fail("SYNC out of time order");
+                    end
+                    if (spend_utime[spend_head] == last_key_time && last_key_rank > 0) begin
+                        fail("SYNC after a hit of its own time");
                     end
                     last_key_time = spend_utime[spend_head];
                     last_key_rank = 0;
@@ -621,6 +634,7 @@ module hsu_merge_tb;
             link_enable = 4'hF;
             link_clear  = 4'h0;
             reset_model;
+            test_errors = errors;
             wait_cycles(4);
             @(negedge clk);
             rst_n = 1'b1;
@@ -706,9 +720,11 @@ module hsu_merge_tb;
         input [8*24-1:0] name;
         input integer errors_before;
         begin
+            tests_run = tests_run + 1;
             if (errors == errors_before) begin
                 $display("TEST %0s PASS", name);
             end else begin
+                tests_failed = tests_failed + 1;
                 $display("TEST %0s FAIL (%0d errors)", name, errors - errors_before);
             end
         end
@@ -1099,15 +1115,484 @@ module hsu_merge_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Directed cases from the merge model counterexamples
+    // ------------------------------------------------------------------------
+
+    integer case_time;
+    integer late_time;
+    integer tie_time;
+    integer slot_index;
+    integer markers_before;
+    integer syncs_before;
+    integer hits_before_case;
+    integer case_cycle;
+    reg     passed_once;
+
+    function automatic integer real_time;
+        input integer dummy;
+        begin
+            real_time = real_base + 256 * cycle;
+        end
+    endfunction
+
+    function automatic integer total_hits;
+        input integer dummy;
+        begin
+            total_hits = hits_out[0] + hits_out[1] + hits_out[2] + hits_out[3];
+        end
+    endfunction
+
+    // Slot that the next hit of queue q will take
+    function automatic integer next_slot;
+        input integer q;
+        begin
+            next_slot = 64 * q + (queue_head[q] + queue_count[q]) % DEPTH;
+        end
+    endfunction
+
+    // Links in the mask send IDLE words on the real time base
+    task automatic start_running;
+        input [3:0] mask;
+        begin
+            start_test;
+            link_enable = mask;
+            follow_real_time;
+            for (n = 0; n < 4; n = n + 1) begin
+                gen_on[n]   = mask[n];
+                gen_rate[n] = 250;
+                gen_step[n] = 0;
+            end
+            wait_cycles(20);
+            arm_now;
+            wait_cycles(40);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Fetch gap: a word of the snapshot still on its way
+    // ------------------------------------------------------------------------
+
+    // Expected by the interface specification, section 3.1 (bound once every word has arrived)
+    task automatic test_fetch_gap;
+        integer errors_before;
+        begin
+            errors_before = errors;
+            start_running(4'hF);
+
+            // Link 1 channel 1 at T stays in its fetch for 40 cycles while
+            // channel 2 at T + 64 of the same snapshot and link 2 at T + 32
+            // are at their heads
+            @(negedge clk);
+            case_time  = real_time(0);
+            slot_index = next_slot(5);
+            write_word(1, 1, 1, case_time, 21);
+            queue_ready[slot_index] = cycle + 40;
+            write_word(1, 1, 2, case_time + 64, 22);
+            write_word(2, 1, 0, case_time + 32, 23);
+            wait_cycles(30);
+            if (hits_out[1] != 0 || hits_out[2] != 0) begin
+                fail("hit released while link 1 had a word in its fetch");
+            end
+            wait_cycles(40);
+            if (hits_out[1] != 2 || hits_out[2] != 1) begin
+                fail("fetch gap hits missing");
+            end
+
+            drain(500);
+            check_counts(0);
+            report("fetch_gap", errors_before);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Tie in one link: hit and SYNC of link 0 at one time, SYNC second
+    // ------------------------------------------------------------------------
+
+    // Expected by the interface specification, section 3.1 (SYNC first at equal times)
+    task automatic test_tie_in_one_link;
+        integer errors_before;
+        begin
+            errors_before = errors;
+            start_running(4'hF);
+
+            // Hit at T, and the SYNC at T two snapshots later
+            @(negedge clk);
+            gen_on[0] = 1'b0;
+            case_time = real_time(0);
+            write_word(0, 1, 0, case_time, 31);
+            wait_cycles(10);
+            if (hits_out[0] != 0) begin
+                fail("hit at its link's mark left before the link's next word");
+            end
+            @(negedge clk);
+            write_word(0, 2, 0, case_time, 0);
+            gen_on[0] = 1'b1;
+            wait_cycles(30);
+            if (syncs_out != 1 || hits_out[0] != 1) begin
+                fail("tie in one link, separate snapshots: outputs missing");
+            end
+
+            // Both in one snapshot, the SYNC lane 12 cycles slower than the hit
+            wait_cycles(10);
+            @(negedge clk);
+            gen_on[0]  = 1'b0;
+            case_time  = real_time(0);
+            slot_index = (sync_qhead + sync_qcount) % SYNC_DEPTH;
+            write_word(0, 1, 1, case_time, 32);
+            write_word(0, 2, 0, case_time, 0);
+            sync_qready[slot_index] = cycle + 12;
+            gen_on[0] = 1'b1;
+            wait_cycles(40);
+            if (syncs_out != 2 || hits_out[0] != 2) begin
+                fail("tie in one link, one snapshot: outputs missing");
+            end
+
+            drain(500);
+            check_counts(0);
+            report("tie_in_one_link", errors_before);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Late hit with tie: a late head with a tie behind it in its queue
+    // ------------------------------------------------------------------------
+
+    // Expected by the interface specification, section 3.1 (late drop, tie order)
+    task automatic test_late_hit_with_tie;
+        integer errors_before;
+        begin
+            errors_before = errors;
+            start_running(4'hF);
+
+            // Link 1 stops and is set aside
+            @(negedge clk);
+            link_stopped[1] = 1'b1;
+            late_time = real_time(0) + 512;
+            wait_cycles(150);
+            if (!set_aside[1]) begin
+                fail("stopped link 1 not set aside");
+            end
+
+            // It returns with a late hit on channel 0, whose fetch takes 30
+            // cycles, so the head stays hidden after the link is live again
+            @(negedge clk);
+            slot_index = next_slot(4);
+            write_word(1, 1, 0, late_time, 41);
+            queue_ready[slot_index] = cycle + 30;
+            write_word(1, 0, 0, real_time(0), 0);
+            link_stopped[1] = 1'b0;
+            wait_cycles(10);
+            if (set_aside[1]) begin
+                fail("link 1 did not return");
+            end
+
+            // Anodes 4 and 8 at one time, anode 4 behind the late head
+            @(negedge clk);
+            tie_time = real_time(0) + 1024;
+            write_word(1, 1, 0, tie_time, 42);
+            write_word(2, 1, 0, tie_time, 43);
+            wait_cycles(60);
+            if (hits_dropped[1] != 1) begin
+                fail("late head not dropped");
+            end
+            if (hits_out[1] != 1 || hits_out[2] != 1) begin
+                fail("tie behind the late head: outputs missing");
+            end
+
+            drain(500);
+            check_counts(1);
+            report("late_hit_with_tie", errors_before);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Stop after hit: the last word of a stopped link is a hit at its mark
+    // ------------------------------------------------------------------------
+
+    // Link 2 sends anode 9 at T as its last word, one snapshot covers it,
+    // and its clock stops while links 0, 1 and 3 carry hits.
+    task automatic stop_link_after_hit;
+        integer waited;
+        begin
+            start_running(4'hF);
+            gen_hit_pct[0] = 50;
+            gen_hit_pct[1] = 50;
+            gen_hit_pct[3] = 50;
+            wait_cycles(200);
+            @(negedge clk);
+            gen_on[2] = 1'b0;
+            case_time = real_time(0);
+            write_word(2, 1, 1, case_time, 51);
+            wait_cycles(6);
+            @(negedge clk);
+            link_stopped[2] = 1'b1;
+            case_cycle     = cycle;
+            max_gap        = 0;
+            last_out_cycle = cycle;
+            waited = 0;
+            while (!set_aside[2] && waited < 200) begin
+                @(negedge clk);
+                waited = waited + 1;
+            end
+            $display("  link 2 set aside %0d cycles after its stop", cycle - case_cycle);
+        end
+    endtask
+
+    // Expected by the interface specification, section 3.1 (set aside after 64 cycles, R no longer held)
+    task automatic test_stop_after_hit;
+        integer errors_before;
+        begin
+            errors_before = errors;
+            stop_link_after_hit;
+            if (!set_aside[2] || cycle - case_cycle > 80) begin
+                fail("link stopped after a hit at its mark not set aside");
+            end
+            wait_cycles(200);
+            $display("  longest output gap while link 2 stopped: %0d cycles", max_gap);
+            if (max_gap > 100) begin
+                fail("merge held back by the stopped link");
+            end
+            if (merge_utime <= case_time) begin
+                fail("R held at the set-aside link's hit");
+            end
+
+            // A later hit of link 2 moves the dropped entry out of the model
+            @(negedge clk);
+            link_stopped[2] = 1'b0;
+            gen_on[2] = 1'b1;
+            wait_cycles(40);
+            @(negedge clk);
+            write_word(2, 1, 2, real_time(0), 52);
+            drain(3000);
+            check_counts(-1);
+            report("stop_after_hit", errors_before);
+        end
+    endtask
+
+    // Expected by the rule of section 8.3 (hits queued at set-aside leave in time order, R does not pass them)
+    task automatic test_stop_after_hit_stays;
+        integer errors_before;
+        begin
+            errors_before = errors;
+            stop_link_after_hit;
+            if (!set_aside[2]) begin
+                fail("link stopped after a hit at its mark not set aside");
+            end
+
+            // The link never returns
+            passed_once = 1'b0;
+            repeat (300) begin
+                @(negedge clk);
+                if (!passed_once && hits_out[2] == 0 && merge_utime > case_time) begin
+                    fail("R passed the queued hit of the set-aside link");
+                    $display("  R %0d, hit %0d, %0d cycles after the stop", merge_utime, case_time, cycle - case_cycle);
+                    passed_once = 1'b1;
+                end
+            end
+            if (hits_out[2] != 1 || hits_dropped[2] != 0) begin
+                fail("queued hit of the set-aside link did not leave");
+                $display("  link 2 hits out %0d, dropped %0d", hits_out[2], hits_dropped[2]);
+            end
+
+            idle_all;
+            wait_cycles(300);
+            check_counts(-1);
+            report("stop_after_hit_stays", errors_before);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Late start at R: link 0 starts with its mark at R, then a SYNC at R
+    // ------------------------------------------------------------------------
+
+    // Expected by the rule of section 8.3 (join only on a mark strictly after R)
+    task automatic test_late_start_at_r;
+        integer errors_before;
+        begin
+            errors_before = errors;
+            start_running(4'b1110);
+
+            // Anode 4 at T leaves, and link 1's mark holds R at T
+            @(negedge clk);
+            gen_on[1] = 1'b0;
+            case_time = real_time(0);
+            write_word(1, 1, 0, case_time, 61);
+            wait_cycles(12);
+            if (hits_out[1] != 1 || merge_time != wrap18(case_time)) begin
+                fail("R not held at the hit of link 1");
+            end
+
+            // Link 0 starts with IDLE at T, then sends SYNC at T
+            @(negedge clk);
+            link_enable[0] = 1'b1;
+            write_word(0, 0, 0, case_time, 0);
+            wait_cycles(8);
+            @(negedge clk);
+            markers_before = markers_out;
+            write_word(0, 2, 0, case_time, 0);
+            wait_cycles(12);
+            if (markers_out == markers_before) begin
+                fail("SYNC at R after a hit at R not taken as a loss marker");
+            end
+            @(negedge clk);
+            gen_on[0] = 1'b1;
+            gen_on[1] = 1'b1;
+            wait_cycles(40);
+
+            // Link 0 then joins and works
+            @(negedge clk);
+            syncs_before = syncs_out;
+            write_word(0, 2, 0, real_time(0), 0);
+            write_word(0, 1, 2, real_time(0), 62);
+            wait_cycles(30);
+            if (syncs_out != syncs_before + 1 || hits_out[0] != 1) begin
+                fail("link 0 did not join after its late start");
+            end
+
+            drain(500);
+            check_counts(0);
+            report("late_start_at_r", errors_before);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Late start with a queued hit at R
+    // ------------------------------------------------------------------------
+
+    // Expected by the rule of section 8.3 (words that cross while their link is out are dropped)
+    task automatic test_late_start_queued_hit;
+        integer errors_before;
+        begin
+            errors_before = errors;
+            start_running(4'b1101);
+
+            // Anode 8 at T leaves, and link 2's mark holds R at T
+            @(negedge clk);
+            gen_on[2] = 1'b0;
+            case_time = real_time(0);
+            write_word(2, 1, 0, case_time, 71);
+            wait_cycles(12);
+            if (hits_out[2] != 1 || merge_time != wrap18(case_time)) begin
+                fail("R not held at the hit of link 2");
+            end
+
+            // Link 1 starts with anode 4 at T as its first word
+            @(negedge clk);
+            link_enable[1] = 1'b1;
+            write_word(1, 1, 0, case_time, 72);
+            wait_cycles(12);
+            @(negedge clk);
+            gen_on[1] = 1'b1;
+            gen_on[2] = 1'b1;
+            wait_cycles(40);
+            if (hits_out[1] != 0 || hits_dropped[1] != 1) begin
+                fail("hit queued before its link joined was not dropped");
+            end
+
+            // Link 1 then joins and works
+            @(negedge clk);
+            hits_before_case = hits_out[1];
+            write_word(1, 1, 3, real_time(0), 73);
+            wait_cycles(30);
+            if (hits_out[1] != hits_before_case + 1) begin
+                fail("link 1 did not join after its late start");
+            end
+
+            drain(500);
+            check_counts(1);
+            report("late_start_queued_hit", errors_before);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // SYNC link aside: link 0 set aside while the others carry hits
+    // ------------------------------------------------------------------------
+
+    // Expected by the rule of section 8.3 (reference invalid while link 0 is out), the return marker by the interface, section 3.1
+    task automatic test_sync_link_aside;
+        integer errors_before;
+        integer waited;
+        begin
+            errors_before = errors;
+            start_running(4'hF);
+            gen_hit_pct[1] = 50;
+            gen_hit_pct[2] = 50;
+            gen_hit_pct[3] = 50;
+            sync_every      = 8192;
+            last_sync_utime = real_time(0);
+            wait_cycles(300);
+            if (syncs_out == 0) begin
+                fail("no SYNC before link 0 stopped");
+            end
+
+            // Link 0 stops, and the SYNCs of the stop are missed
+            @(negedge clk);
+            link_stopped[0] = 1'b1;
+            late_time = last_sync_utime + 8192;
+            if (late_time < link_utime[0]) begin
+                late_time = link_utime[0];
+            end
+            case_cycle = cycle;
+            waited = 0;
+            while (!set_aside[0] && waited < 150) begin
+                @(negedge clk);
+                waited = waited + 1;
+            end
+            if (!set_aside[0]) begin
+                fail("stopped link 0 not set aside");
+            end
+
+            // The first hit after the set-aside needs a loss marker before
+            // it or beside it
+            markers_before   = markers_out;
+            hits_before_case = total_hits(0);
+            waited = 0;
+            while (total_hits(0) == hits_before_case && waited < 100) begin
+                @(negedge clk);
+                waited = waited + 1;
+            end
+            $display("  link 0 set aside %0d cycles after its stop, %0d markers before the next hit",
+                     cycle - case_cycle, markers_out - markers_before);
+            if (markers_out == markers_before) begin
+                fail("hit passed after link 0 was set aside without a loss marker");
+            end
+            wait_cycles(100);
+
+            // It returns with a SYNC sent before the stop ended
+            @(negedge clk);
+            markers_before = markers_out;
+            syncs_before   = syncs_out;
+            write_word(0, 2, 0, late_time, 0);
+            link_stopped[0] = 1'b0;
+            last_sync_utime = real_time(0);
+            wait_cycles(20);
+            if (markers_out == markers_before) begin
+                fail("SYNC before R on return not taken as a loss marker");
+            end
+            wait_cycles(60);
+            if (syncs_out == syncs_before) begin
+                fail("no SYNC after link 0 returned");
+            end
+
+            drain(3000);
+            check_counts(-1);
+            report("sync_link_aside", errors_before);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
 
     reg [8*24-1:0] which;
 
     initial begin
-        cycle       = 0;
-        errors      = 0;
-        seed        = 12345;
+        cycle        = 0;
+        errors       = 0;
+        test_errors  = 0;
+        tests_run    = 0;
+        tests_failed = 0;
+        seed         = 12345;
         arm         = 1'b0;
         arm_start   = 1'b0;
         link_enable = 4'hF;
@@ -1140,7 +1625,16 @@ module hsu_merge_tb;
         if (which == "all" || which == "links")       test_links;
         if (which == "all" || which == "rearm")       test_rearm;
         if (which == "all" || which == "throughput")  test_throughput;
+        if (which == "all" || which == "fetch_gap")             test_fetch_gap;
+        if (which == "all" || which == "tie_in_one_link")       test_tie_in_one_link;
+        if (which == "all" || which == "late_hit_with_tie")     test_late_hit_with_tie;
+        if (which == "all" || which == "stop_after_hit")        test_stop_after_hit;
+        if (which == "all" || which == "stop_after_hit_stays")  test_stop_after_hit_stays;
+        if (which == "all" || which == "late_start_at_r")       test_late_start_at_r;
+        if (which == "all" || which == "late_start_queued_hit") test_late_start_queued_hit;
+        if (which == "all" || which == "sync_link_aside")       test_sync_link_aside;
 
+        $display("TESTS %0d run, %0d failed", tests_run, tests_failed);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
