@@ -151,9 +151,13 @@ SYNC is consumed beside a hit in the same cycle and takes no output slot.
 A link is live when its mark is valid, it is enabled and it is not set aside.
 A link whose mark has not advanced for 64 core cycles is set aside: STATE and
 IRQ_STATUS show it, and it no longer holds back R. Its hits wait, also those
-already in the merge's lane buffer. It returns when its mark
-advances and lies at or after R. The following hits are dropped without an
-output slot and counted in DROPSn of their link:
+already in the merge's lane buffer, so a link that never returns keeps them
+until its link reset. A link joins the merge, when it first sends after a
+reset or enable and when it returns from set-aside, only on a mark that has
+advanced and lies strictly after R and less than 2^17 LSB after it. When it
+joins, its waiting hits at or before R are dropped as late, because a hit of
+another link at R may already have left. The following hits are dropped
+without an output slot and counted in DROPSn of their link:
 
 * late: the hit lies before R, which shows as an offset from R that is larger
   than the offset of its own link's mark;
@@ -199,7 +203,9 @@ A single hit on column c gives x = 0, 2, 5 or 7 for c = 0 to 3.
 
 The sync reference holds the timestamp of the last SYNC taken by the merge and
 a valid bit. It is invalid after arming until the next SYNC, after a loss
-marker until the next SYNC, and once R lies 2^17 LSB or more after the SYNC.
+marker until the next SYNC, once R lies 2^17 LSB or more after the SYNC, and
+from the moment link 0 is set aside until the next SYNC after its return,
+since SYNC words may be missed meanwhile.
 Each event is then binned:
 
 ========================================================  ==================
