@@ -466,6 +466,15 @@ against its old SYNC, although SYNCs are missed     is out, and a dropped SYNC m
                                                     invalid
 ==================================================  ====================================  ========================
 
+The interface specification, section 3.1 and 3.3, takes the first, second
+and fourth rules, with one change to the second: a joining link drops only
+its waiting words at or before R, so that the first hit of a link that
+starts late is kept. It keeps the plan's set-aside rule in place of the
+third: the hits of a set-aside link wait and are dropped as late when it
+returns, so a link that never returns keeps them until its link reset. The
+model checks the stricter rule, and the merge unit bench's test
+stop_after_hit_stays holds the RTL to the interface's rule.
+
 Three further rules were needed before the model passed with these. R waits
 for every queued word of a set-aside link, including one still being
 fetched. A link joins only on a mark that has moved within the watchdog's 64
