@@ -83,34 +83,64 @@ module hsu_anode_fifo (
         end
     end
 
+    // Pointers and counts that have not moved since the last snapshot are
+    // not loaded again, which keeps their clock shut on an idle link.
+    wire pointers_moved = (link_wr_ptr != held_wr_ptr) || (link_sync_wr_ptr != held_sync_wr_ptr);
+    wire counts_moved   = (link_full_drop_count != held_full_drop_count)
+                       || (link_error_count != held_error_count)
+                       || (link_discard_count != held_discard_count)
+                       || (link_sync_lost_count != held_sync_lost_count);
+
+    // Each side compares a bundle with its own copy only in the cycle that
+    // takes it, while the bundle stands still.
+    wire returned_moved = (return_rd_ptr != link_rd_ptr) || (return_sync_rd_ptr != link_sync_rd_ptr);
+
     always @(posedge link_clk or negedge link_rst_n) begin
         if (!link_rst_n) begin
-            held_wr_ptr          <= 28'd0;
-            held_sync_wr_ptr     <= 6'd0;
-            held_mark            <= 18'd0;
-            held_mark_valid      <= 1'b0;
+            held_mark       <= 18'd0;
+            held_mark_valid <= 1'b0;
+        end else if (link_idle) begin
+            held_mark       <= link_mark;
+            held_mark_valid <= link_mark_valid;
+        end
+    end
+
+    always @(posedge link_clk or negedge link_rst_n) begin
+        if (!link_rst_n) begin
+            link_rd_ptr      <= 28'd0;
+            link_sync_rd_ptr <= 6'd0;
+        end else if (link_idle && returned_moved) begin
+            link_rd_ptr      <= return_rd_ptr;
+            link_sync_rd_ptr <= return_sync_rd_ptr;
+        end
+    end
+
+    always @(posedge link_clk or negedge link_rst_n) begin
+        if (!link_rst_n) begin
+            held_wr_ptr      <= 28'd0;
+            held_sync_wr_ptr <= 6'd0;
+        end else if (link_idle && pointers_moved) begin
+            held_wr_ptr      <= link_wr_ptr;
+            held_sync_wr_ptr <= link_sync_wr_ptr;
+        end
+    end
+
+    always @(posedge link_clk or negedge link_rst_n) begin
+        if (!link_rst_n) begin
             held_full_drop_count <= 8'd0;
             held_error_count     <= 8'd0;
             held_discard_count   <= 8'd0;
             held_sync_lost_count <= 8'd0;
-            link_rd_ptr          <= 28'd0;
-            link_sync_rd_ptr     <= 6'd0;
-        end else if (link_idle) begin
-            held_wr_ptr          <= link_wr_ptr;
-            held_sync_wr_ptr     <= link_sync_wr_ptr;
-            held_mark            <= link_mark;
-            held_mark_valid      <= link_mark_valid;
+        end else if (link_idle && counts_moved) begin
             held_full_drop_count <= link_full_drop_count;
             held_error_count     <= link_error_count;
             held_discard_count   <= link_discard_count;
             held_sync_lost_count <= link_sync_lost_count;
-            link_rd_ptr          <= return_rd_ptr;
-            link_sync_rd_ptr     <= return_sync_rd_ptr;
         end
     end
 
     // ------------------------------------------------------------------------
-    // Snapshot capture (core clock, ungated)
+    // Snapshot capture (core clock)
     // ------------------------------------------------------------------------
 
     wire        request_sync;
@@ -130,62 +160,100 @@ module hsu_anode_fifo (
         .q     (request_sync)
     );
 
+    wire snapped_moved = (held_wr_ptr != snap_wr_ptr) || (held_sync_wr_ptr != sync_wr_ptr);
+    wire seen_moved    = (held_full_drop_count != seen_full_drop_count)
+                      || (held_error_count != seen_error_count)
+                      || (held_discard_count != seen_discard_count)
+                      || (held_sync_lost_count != seen_sync_lost_count);
+    wire popped_moved  = (popped_ptr != return_rd_ptr) || (sync_rd_ptr != return_sync_rd_ptr);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            acknowledge          <= 1'b0;
-            snap_wr_ptr          <= 28'd0;
-            sync_wr_ptr          <= 6'd0;
-            mark_time            <= 18'd0;
-            mark_valid           <= 1'b0;
-            seen_full_drop_count <= 8'd0;
-            seen_error_count     <= 8'd0;
-            seen_discard_count   <= 8'd0;
-            seen_sync_lost_count <= 8'd0;
-            return_rd_ptr        <= 28'd0;
-            return_sync_rd_ptr   <= 6'd0;
+            acknowledge <= 1'b0;
+            mark_time   <= 18'd0;
+            mark_valid  <= 1'b0;
         end else if (clear) begin
-            acknowledge          <= 1'b0;
-            snap_wr_ptr          <= 28'd0;
-            sync_wr_ptr          <= 6'd0;
-            mark_time            <= 18'd0;
-            mark_valid           <= 1'b0;
+            acknowledge <= 1'b0;
+            mark_time   <= 18'd0;
+            mark_valid  <= 1'b0;
+        end else if (capture) begin
+            acknowledge <= request_sync;
+            mark_time   <= held_mark;
+            mark_valid  <= held_mark_valid;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            snap_wr_ptr <= 28'd0;
+            sync_wr_ptr <= 6'd0;
+        end else if (clear) begin
+            snap_wr_ptr <= 28'd0;
+            sync_wr_ptr <= 6'd0;
+        end else if (capture && snapped_moved) begin
+            snap_wr_ptr <= held_wr_ptr;
+            sync_wr_ptr <= held_sync_wr_ptr;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             seen_full_drop_count <= 8'd0;
             seen_error_count     <= 8'd0;
             seen_discard_count   <= 8'd0;
             seen_sync_lost_count <= 8'd0;
-            return_rd_ptr        <= 28'd0;
-            return_sync_rd_ptr   <= 6'd0;
-        end else if (capture) begin
-            acknowledge          <= request_sync;
-            snap_wr_ptr          <= held_wr_ptr;
-            sync_wr_ptr          <= held_sync_wr_ptr;
-            mark_time            <= held_mark;
-            mark_valid           <= held_mark_valid;
+        end else if (clear) begin
+            seen_full_drop_count <= 8'd0;
+            seen_error_count     <= 8'd0;
+            seen_discard_count   <= 8'd0;
+            seen_sync_lost_count <= 8'd0;
+        end else if (capture && seen_moved) begin
             seen_full_drop_count <= held_full_drop_count;
             seen_error_count     <= held_error_count;
             seen_discard_count   <= held_discard_count;
             seen_sync_lost_count <= held_sync_lost_count;
-            return_rd_ptr        <= popped_ptr;
-            return_sync_rd_ptr   <= sync_rd_ptr;
         end
     end
 
-    // Count deltas
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            mark_update   <= 1'b0;
+            return_rd_ptr      <= 28'd0;
+            return_sync_rd_ptr <= 6'd0;
+        end else if (clear) begin
+            return_rd_ptr      <= 28'd0;
+            return_sync_rd_ptr <= 6'd0;
+        end else if (capture && popped_moved) begin
+            return_rd_ptr      <= popped_ptr;
+            return_sync_rd_ptr <= sync_rd_ptr;
+        end
+    end
+
+    // Count deltas, nonzero only in the cycle after a capture that moved
+    // a count
+    reg count_update;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mark_update  <= 1'b0;
+            count_update <= 1'b0;
+        end else begin
+            mark_update  <= capture;
+            count_update <= capture && seen_moved;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             cnt_full_drop <= 8'd0;
             cnt_error     <= 8'd0;
             cnt_discard   <= 8'd0;
             cnt_sync_lost <= 8'd0;
-        end else if (capture) begin
-            mark_update   <= 1'b1;
+        end else if (capture && seen_moved) begin
             cnt_full_drop <= held_full_drop_count - seen_full_drop_count;
             cnt_error     <= held_error_count - seen_error_count;
             cnt_discard   <= held_discard_count - seen_discard_count;
             cnt_sync_lost <= held_sync_lost_count - seen_sync_lost_count;
-        end else begin
-            mark_update   <= 1'b0;
+        end else if (count_update) begin
             cnt_full_drop <= 8'd0;
             cnt_error     <= 8'd0;
             cnt_discard   <= 8'd0;

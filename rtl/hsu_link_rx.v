@@ -205,9 +205,12 @@ module hsu_link_rx #(
     wire [1:0]  channel   = word[27:26];
     wire [17:0] timestamp = word[25:8];
 
+    // SYNC is folded to zero on links 1 to 3, so their SYNC lane logic
+    // is removed in synthesis.
+    wire sync_type   = word_type == 2'b10;
     wire is_hit      = word_type == 2'b01;
-    wire is_sync     = word_type == 2'b10;
-    wire type_error  = (word_type == 2'b11) || (is_sync && (LINK != 0));
+    wire is_sync     = sync_type && (LINK == 0);
+    wire type_error  = (word_type == 2'b11) || (sync_type && (LINK != 0));
     wire order_error = mark_valid && ((timestamp - mark) >= 18'h20000);
 
     wire accepted  = word_valid && enabled;
@@ -222,6 +225,10 @@ module hsu_link_rx #(
     reg check_full_drop;
     reg check_sync_lost;
 
+    // The check results are pulses, so they load with a word and once more
+    // to clear. The loss marker bit matters only beside sync_wr_en.
+    wire check_load = word_valid | wr_en | sync_wr_en | check_mark | check_error | check_discard | check_full_drop | check_sync_lost;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             wr_en           <= 1'b0;
@@ -232,7 +239,7 @@ module hsu_link_rx #(
             check_discard   <= 1'b0;
             check_full_drop <= 1'b0;
             check_sync_lost <= 1'b0;
-        end else begin
+        end else if (check_load) begin
             wr_en           <= queued;
             sync_wr_en      <= word_live && is_sync && (sync_room || sync_last);
             sync_wr_marker  <= sync_last;

@@ -98,12 +98,14 @@ module hsu_merge (
     wire [3:0]  joining;
 
     // R of the previous cycle serves the watchdogs and keeps load off R.
+    // It is loaded only when R has moved, so its clock stays shut while R
+    // stands still.
     reg  [17:0] merge_last;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             merge_last <= 18'd0;
-        end else begin
+        end else if (merge_last != merge_now) begin
             merge_last <= merge_now;
         end
     end

@@ -212,17 +212,27 @@ module hsu_merge_link (
     reg        known;
     reg [17:0] bound_hold;
 
+    // With no head the bound is the mark, which moves only with a new
+    // snapshot, so an equal value is not loaded again.
+    wire bound_open  = !(clear | hold | !(live | frozen));
+    wire bound_moves = any_head | (bound_hold != mark_time);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            known      <= 1'b0;
+            known <= 1'b0;
+        end else if (sample | !bound_open) begin
+            known <= 1'b0;
+        end else if (bound_known) begin
+            known <= 1'b1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             bound_hold <= 18'd0;
         end else if (sample) begin
-            known      <= 1'b0;
             bound_hold <= mark_time;
-        end else if (clear | hold | !(live | frozen)) begin
-            known      <= 1'b0;
-        end else if (bound_known) begin
-            known      <= 1'b1;
+        end else if (bound_open & bound_known & bound_moves) begin
             bound_hold <= bound_next;
         end
     end

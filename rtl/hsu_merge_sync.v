@@ -102,17 +102,26 @@ module hsu_merge_sync (
     reg        known;
     reg [17:0] bound_hold;
 
+    // An unchanged mark is not loaded again, as in the link nodes.
+    wire bound_open  = !(clear | hold | !(live | frozen));
+    wire bound_moves = s_valid | (bound_hold != mark_time);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            known      <= 1'b0;
+            known <= 1'b0;
+        end else if (!bound_open) begin
+            known <= 1'b0;
+        end else if (push | bound_known) begin
+            known <= 1'b1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             bound_hold <= 18'd0;
-        end else if (clear | hold | !(live | frozen)) begin
-            known      <= 1'b0;
-        end else if (push) begin
-            known      <= 1'b1;
+        end else if (bound_open & push) begin
             bound_hold <= spacing_bound;
-        end else if (bound_known) begin
-            known      <= 1'b1;
+        end else if (bound_open & bound_known & bound_moves) begin
             bound_hold <= bound_next;
         end
     end
