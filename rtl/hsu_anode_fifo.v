@@ -67,6 +67,7 @@ module hsu_anode_fifo (
     reg  [5:0]  return_sync_rd_ptr;
 
     wire link_idle = request == acknowledge_sync;
+    wire send;
 
     hsu_sync_cell u_sync_acknowledge (
         .clk   (link_clk),
@@ -78,7 +79,7 @@ module hsu_anode_fifo (
     always @(posedge link_clk or negedge link_rst_n) begin
         if (!link_rst_n) begin
             request <= 1'b0;
-        end else if (link_idle) begin
+        end else if (send) begin
             request <= !request;
         end
     end
@@ -91,6 +92,27 @@ module hsu_anode_fifo (
                        || (link_discard_count != held_discard_count)
                        || (link_sync_lost_count != held_sync_lost_count);
 
+    // Snapshot pacing
+    // A link whose written words have all been popped and whose counts and
+    // mark validity stand still sends a snapshot at most once every 16 link
+    // cycles. Its mark then lags by at most about 24 cycles, well inside the
+    // 64-cycle set-aside limit. Anything else is sent at the next chance.
+    reg  [3:0] pace;
+    wire       queues_empty = (link_wr_ptr == link_rd_ptr) && (link_sync_wr_ptr == link_sync_rd_ptr);
+    wire       urgent       = !queues_empty || counts_moved || (link_mark_valid != held_mark_valid);
+
+    assign send = link_idle && (urgent || (pace == 4'd15));
+
+    always @(posedge link_clk or negedge link_rst_n) begin
+        if (!link_rst_n) begin
+            pace <= 4'd0;
+        end else if (send) begin
+            pace <= 4'd0;
+        end else if (pace != 4'd15) begin
+            pace <= pace + 4'd1;
+        end
+    end
+
     // Each side compares a bundle with its own copy only in the cycle that
     // takes it, while the bundle stands still.
     wire returned_moved = (return_rd_ptr != link_rd_ptr) || (return_sync_rd_ptr != link_sync_rd_ptr);
@@ -99,7 +121,7 @@ module hsu_anode_fifo (
         if (!link_rst_n) begin
             held_mark       <= 18'd0;
             held_mark_valid <= 1'b0;
-        end else if (link_idle) begin
+        end else if (send) begin
             held_mark       <= link_mark;
             held_mark_valid <= link_mark_valid;
         end
@@ -109,7 +131,7 @@ module hsu_anode_fifo (
         if (!link_rst_n) begin
             link_rd_ptr      <= 28'd0;
             link_sync_rd_ptr <= 6'd0;
-        end else if (link_idle && returned_moved) begin
+        end else if (send && returned_moved) begin
             link_rd_ptr      <= return_rd_ptr;
             link_sync_rd_ptr <= return_sync_rd_ptr;
         end
@@ -119,7 +141,7 @@ module hsu_anode_fifo (
         if (!link_rst_n) begin
             held_wr_ptr      <= 28'd0;
             held_sync_wr_ptr <= 6'd0;
-        end else if (link_idle && pointers_moved) begin
+        end else if (send && pointers_moved) begin
             held_wr_ptr      <= link_wr_ptr;
             held_sync_wr_ptr <= link_sync_wr_ptr;
         end
@@ -131,7 +153,7 @@ module hsu_anode_fifo (
             held_error_count     <= 8'd0;
             held_discard_count   <= 8'd0;
             held_sync_lost_count <= 8'd0;
-        end else if (link_idle && counts_moved) begin
+        end else if (send && counts_moved) begin
             held_full_drop_count <= link_full_drop_count;
             held_error_count     <= link_error_count;
             held_discard_count   <= link_discard_count;

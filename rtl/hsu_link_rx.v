@@ -153,6 +153,7 @@ module hsu_link_rx #(
     // ------------------------------------------------------------------------
 
     reg  [3:0] full;
+    wire [3:0] full_next;
     reg  [5:0] sync_pointer;
     reg        sync_room;
     reg        sync_last;
@@ -174,17 +175,19 @@ module hsu_link_rx #(
                 end
             end
 
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    full[q] <= 1'b0;
-                end else begin
-                    full[q] <= (pointer[5:0] == returned[5:0]) && (pointer[6] != returned[6]);
-                end
-            end
-
+            assign full_next[q]     = (pointer[5:0] == returned[5:0]) && (pointer[6] != returned[6]);
             assign wr_ptr[7*q +: 7] = pointer;
         end
     endgenerate
+
+    // Loaded only on a change, so the four flags share one clock gate
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            full <= 4'd0;
+        end else if (full_next != full) begin
+            full <= full_next;
+        end
+    end
 
     // Two free entries take a SYNC, and the last one takes the loss marker.
     always @(posedge clk or negedge rst_n) begin

@@ -83,17 +83,31 @@ module hsu_merge_watch (
         end
     end
 
-    // Cycles since the last trusted mark, modulo one wrap
+    // Cycles since the last trusted mark, modulo one wrap. The upper bits
+    // load only on a restart or a carry from the low four.
+    wire restart = trusted | !usable;
+    wire carry   = &idle_cycles[3:0];
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            idle_cycles  <= 10'd0;
-            idle_wrapped <= 1'b0;
-        end else if (trusted | !usable) begin
-            idle_cycles  <= 10'd0;
-            idle_wrapped <= 1'b0;
+            idle_cycles[3:0] <= 4'd0;
+        end else if (restart) begin
+            idle_cycles[3:0] <= 4'd0;
         end else begin
-            idle_cycles  <= idle_cycles + 10'd1;
-            idle_wrapped <= idle_wrapped | (&idle_cycles);
+            idle_cycles[3:0] <= idle_cycles[3:0] + 4'd1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            idle_cycles[9:4] <= 6'd0;
+            idle_wrapped     <= 1'b0;
+        end else if (restart) begin
+            idle_cycles[9:4] <= 6'd0;
+            idle_wrapped     <= 1'b0;
+        end else if (carry) begin
+            idle_cycles[9:4] <= idle_cycles[9:4] + 6'd1;
+            idle_wrapped     <= idle_wrapped | (&idle_cycles);
         end
     end
 

@@ -127,16 +127,27 @@ module hsu_status (
         end
     end
 
-    // cycle counter
-    wire [31:0] cycles;
+    // Cycle counter. Only the low four bits count on every edge, and the
+    // upper bits load on their carry, so they sit behind a clock gate.
+    reg  [3:0]  cycles_low;
+    reg  [27:0] cycles_high;
+    wire [31:0] cycles = {cycles_high, cycles_low};
 
-    hsu_status_counter u_cycles (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .enable (1'b1),
-        .step   (1'b1),
-        .count  (cycles)
-    );
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cycles_low <= 4'd0;
+        end else begin
+            cycles_low <= cycles_low + 4'd1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cycles_high <= 28'd0;
+        end else if (&cycles_low) begin
+            cycles_high <= cycles_high + 28'd1;
+        end
+    end
 
     // ========================================================================
     // Counter deltas
