@@ -189,6 +189,8 @@ class Chip:
         self.core_mark = [None] * 4         # unwrapped mark as the merge sees it
         self.last_advance = [0] * 4
         self.set_aside = [False] * 4
+        self.joined = [False] * 4
+        self.advanced = [False] * 4
         self.link_in_reset = [False] * 4
         self.link_release_time = [0] * 4
         self.merge_time = None
@@ -228,6 +230,7 @@ class Chip:
                 if not (self.control >> (4 + n)) & 1:
                     self.core_mark[n] = None
                     self.set_aside[n] = False
+                    self.joined[n] = False
             if (self.control & 1) and not (previous & 1):
                 self.arm_pending = True
             if not (self.control & 1):
@@ -319,9 +322,17 @@ class Chip:
             self.sync_lane.clear()
             self.sync_buffer.clear()
             self.clusters = []
-            marks = [self.core_mark[n] for n in range(4) if self._live(n)]
-            self.merge_time = min(marks) if marks else None
+            self.merge_time = self._start_time()
             self._publish(core_edge(self.cycle))
+
+    def _start_time(self):
+        """Earliest of the live links' marks and of the hits waiting in their lane buffers."""
+        times = []
+        for n in range(4):
+            if self._live(n):
+                times.append(self.core_mark[n])
+                times += [entry[0] for entry in self.lanes[n]]
+        return min(times) if times else None
 
     # ---------------- frames ------------------------------------------------
 
@@ -369,6 +380,7 @@ class Chip:
             self.sync_buffer.clear()
         self.core_mark[n] = None
         self.set_aside[n] = False
+        self.joined[n] = False
 
     def link_error(self, time, n):
         """A framing error on link n, found at time."""
@@ -478,6 +490,10 @@ class Chip:
                     self._count(counter)
             self._mark(n, stamp)
         del self.arrivals[:taken]
+        for n in range(4):
+            if self.advanced[n]:
+                self.advanced[n] = False
+                self._join(n, now)
 
     def _count(self, name):
         self.registers[name] += 1
@@ -495,21 +511,54 @@ class Chip:
         if previous is None or stamp > previous:
             self.core_mark[n] = stamp
             self.last_advance[n] = self.cycle
-            if self.set_aside[n] and self.merge_time is not None and stamp >= self.merge_time:
-                self.set_aside[n] = False
-            elif self.set_aside[n] and self.merge_time is None:
-                self.set_aside[n] = False
+            self.advanced[n] = True
+
+    def _join(self, n, now):
+        """A link that is out joins on an advanced mark strictly after R and less than half a wrap after it.
+        Its waiting hits at or before R are then dropped as late, and on link 0 a waiting SYNC before R
+        becomes a loss marker."""
+        if self.joined[n] and not self.set_aside[n]:
+            return
+        if self.link_in_reset[n] or not (self.control >> (4 + n)) & 1:
+            return
+        if self.merge_time is not None:
+            distance = self.core_mark[n] - self.merge_time
+            if not 0 < distance < HALF_WRAP:
+                return
+            self._drop_waiting(n, now)
+        self.joined[n] = True
+        self.set_aside[n] = False
+
+    def _drop_waiting(self, n, now):
+        while True:
+            self._fill_lanes(now)
+            lane = self.lanes[n]
+            if not lane or lane[0][0] > self.merge_time:
+                break
+            lane.popleft()
+            self._count("DROPS%d" % n)
+        if n == 0:
+            self.sync_buffer = collections.deque(self._late_sync(entry) for entry in self.sync_buffer)
+            self.sync_lane = collections.deque(self._late_sync(entry) for entry in self.sync_lane)
+
+    def _late_sync(self, entry):
+        stamp, marker = entry
+        return (self.merge_time, True) if stamp < self.merge_time else entry
 
     def _watch_marks(self):
         for n in range(4):
             if self.core_mark[n] is None or self.set_aside[n]:
                 continue
+            if not self.joined[n]:
+                continue
             if self.cycle - self.last_advance[n] >= SET_ASIDE_CYCLES:
                 self.set_aside[n] = True
                 self.irq_status |= 1 << (4 + n)
+                if n == 0:
+                    self.sync_valid = False
 
     def _live(self, n):
-        return (self.core_mark[n] is not None and (self.control >> (4 + n)) & 1
+        return (self.core_mark[n] is not None and (self.control >> (4 + n)) & 1 and self.joined[n]
                 and not self.set_aside[n] and not self.link_in_reset[n])
 
     def _fill_lanes(self, now):
@@ -543,7 +592,7 @@ class Chip:
             lane = self.lanes[n]
             while lane:
                 stamp = lane[0][0]
-                late = self.merge_time is not None and stamp < self.merge_time <= mark
+                late = self._live(n) and self.merge_time is not None and stamp < self.merge_time <= mark
                 stale = mark - stamp > STALE_LSB
                 if not (late or stale):
                     break
@@ -552,18 +601,16 @@ class Chip:
                 self._fill_lanes(now)
 
     def _merge_and_combine(self, now):
-        if self.merge_time is None:
-            marks = [self.core_mark[n] for n in range(4) if self._live(n)]
-            if self.armed and marks:
-                self.merge_time = min(marks)
         self._fill_lanes(now)
+        if self.merge_time is None and self.armed:
+            self.merge_time = self._start_time()
         self._drop_old_heads(now)
         live = [n for n in range(4) if self._live(n)]
         took_hit = None
 
-        # SYNC lane, first in tie order
-        if self.sync_buffer and (0 in live or self.core_mark[0] is not None):
-            stamp, marker = self.sync_buffer[0]
+        # SYNC lane, first in tie order; it waits while link 0 is out, and a SYNC before R is a loss marker
+        if self.sync_buffer and 0 in live:
+            stamp, marker = self._late_sync(self.sync_buffer[0]) if self.merge_time is not None else self.sync_buffer[0]
             ready = all(stamp <= self._bound(n, with_sync=False) for n in live if n != 0)
             ready = ready and not (self.lanes[0] and self.lanes[0][0][0] < stamp)
             if ready:

@@ -1099,7 +1099,7 @@ def link_reset(case, randomizer, cycle, resetting, shortest=False):
     execute = ctl.write("CONTROL", CONTROL_ALL | ARM)
 
     # the resetting links carry hits until 400 cycles before the write, and again while held in reset
-    for n in resetting:
+    for order, n in enumerate(resetting):
         entry = slots[n]
         for slot in range(entry.count):
             beat = entry.first_beat(slot)
@@ -1110,8 +1110,11 @@ def link_reset(case, randomizer, cycle, resetting, shortest=False):
         entry.count = entry.slot_of(tdc_now(execute - 60 * CORE_PS))
         entry.emit()
         link = case.links[n]
-        link.align_after(1, ctl.execs, execute, 4)
-        stamp = tdc_now(execute) + 2000
+        # With no live link the first link to join sets R, and a link that joins later needs a mark
+        # strictly after it. The first words of several links are therefore 16 cycles apart, each
+        # ahead of its own link's time by more than any crossing can add.
+        link.align_after(1, ctl.execs, execute, 4 + 16 * order)
+        stamp = tdc_now(execute) + 2000 + 6144 * order
         link.word(word(model.HIT, 1, stamp, 77), stamp)
         link.idle_until(execute + 700 * CORE_PS)
     for n in keep:
@@ -1243,6 +1246,11 @@ def links():
     stamp = tdc_now(execute) + 1500
     link.word(word(model.HIT, 3, stamp, 1), stamp)
     cycle = cycle_at(execute) + 400
+    idle_links(case, core_edge(cycle))
+    ctl.until(cycle)
+    read_all(ctl, ["HITS1", "DROPS1"])
+
+    cycle = late_join(case, ctl.cycle() + 100)
     idle_links(case, core_edge(cycle + 40000))
     ctl.until(cycle)
     read_all(ctl)
@@ -1252,6 +1260,49 @@ def links():
     ctl.after_frame()
     ctl.read("FRAMES")
     return case
+
+
+def late_join(case, cycle):
+    """Links 1 and 3 start late while link 2 holds R at the time X of its own hit, link 3 with its
+    first mark at X and then a hit at X, link 1 with a hit at X as its first word. Neither joins on
+    X, and each drops its hit at X as late when it joins on its next mark."""
+    ctl = case.control
+    idle_links(case, core_edge(cycle))
+    ctl.until(cycle)
+    ctl.note(2)
+    disable = ctl.write("CONTROL", 0x50 | ARM)
+    enable = ctl.write("CONTROL", CONTROL_ALL | ARM)
+    for n in (1, 3):
+        case.links[n].idle_until(disable - 30 * CORE_PS)
+    for n in (0, 2):
+        case.links[n].idle_until(enable + 60 * CORE_PS)
+
+    # link 2 falls behind link 0, sends its hit at X and holds its mark there for 40 cycles,
+    # well inside the 64 cycles of the set-aside watchdog
+    lagging = case.links[2]
+    crawl(lagging, 10, lagging.stamp_now())
+    held = lagging.last_stamp + 1
+    hit_edge = lagging.edge
+    lagging.word(word(model.HIT, 0, held, 44), held)
+    lagging.idle_run(9, held, 0)
+
+    # the late links' first words come once the hit at X has left, and before link 2 moves on
+    late = case.links[3]
+    late.gap((hit_edge + 20 * CORE_PS - late.edge) // LINK_PS)
+    late.word(word(model.IDLE, 0, held, 0), held)
+    late.word(word(model.HIT, 0, held, 45), held)
+    late.word(word(model.IDLE, 0, held + 3000, 0), held + 3000)
+    first = case.links[1]
+    first.gap((hit_edge + 28 * CORE_PS - first.edge) // LINK_PS)
+    first.word(word(model.HIT, 1, held, 46), held)
+    first.word(word(model.IDLE, 0, held + 2000, 0), held + 2000)
+
+    end = hit_edge + 400 * CORE_PS
+    idle_links(case, end)
+    ctl.until(cycle_at(end))
+    read_all(ctl, ["HITS1", "HITS2", "HITS3", "DROPS1", "DROPS2", "DROPS3"])
+    ctl.read("STATE", mask=0xFF1)
+    return ctl.cycle() + 100
 
 
 # ----------------------------------------------------------------------------
@@ -1451,6 +1502,12 @@ def synclane():
     place_syncs(slots, slots[0].count - 450, slots[0].count - 250, 16, phase=1)
     emit(slots)
     end = cycle_at(max(entry.edge for entry in case.links)) + 300
+    idle_links(case, core_edge(end))
+    ctl.until(end)
+    read_all(ctl)
+    read_status(ctl)
+
+    end = sync_link_aside(case, ctl.cycle() + 100)
     idle_links(case, core_edge(end + 6000))
     ctl.until(end)
     read_all(ctl)
@@ -1458,6 +1515,39 @@ def synclane():
     ctl.strobe()
     ctl.frame(0, 0, prefix=1024)
     return case
+
+
+def sync_link_aside(case, cycle):
+    """Link 0's clock stops for 300 cycles while links 1 to 3 carry hits. From its set-aside up to the
+    first SYNC after its return every event counts as SYNCLESS. It returns with a SYNC sent before the
+    stop ended, which lies before R and is a loss marker, and joins on a mark ahead of the other links."""
+    ctl = case.control
+    randomizer = random.Random(19)
+    idle_links(case, core_edge(cycle))
+    ctl.until(cycle)
+    ctl.note(2)
+    ctl.write("IRQ_STATUS", 0xFF)
+    zero = case.links[0]
+    slots = [Slots(zero, 100)] + [Slots(case.links[n], 0) for n in (1, 2, 3)]
+    for entry in slots[1:]:
+        entry.count = (core_edge(cycle + 1400) - entry.start_edge) // (4 * LINK_PS)
+    place_syncs(slots, 4, 100, 16)
+    fill_traffic(slots, randomizer, 1, slots[1].count, window=0, coincidence=0.2, hit_share=0.5,
+                 anodes=list(range(4, 16)))
+    emit(slots)
+
+    # the stop: last SYNC 15 words before it, so the late SYNC keeps the minimum spacing
+    last_sync = slots[0].stamp(84) - 300
+    zero.stop(300 * CORE_PS)
+    zero.word(word(model.IDLE, 0, zero.last_stamp + 1024, 0), zero.last_stamp + 1024)
+    late = max(zero.last_stamp + 1024, last_sync + 8192)
+    zero.word(word(model.SYNC, 0, late, 0), late)
+    ahead = tdc_now(zero.edge) + 3000
+    zero.word(word(model.IDLE, 0, ahead, 0), ahead)
+    back = Slots(zero, (core_edge(cycle + 1400) - zero.edge) // (4 * LINK_PS))
+    place_syncs([back], 4, back.count, 16)
+    back.emit()
+    return cycle + 1700
 
 
 # ----------------------------------------------------------------------------
