@@ -156,7 +156,16 @@ until its link reset. A link joins the merge, when it first sends after a
 reset or enable and when it returns from set-aside, only on a mark that has
 advanced and lies strictly after R and less than 2^17 LSB after it. When it
 joins, its waiting hits at or before R are dropped as late, because a hit of
-another link at R may already have left. The following hits are dropped
+another link at R may already have left. When no link is live, R moves to the
+mark of the first link that joins. The 64-cycle watch and the set-aside bits
+of STATE cover only links that have joined.
+
+While a link's queues hold no word, its mark reaches the merge at least once
+in every 16 cycles of its link clock, so the merge may see an advance of a
+link that sends only IDLE words up to 16 link cycles late. When a link's
+clock stops, the mark of its last 16 cycles may therefore never reach the
+merge, and hits of other links in that time wait until the link is set
+aside. The following hits are dropped
 without an output slot and counted in DROPSn of their link:
 
 * late: the hit lies before R, which shows as an offset from R that is larger
