@@ -52,11 +52,15 @@ module hsu_merge (
     reg [1:0]  settle;
     reg [3:0]  force_join;
     reg        stall;
+    reg        aside_owed;
 
     wire [3:0] live;
     wire [3:0] frozen;
     wire [3:0] usable;
     wire [3:0] changed;
+    wire [3:0] join_hold;
+    wire [3:0] late_at_r;
+    wire [3:0] timeout;
     wire [3:0] lane_valid;
     wire       sync_lane_valid;
 
@@ -64,10 +68,10 @@ module hsu_merge (
     wire       scan_request = arm_start | (arm & !merge_valid & !scanning & (|eligible));
     wire       scan_start   = scan_request & !scanning;
 
-    wire wake = (|q_valid) | s_valid | (|mark_update) | (|link_clear) | (|changed) | scan_request;
+    wire wake = (|q_valid) | s_valid | (|mark_update) | (|link_clear) | (|changed) | scan_request | timeout[0];
 
     wire busy = (|lane_valid) | sync_lane_valid | hit_valid | sync_valid | (|taken) | (|dropped)
-              | scanning | stall | (|force_join) | (settle != 2'd0);
+              | scanning | stall | (|force_join) | (|join_hold) | (|late_at_r) | aside_owed | (settle != 2'd0);
 
     assign gate_enable = wake | busy;
 
@@ -93,7 +97,7 @@ module hsu_merge (
     // Link watchdogs on the free-running clock
     // ------------------------------------------------------------------------
 
-    wire [3:0]  mark_ahead;
+    wire [3:0]  mark_after;
     wire [3:0]  purge;
     wire [3:0]  joining;
 
@@ -110,6 +114,10 @@ module hsu_merge (
         end
     end
 
+    wire [3:0] caught_up;
+    wire       sync_caught_up;
+    wire [3:0] watch_caught_up = {caught_up[3:1], caught_up[0] & sync_caught_up};
+
     genvar n;
     generate
         for (n = 0; n < 4; n = n + 1) begin : watch
@@ -121,16 +129,20 @@ module hsu_merge (
                 .mark_valid  (mark_valid[n]),
                 .mark_time   (mark_time[18*n +: 18]),
                 .mark_update (mark_update[n]),
-                .mark_ahead  (mark_ahead[n]),
+                .mark_after  (mark_after[n]),
                 .merge_valid (merge_valid),
                 .merge_time  (merge_last),
                 .force_join  (force_join[n]),
+                .caught_up   (watch_caught_up[n]),
                 .live        (live[n]),
                 .frozen      (frozen[n]),
                 .usable      (usable[n]),
                 .aside       (set_aside[n]),
                 .purge       (purge[n]),
                 .joining     (joining[n]),
+                .join_hold   (join_hold[n]),
+                .late_at_r   (late_at_r[n]),
+                .timeout     (timeout[n]),
                 .changed     (changed[n])
             );
         end
@@ -160,6 +172,7 @@ module hsu_merge (
                 .live         (live[n]),
                 .frozen       (frozen[n]),
                 .purge        (purge[n]),
+                .late_at_r    (late_at_r[n]),
                 .hold         (hold),
                 .sample       (scan_start),
                 .q_valid      (q_valid[4*n +: 4]),
@@ -178,7 +191,8 @@ module hsu_merge (
                 .held_time    (held_time[18*n +: 18]),
                 .active       (active[n]),
                 .lane_behind  (lane_behind[n]),
-                .mark_ahead   (mark_ahead[n]),
+                .mark_after   (mark_after[n]),
+                .caught_up    (caught_up[n]),
                 .dropped      (dropped[n])
             );
         end
@@ -199,6 +213,9 @@ module hsu_merge (
 
     assign s_flush = arm_start;
 
+    // Out: usable but neither live, frozen nor about to join
+    wire link0_out = usable[0] & !live[0] & !frozen[0] & !force_join[0] & !join_hold[0];
+
     hsu_merge_sync u_sync (
         .clk             (gated_clk),
         .rst_n           (rst_n),
@@ -206,6 +223,8 @@ module hsu_merge (
         .flush           (arm_start),
         .live            (live[0]),
         .frozen          (frozen[0]),
+        .out             (link0_out),
+        .late_at_r       (late_at_r[0]),
         .hold            (hold),
         .s_valid         (s_valid),
         .s_time          (s_time),
@@ -222,6 +241,7 @@ module hsu_merge (
         .lost            (sync_lost),
         .bound_time      (sync_bound_time),
         .next_bound_time (sync_next_bound_time),
+        .caught_up       (sync_caught_up),
         .active          (sync_active)
     );
 
@@ -300,7 +320,9 @@ module hsu_merge (
         end
     end
 
-    wire pause = hold | stall;
+    // A join request holds the final node for one cycle, and a link that
+    // has joined holds it until its words at R have been dropped.
+    wire pause = hold | stall | (|join_hold) | (|late_at_r);
 
     wire       sync_go   = !pause & first_sync & sync_lane_valid;
     wire [3:0] hit_pick  = sync_go ? (beside_sync & lane_valid) : (first_link & lane_valid & {4{!pause}});
@@ -406,6 +428,21 @@ module hsu_merge (
         end
     end
 
+    // Link 0 set aside may miss SYNC words, so a loss marker leaves on the
+    // edge that sets it aside, and every SYNC taken while it is out leaves
+    // as a marker. The sync reference then stays invalid until the first
+    // SYNC after its return.
+    wire aside_lost = timeout[0] | aside_owed;
+    wire sync_aside = set_aside[0] | aside_lost;
+
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            aside_owed <= 1'b0;
+        end else begin
+            aside_owed <= aside_lost & !hit_ready;
+        end
+    end
+
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             hit_valid   <= 1'b0;
@@ -413,8 +450,8 @@ module hsu_merge (
             sync_marker <= 1'b0;
         end else if (hit_ready) begin
             hit_valid   <= hit_go;
-            sync_valid  <= sync_go | sync_lost;
-            sync_marker <= sync_go ? sync_lane_marker : sync_lost;
+            sync_valid  <= sync_go | sync_lost | aside_lost;
+            sync_marker <= sync_go ? (sync_lane_marker | sync_aside) : (sync_lost | aside_lost);
         end
     end
 

@@ -9,6 +9,7 @@ module hsu_merge_link (
     input  wire        live,
     input  wire        frozen,
     input  wire        purge,
+    input  wire        late_at_r,
     input  wire        hold,
     input  wire        sample,
     input  wire [3:0]  q_valid,
@@ -27,7 +28,8 @@ module hsu_merge_link (
     output wire [17:0] held_time,
     output wire        active,
     output wire        lane_behind,
-    output wire        mark_ahead,
+    output wire        mark_after,
+    output wire        caught_up,
     output reg         dropped
 );
 
@@ -45,23 +47,28 @@ module hsu_merge_link (
     wire [17:0] time2 = q_time[53:36];
     wire [17:0] time3 = q_time[71:54];
 
-    // A mark up to 1.28 us behind R counts as behind, anything else as ahead.
-    assign mark_ahead = (mark_time - merge_time) < 18'h38000;
+    // Strictly after R and less than half a wrap after it
+    wire [17:0] mark_offset = mark_time - merge_time;
+
+    assign mark_after = (mark_offset != 18'd0) & !mark_offset[17];
 
     wire wrap0 = time0 > mark_time;
     wire wrap1 = time1 > mark_time;
     wire wrap2 = time2 > mark_time;
     wire wrap3 = time3 > mark_time;
 
-    // Late: older than R
-    wire wrap_merge = merge_time > mark_time;
+    // Late: older than R, or at R just after the link joined. The extra
+    // low bit turns each compare into at-or-before while late_at_r is set,
+    // which comes from a register and so adds no depth.
+    wire        wrap_merge  = merge_time > mark_time;
+    wire [18:0] merge_bound = {merge_time, late_at_r};
 
     wire [3:0] late;
 
-    assign late[0] = (wrap0 == wrap_merge) ? (time0 < merge_time) : wrap0;
-    assign late[1] = (wrap1 == wrap_merge) ? (time1 < merge_time) : wrap1;
-    assign late[2] = (wrap2 == wrap_merge) ? (time2 < merge_time) : wrap2;
-    assign late[3] = (wrap3 == wrap_merge) ? (time3 < merge_time) : wrap3;
+    assign late[0] = (wrap0 == wrap_merge) ? ({time0, 1'b0} < merge_bound) : wrap0;
+    assign late[1] = (wrap1 == wrap_merge) ? ({time1, 1'b0} < merge_bound) : wrap1;
+    assign late[2] = (wrap2 == wrap_merge) ? ({time2, 1'b0} < merge_bound) : wrap2;
+    assign late[3] = (wrap3 == wrap_merge) ? ({time3, 1'b0} < merge_bound) : wrap3;
 
     // Stale: older than mark - 3 x 2^16
     wire [17:0] stale_limit = {mark_time[17:16] + 2'd1, mark_time[15:0]};
@@ -76,7 +83,7 @@ module hsu_merge_link (
 
     // Lane head against R, for a link back from set-aside
     wire lane_wrap = lane_time > mark_time;
-    wire lane_late = (lane_wrap == wrap_merge) ? (lane_time < merge_time) : lane_wrap;
+    wire lane_late = (lane_wrap == wrap_merge) ? ({lane_time, 1'b0} < merge_bound) : lane_wrap;
 
     wire [3:1] before_mark;
 
@@ -160,8 +167,8 @@ module hsu_merge_link (
     reg [27:0] entry1;
 
     // A set-aside link's lane waits outside the final node. Once its mark
-    // is back at or after R, entries that R has passed leave as late, one
-    // per cycle and never beside a queue pop, so each is counted alone.
+    // is back after R, entries that R has passed leave as late, one per
+    // cycle and never beside a queue pop, so each is counted alone.
     wire head_moves = any_head & (feed & (head_drop | head_go & space) | purge);
     wire lane_drop  = (count != 2'd0) & lane_late & !head_moves & !hold & !clear;
     wire lane_out   = lane_pop | lane_drop;
@@ -242,6 +249,7 @@ module hsu_merge_link (
     assign held_time   = bound_hold;
     assign active      = live;
     assign lane_behind = lane_valid & lane_late;
+    assign caught_up   = lane_valid ? !lane_late : bound_known;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -9,6 +9,8 @@ module hsu_merge_sync (
     input  wire        flush,
     input  wire        live,
     input  wire        frozen,
+    input  wire        out,
+    input  wire        late_at_r,
     input  wire        hold,
     input  wire        s_valid,
     input  wire [17:0] s_time,
@@ -25,6 +27,7 @@ module hsu_merge_sync (
     output wire        lost,
     output wire [17:0] bound_time,
     output wire [17:0] next_bound_time,
+    output wire        caught_up,
     output wire        active
 );
 
@@ -37,17 +40,26 @@ module hsu_merge_sync (
 
     wire [17:0] merge_age = mark_time - merge_time;
     wire [17:0] head_age  = mark_time - s_time;
-    wire        late     = head_age > merge_age;
 
-    // A SYNC found before R can no longer be placed in order. Once the lane
-    // buffer is empty it leaves at once as a loss marker beside this cycle's
-    // hit, so the sync reference is dropped rather than kept one SYNC too
-    // old. It never enters the buffer, where its time would lie behind R.
+    // Before R, or at R just after the link joined
+    wire late = {head_age, late_at_r} > {merge_age, 1'b0};
+
+    // A link that is out joins only on a mark strictly after R, so its
+    // SYNC at or before R can never be placed in order.
+    wire mark_after = (merge_age != 18'd0) & !merge_age[17];
+    wire passed     = (head_age >= merge_age) | !mark_after;
+    wire drop_out   = out & !clear & !hold & !flush & passed;
+
+    // A SYNC found before R can no longer be placed in order, nor one at R
+    // from a link that is out or has just joined. Once the lane buffer is
+    // empty it leaves at once as a loss marker beside this cycle's hit, so
+    // the sync reference is dropped rather than kept one SYNC too old. It
+    // never enters the buffer, where its time would lie behind R.
     wire [18:0] head_entry = {s_marker, s_time};
 
     wire push = feed & s_valid & !late & (count != 2'd2);
 
-    assign lost  = feed & s_valid & late & (count == 2'd0) & advance;
+    assign lost  = (feed & late | drop_out) & s_valid & (count == 2'd0) & advance;
     assign s_pop = push | lost;
 
     // ------------------------------------------------------------------------
@@ -132,5 +144,6 @@ module hsu_merge_sync (
     assign bound_time      = lane_valid ? lane_time : far_bound;
     assign next_bound_time = (count == 2'd2) ? entry1[17:0] : far_bound;
     assign active          = lane_valid | live | (frozen & s_valid);
+    assign caught_up       = bound_known;
 
 endmodule

@@ -10,16 +10,20 @@ module hsu_merge_watch (
     input  wire        mark_valid,
     input  wire [17:0] mark_time,
     input  wire        mark_update,
-    input  wire        mark_ahead,
+    input  wire        mark_after,
     input  wire        merge_valid,
     input  wire [17:0] merge_time,
     input  wire        force_join,
+    input  wire        caught_up,
     output wire        live,
     output wire        frozen,
     output wire        usable,
     output reg         aside,
     output reg         purge,
     output wire        joining,
+    output reg         join_hold,
+    output reg         late_at_r,
+    output wire        timeout,
     output reg         changed
 );
 
@@ -52,10 +56,41 @@ module hsu_merge_watch (
     // A set-aside link feeds its queues only while its snapshot stands still.
     assign frozen = usable & aside & !stirred & !advance;
 
-    wire timeout = live & !advance & (idle_cycles == 10'd63);
-    wire rejoin  = usable & !joined & (moved | trusted) & mark_ahead & merge_valid;
+    assign timeout = live & !advance & (idle_cycles == 10'd63);
+
+    // ------------------------------------------------------------------------
+    // Join
+    // ------------------------------------------------------------------------
+
+    // A link joins on a mark that moved within the last 64 cycles and lies
+    // strictly after R, so a mark aliased from a long absence can't pass.
+    // The request holds the final node for one cycle and is checked again
+    // against the R that then stands, so R can't pass the mark on the edge
+    // at which the link joins.
+    wire recent  = trusted | moved & (idle_cycles[9:6] == 4'd0);
+    wire request = usable & !joined & recent & mark_after & merge_valid;
+    wire rejoin  = request & join_hold;
 
     assign joining = usable & !joined & ((force_join & !aside) | rejoin);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            join_hold <= 1'b0;
+        end else begin
+            join_hold <= request & !join_hold;
+        end
+    end
+
+    // After the join, its words at R are late too, since a hit of another
+    // link at R may already have left. The final node waits until no such
+    // word is left, so R stands still while this flag is set.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            late_at_r <= 1'b0;
+        end else begin
+            late_at_r <= rejoin | late_at_r & live & !caught_up;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -1126,7 +1126,6 @@ module hsu_merge_tb;
     integer syncs_before;
     integer hits_before_case;
     integer case_cycle;
-    reg     passed_once;
 
     function automatic integer real_time;
         input integer dummy;
@@ -1369,9 +1368,10 @@ module hsu_merge_tb;
         end
     endtask
 
-    // Expected by the rule of section 8.3 (hits queued at set-aside leave in time order, R does not pass them)
+    // Expected by the interface specification, section 3.1 (hits of a set-aside link wait, late drop on return)
     task automatic test_stop_after_hit_stays;
         integer errors_before;
+        integer waited;
         begin
             errors_before = errors;
             stop_link_after_hit;
@@ -1379,24 +1379,43 @@ module hsu_merge_tb;
                 fail("link stopped after a hit at its mark not set aside");
             end
 
-            // The link never returns
-            passed_once = 1'b0;
+            // The hit waits while the link is out, and R passes it
             repeat (300) begin
                 @(negedge clk);
-                if (!passed_once && hits_out[2] == 0 && merge_utime > case_time) begin
-                    fail("R passed the queued hit of the set-aside link");
-                    $display("  R %0d, hit %0d, %0d cycles after the stop", merge_utime, case_time, cycle - case_cycle);
-                    passed_once = 1'b1;
+                if (hits_out[2] != 0 || hits_dropped[2] != 0) begin
+                    fail("queued hit of the set-aside link moved while the link was out");
                 end
             end
-            if (hits_out[2] != 1 || hits_dropped[2] != 0) begin
-                fail("queued hit of the set-aside link did not leave");
+            if (merge_utime <= case_time) begin
+                fail("R held at the set-aside link's hit");
+            end
+
+            // On return it is dropped as late and never leaves
+            @(negedge clk);
+            link_stopped[2] = 1'b0;
+            gen_on[2] = 1'b1;
+            waited = 0;
+            while (set_aside[2] && waited < 50) begin
+                @(negedge clk);
+                waited = waited + 1;
+            end
+            wait_cycles(20);
+            if (set_aside[2]) begin
+                fail("link 2 did not return");
+            end
+            if (hits_out[2] != 0 || hits_dropped[2] != 1) begin
+                fail("queued hit of the set-aside link not dropped as late on return");
                 $display("  link 2 hits out %0d, dropped %0d", hits_out[2], hits_dropped[2]);
             end
 
-            idle_all;
-            wait_cycles(300);
-            check_counts(-1);
+            // A later hit of link 2 moves the dropped entry out of the model
+            @(negedge clk);
+            write_word(2, 1, 2, real_time(0), 52);
+            drain(3000);
+            if (hits_out[2] != 1) begin
+                fail("link 2 stayed behind after the late drop");
+            end
+            check_counts(1);
             report("stop_after_hit_stays", errors_before);
         end
     endtask
