@@ -57,18 +57,17 @@ module hsu_merge_link (
     wire wrap2 = time2 > mark_time;
     wire wrap3 = time3 > mark_time;
 
-    // Late: older than R, or at R just after the link joined. The extra
-    // low bit turns each compare into at-or-before while late_at_r is set,
-    // which comes from a register and so adds no depth.
-    wire        wrap_merge  = merge_time > mark_time;
-    wire [18:0] merge_bound = {merge_time, late_at_r};
+    // Late: older than R, or at R just after the link joined. The equality
+    // runs beside the magnitude compare, which keeps the pop path as short
+    // as a plain compare.
+    wire wrap_merge = merge_time > mark_time;
 
     wire [3:0] late;
 
-    assign late[0] = (wrap0 == wrap_merge) ? ({time0, 1'b0} < merge_bound) : wrap0;
-    assign late[1] = (wrap1 == wrap_merge) ? ({time1, 1'b0} < merge_bound) : wrap1;
-    assign late[2] = (wrap2 == wrap_merge) ? ({time2, 1'b0} < merge_bound) : wrap2;
-    assign late[3] = (wrap3 == wrap_merge) ? ({time3, 1'b0} < merge_bound) : wrap3;
+    assign late[0] = (wrap0 == wrap_merge) ? (time0 < merge_time | late_at_r & (time0 == merge_time)) : wrap0;
+    assign late[1] = (wrap1 == wrap_merge) ? (time1 < merge_time | late_at_r & (time1 == merge_time)) : wrap1;
+    assign late[2] = (wrap2 == wrap_merge) ? (time2 < merge_time | late_at_r & (time2 == merge_time)) : wrap2;
+    assign late[3] = (wrap3 == wrap_merge) ? (time3 < merge_time | late_at_r & (time3 == merge_time)) : wrap3;
 
     // Stale: older than mark - 3 x 2^16
     wire [17:0] stale_limit = {mark_time[17:16] + 2'd1, mark_time[15:0]};
@@ -83,7 +82,7 @@ module hsu_merge_link (
 
     // Lane head against R, for a link back from set-aside
     wire lane_wrap = lane_time > mark_time;
-    wire lane_late = (lane_wrap == wrap_merge) ? ({lane_time, 1'b0} < merge_bound) : lane_wrap;
+    wire lane_late = (lane_wrap == wrap_merge) ? (lane_time < merge_time | late_at_r & (lane_time == merge_time)) : lane_wrap;
 
     wire [3:1] before_mark;
 
