@@ -156,8 +156,11 @@ until its link reset. A link joins the merge, when it first sends after a
 reset or enable and when it returns from set-aside, only on a mark that has
 advanced and lies strictly after R and less than 2^17 LSB after it. When it
 joins, its waiting hits at or before R are dropped as late, because a hit of
-another link at R may already have left. When no link is live, R moves to the
-mark of the first link that joins. The 64-cycle watch and the set-aside bits
+another link at R may already have left. When no link is live, R stands still,
+so a link whose mark has moved 2^17 LSB or more past R (after every link has
+been out for over 5.12 us) can't join: the host sees every link set aside in
+STATE and IRQ_STATUS, and writes CONTROL.arm low and high again, which
+restarts R at the earliest valid mark. The 64-cycle watch and the set-aside bits
 of STATE cover only links that have joined.
 
 While a link's queues hold no word, its mark reaches the merge at least once
