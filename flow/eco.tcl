@@ -24,9 +24,10 @@ write_def $build/6_final.def
 # platform are read where they lie.
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
+define_process_corner -ext_model_index 0 X
+
 proc extract_and_time {stage} {
     global rules build
-    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rules
     write_spef $build/$stage.spef
     read_spef -corner slow $build/$stage.spef
@@ -34,14 +35,20 @@ proc extract_and_time {stage} {
     report_stage_timing $stage
 }
 
+check_antennas -report_file $reports/5_2_route.antenna.rpt
+set channel [open $reports/5_2_route.antenna.rpt]
+set antenna_nets [regexp -all -line {^Net:} [read $channel]]
+close $channel
+
 extract_and_time 5_2_route
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
-if {$setup_wns >= 0.0 && $hold_wns >= 0.0} {
-    puts "flow: no ECO needed, setup $setup_wns ns, hold $hold_wns ns"
+if {$setup_wns >= 0.0 && $hold_wns >= 0.0 && $antenna_nets == 0} {
+    puts "flow: no ECO needed, setup $setup_wns ns, hold $hold_wns ns, no antenna violation"
     exit
 }
+puts "flow: ECO round for setup $setup_wns ns, hold $hold_wns ns, $antenna_nets antenna nets"
 
 # ----------------------------------------------------------------------------
 # Repair round
@@ -55,7 +62,9 @@ remove_fillers
 set_global_routing
 global_route -start_incremental
 
-repair_timing -setup -setup_margin 0.0 -skip_last_gasp
+# Rebuffering would need the routes of nets that the incremental global
+# router has not loaded, so setup is repaired by sizing and pin swaps alone.
+repair_timing -setup -setup_margin 0.0 -skip_last_gasp -skip_buffering
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin 0.02 -allow_setup_violations
 set_dont_use $dont_use
@@ -95,6 +104,30 @@ foreach inst $changed {
 puts "flow: ECO changed [llength $changed] cells, rerouting $rerouted nets"
 
 global_route -end_incremental
+
+# Diodes for the antenna nets, whose wires are then routed again
+set diode_cell sg13g2_antennanp
+unset_dont_use $diode_cell
+repair_antennas $diode_cell -iterations 3 -ratio_margin 10
+set_dont_use $dont_use
+set diodes 0
+foreach inst [instances_of $diode_cell] {
+    if {[info exists master_of([$inst getName])]} {
+        continue
+    }
+    incr diodes
+    set net [[lindex [$inst getITerms] 0] getNet]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            set net [$iterm getNet]
+        }
+    }
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "flow: $diodes antenna diodes placed"
+
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 

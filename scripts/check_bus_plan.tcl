@@ -124,9 +124,12 @@ proc net_layers {iterm} {
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
         return $layers
     }
-    foreach shape [[$net getWire] getShapes] {
-        if {![$shape isVia]} {
-            lappend layers [[$shape getTechLayer] getName]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+            lappend layers [$layer getName]
         }
     }
     return [lsort -unique $layers]
@@ -178,7 +181,14 @@ foreach bus {link0 link1 link2 link3 event gather} {
             lappend used $layer
         }
     }
-    set measured($bus) [list [format %.0f $length] [join $used ,] \
+    set first [lsearch $layer_order [lindex $used 0]]
+    set last  [lsearch $layer_order [lindex $used end]]
+    if {[llength $used] > 1 && $last - $first + 1 == [llength $used]} {
+        set used "[lindex $used 0]-[lindex $used end]"
+    } else {
+        set used [join $used ,]
+    }
+    set measured($bus) [list [format %.0f $length] $used \
         [expr {[llength $segments($bus)] - 1}] [llength [lsort -unique $repeaters]] \
         [format %.3f $slack] [format %.3f $slew] $bits]
 }
@@ -203,28 +213,55 @@ foreach bus {link0 link1 link2 link3 event gather} {
 # Plan
 # ----------------------------------------------------------------------------
 
-# The plan's table of measured figures has one row a bus, in the columns
-# bus, length, layers, stations, repeaters, slack and slew. Lengths must
-# agree within 5%, slack and slew within 20 ps, the rest exactly.
+# Section 1 of the plan gives each bus its stations, section 2 the routed
+# figures: length, layers, stations, repeaters, slack and slew. The routed
+# stations must be the planned ones. The routed figures must agree with the
+# database, lengths within 5%, slack and slew within 20 ps, the rest exactly.
+set label(link0)  "Link 0"
+set label(link1)  "Link 1"
+set label(link2)  "Link 2"
+set label(link3)  "Link 3"
+set label(event)  "Event"
+set label(gather) "Gather"
+
+proc plan_row {lines bus} {
+    foreach line $lines {
+        if {[string match "$::label($bus) *" $line]} {
+            return [string range $line [string length $::label($bus)] end]
+        }
+    }
+    return ""
+}
+
 if {![file exists $plan]} {
     lappend failures "no bus plan at $plan"
 } else {
     set channel [open $plan]
     set text [read $channel]
     close $channel
+    set split [string first "2. Routed figures" $text]
+    if {$split < 0} {
+        set split [string length $text]
+    }
+    set planned [split [string range $text 0 $split] "\n"]
+    set routed  [split [string range $text $split end] "\n"]
     foreach bus {link0 link1 link2 link3 event gather} {
-        set row ""
-        foreach line [split $text "\n"] {
-            if {[lindex $line 0] eq $bus && [llength $line] >= 7} {
-                set row $line
-            }
-        }
+        lassign $measured($bus) routed_length routed_used routed_stations routed_count routed_slack routed_slew
+
+        set row [plan_row $planned $bus]
         if {$row eq ""} {
-            lappend failures "$bus: no row of measured figures in $plan"
+            lappend failures "$bus: no planned row in $plan"
+        } elseif {[lindex $row end] != $routed_stations} {
+            lappend failures "$bus: planned with [lindex $row end] stations, routed with $routed_stations"
+        }
+
+        set row [plan_row $routed $bus]
+        if {$row eq ""} {
+            lappend failures "$bus: no routed figures in $plan"
             continue
         }
-        lassign $row - length used stations count slack slew
-        lassign $measured($bus) routed_length routed_used routed_stations routed_count routed_slack routed_slew
+        lassign [string map {, {}} $row] length used stations count slack slew
+        set used [lindex $row 1]
         if {abs($length - $routed_length) > 0.05 * $routed_length} {
             lappend failures "$bus: plan gives $length um, routed $routed_length um"
         }
