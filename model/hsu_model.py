@@ -23,6 +23,7 @@ WRAP = 1 << 18
 HALF_WRAP = 1 << 17
 STALE_LSB = 3 << 16
 SET_ASIDE_CYCLES = 64
+IDLE_MARK_CYCLES = 16
 QUEUE_DEPTH = 64
 SYNC_LANE_DEPTH = 32
 LANE_DEPTH = 2
@@ -104,15 +105,16 @@ class Timing:
     core_to_link: int = 3       # core cycles from a core register to the link side
     clear_cycles: int = CLEAR_CYCLES + 3
     count_delay: int = 8        # core cycles from the merge output to the bank write
+    idle_mark_lag: int = 0      # cycles an idle link's mark may wait for its snapshot
 
 
 CORNERS = {
     "fast": Timing(mark_crossing=3, pop_crossing=2, ring_to_core=2, core_to_link=2,
                    clear_cycles=CLEAR_CYCLES, count_delay=7),
     "slow": Timing(mark_crossing=12, pop_crossing=9, ring_to_core=8, core_to_link=6,
-                   clear_cycles=CLEAR_CYCLES + 6, count_delay=12),
+                   clear_cycles=CLEAR_CYCLES + 6, count_delay=12, idle_mark_lag=IDLE_MARK_CYCLES),
     "slower": Timing(mark_crossing=20, pop_crossing=14, ring_to_core=12, core_to_link=8,
-                     clear_cycles=CLEAR_CYCLES + 8, count_delay=16),
+                     clear_cycles=CLEAR_CYCLES + 8, count_delay=16, idle_mark_lag=IDLE_MARK_CYCLES),
 }
 
 
@@ -415,13 +417,17 @@ class Chip:
             return
         link.mark_valid = True
         link.mark = stamp
+        delay = self.timing.pop_crossing * CORE_PS
         if kind == IDLE:
-            self._arrive(last, n, "mark", stamp)
+            # The slow corners take the latest snapshot that the pacing of an idle link allows
+            if self.timing.idle_mark_lag and self._link_empty(link, last, delay):
+                self._arrive(last + self.timing.idle_mark_lag * CORE_PS, n, "paced", stamp)
+            else:
+                self._arrive(last, n, "mark", stamp)
             return
         if not control & 1:
             self._arrive(last, n, "discard", stamp)
             return
-        delay = self.timing.pop_crossing * CORE_PS
         if kind == HIT:
             if link.occupancy(channel, last, delay) >= QUEUE_DEPTH:
                 self._arrive(last, n, "full", stamp)
@@ -439,6 +445,17 @@ class Chip:
             self._arrive(last, n, "count", "SYNC_LOST")
         else:
             self._arrive(last, n, "lost", stamp)
+
+    def _link_empty(self, link, time, delay):
+        return (all(link.occupancy(channel, time, delay) == 0 for channel in range(4))
+                and link.sync_occupancy(time, delay) == 0)
+
+    def link_stop(self, time, n):
+        """Link n's clock stops at time. A paced mark whose snapshot falls after the stop never crosses."""
+        self.run_until(time)
+        snapshot = self.timing.mark_crossing * CORE_PS
+        self.arrivals = [entry for entry in self.arrivals
+                         if not (entry[2] == n and entry[3] == "paced" and entry[0] - snapshot > time)]
 
     def _arrive(self, time, n, action, payload):
         visible = time + self.timing.mark_crossing * CORE_PS

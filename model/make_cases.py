@@ -32,6 +32,7 @@ RING_PS = 50000
 RING_DRIVE_PS = 5000
 LINK_PS = 10000
 DELAY_STEP_PS = 1500
+MARK_LAG_LSB = 24 * 256     # 16 link cycles of mark pacing, the last word and the crossing
 LSB_PER_PS = 256 / CORE_PS
 US = 1000000
 
@@ -309,6 +310,7 @@ class Stream:
 
     def stop(self, duration_ps):
         self.gap(1)
+        self.events.append((self.edge, "stop", self.index))
         self.ops.append(stream_op(L_STOP, duration_ps))
         self.edge += duration_ps
 
@@ -363,7 +365,7 @@ class Case:
         merged = list(self.control.events)
         for link in self.links:
             merged.extend(link.events)
-        order = {"reset": 0, "write": 1, "word": 2, "error": 2, "strobe": 3, "read": 4, "irq": 4}
+        order = {"reset": 0, "write": 1, "word": 2, "error": 2, "stop": 2, "strobe": 3, "read": 4, "irq": 4}
         return sorted(merged, key=lambda entry: (entry[0], order[entry[1]]))
 
     def simulate(self, timing):
@@ -386,6 +388,8 @@ class Case:
                 chip.link_word(*payload)
             elif kind == "error":
                 chip.link_error(time, payload)
+            elif kind == "stop":
+                chip.link_stop(time, payload)
         chip.run_until(chip.frames[-1] + 40000 * CORE_PS if chip.frames else 0)
         return chip, values
 
@@ -1534,6 +1538,14 @@ def sync_link_aside(case, cycle):
     place_syncs(slots, 4, 100, 16)
     fill_traffic(slots, randomizer, 1, slots[1].count, window=0, coincidence=0.2, hit_share=0.5,
                  anodes=list(range(4, 16)))
+
+    # An idle link's mark crosses only once in 16 link cycles, so the marks of link 0's last words
+    # before the stop may never reach the merge. Hits of links 1 to 3 from that time would then
+    # wait for the set-aside, and whether they count as SYNCLESS is left open. Keep them out.
+    last_mark = slots[0].stamp(slots[0].count - 1)
+    for entry in slots[1:]:
+        for slot in [slot for slot, hit in entry.filled.items() if last_mark - MARK_LAG_LSB <= hit[2] <= last_mark]:
+            del entry.filled[slot]
     emit(slots)
 
     # the stop: last SYNC 15 words before it, so the late SYNC keeps the minimum spacing
