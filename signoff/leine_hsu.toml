@@ -62,9 +62,16 @@ reason = "The strongest output pad of the kit has a Liberty limit of 2.6 pF and 
 # the feed points (scripts/pad_feeds.tcl). The north and south pads have no
 # tap of their own and feed the core only along the pad ring rail, so they
 # are left out and the drop is measured from two pads on each rail.
+#
+# The I/O supplies run only in the pad ring, so each is fed at the
+# TopMetal1 pin of its own supply pads.
 [power]
-sources.VDD = [["TopMetal2", 281.00, 1689.99], ["TopMetal2", 3036.00, 1689.99]]
-sources.VSS = [["TopMetal2", 301.00, 1716.65], ["TopMetal2", 3016.00, 1716.65]]
+sources.VDD   = [["TopMetal2", 281.00, 1689.99], ["TopMetal2", 3036.00, 1689.99]]
+sources.VSS   = [["TopMetal2", 301.00, 1716.65], ["TopMetal2", 3016.00, 1716.65]]
+sources.IOVDD = [["TopMetal1", 141.50, 1490.00], ["TopMetal1", 3175.50, 1490.00], ["TopMetal1", 830.00, 3175.50],
+                 ["TopMetal1", 1380.00, 3175.50], ["TopMetal1", 2150.00, 3175.50], ["TopMetal1", 1490.00, 141.50]]
+sources.IOVSS = [["TopMetal1", 141.50, 1820.00], ["TopMetal1", 3175.50, 1820.00], ["TopMetal1", 940.00, 3175.50],
+                 ["TopMetal1", 1490.00, 3175.50], ["TopMetal1", 2260.00, 3175.50], ["TopMetal1", 1710.00, 141.50]]
 
 # ============================================================================
 # Asynchronous inputs
