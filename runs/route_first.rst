@@ -121,12 +121,40 @@ Stage             Setup (ns)  Hold (ns)   Overflow  DRC   Cell area   Utilizatio
 6_final, views    -0.547      -0.065      0         0     994,727     51.87%
 ================  ==========  ==========  ========  ====  ==========  ===========
 
-7. Not run or not met
+7. Sign-off, in part
+====================
+
+The sign-off command ran on 6_final.odb with ``--only
+timing,routing,antenna,placement,macros,grid`` (7 min 26 s) and gave
+SIGNOFF FAIL. Placement, macros, parasitics, corners, constrained,
+exceptions and sdc passed. The failed checks are listed below.
+
+=============  ============================================================
+Check          Finding
+=============  ============================================================
+slack          func setup -0.337 ns at slow (27 endpoints, worst merge_time
+               to the FIFO 1 clock gate enable), func hold -0.047 ns at fast
+               (6 endpoints), shift hold -3.106 ns (scan_in to scan data
+               pins) and shift removal -1.859 ns (rst_n), neither mode of
+               which the flow repairs
+clocks         clock pin slew 204 ps at typical on the link 1 capture
+               registers (50 of 8,778 pins over 150 ps), port skew 0.61 ns
+               on link 3 and 0.58 ns on rdo_byte_valid, 1.57 ns in shift
+electrical     21 pins over the slew limit and 14 over the capacitance
+               limit at slow, among them SRAM data pins of FIFO 1
+antenna        the 12 nets that the ECO round did not mend
+routing        68 top ports lie on the pads' TopMetal2 bond pins, above the
+               TopMetal1 limit; opens, shorts and the router's rules passed
+grid           IOVDD and IOVSS had no feed, since mended in the
+               configuration and not yet run again
+=============  ============================================================
+
+8. Not run or not met
 =====================
 
 The ECO round did not complete, so setup misses by 0.547 ns at the slow
 corner with its wider wires, hold by up to 0.065 ns, and 12 nets (13 pins)
 break the antenna rule. Activ and GatPoly fill is missing, so the kit's
-density rules for those layers are expected to fail. The sign-off command
-had not finished on this database when this record was written, and DRC and
-LVS were not run.
+density rules for those layers are expected to fail. The function, logic,
+power, IR drop, DRC, LVS and project checks of the sign-off command were not
+run, nor was ``make signoff`` from a clean checkout.
