@@ -145,8 +145,8 @@ electrical     21 pins over the slew limit and 14 over the capacitance
 antenna        the 12 nets that the ECO round did not mend
 routing        68 top ports lie on the pads' TopMetal2 bond pins, above the
                TopMetal1 limit; opens, shorts and the router's rules passed
-grid           IOVDD and IOVSS had no feed, since mended in the
-               configuration and not yet run again
+grid           IOVDD and IOVSS had no feed. With their pads' pins as
+               sources the grid check passed 11 of 11 on a second run
 =============  ============================================================
 
 8. Not run or not met
