@@ -288,10 +288,14 @@ module hsu_anode_fifo (
     // ------------------------------------------------------------------------
 
     wire [3:0] want;
+    wire [3:0] words_waiting;
     wire       read_issue = want != 4'd0;
     reg        read_valid;
     reg        data_valid;
-    wire       fifo_busy = clear || read_issue || read_valid || data_valid || (q_pop != 4'd0) || !rst_n;
+
+    // A read needs words waiting and a pop needs a head, so the gate opens on
+    // those and not on q_pop, which arrives late from the merge.
+    wire       fifo_busy = clear || (words_waiting != 4'd0) || read_valid || data_valid || (q_valid != 4'd0) || !rst_n;
     wire       gated_clk;
 
     // The gate also opens in reset, so a reset with no falling edge (power-up
@@ -387,7 +391,8 @@ module hsu_anode_fifo (
             wire       grant     = read_issue && (grant_queue == QUEUE);
             wire       write     = data_valid && (data_queue == QUEUE);
 
-            assign want[q] = has_words && ((credit != 2'd3) || pop);
+            assign want[q]          = has_words && ((credit != 2'd3) || pop);
+            assign words_waiting[q] = has_words;
 
             always @(posedge gated_clk or negedge rst_n) begin
                 if (!rst_n) begin
