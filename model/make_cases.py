@@ -1235,6 +1235,29 @@ def links():
     ctl.read("STATE", mask=0xFF1)
     ctl.write("IRQ_STATUS", 0xFF)
 
+    # link 1 set aside with two hits in its lane buffer while link 3 crawls below them: link 1 returns
+    # on a mark after R, joins with hits that R has not reached, and they pass once link 3 moves on.
+    # IDLE words follow the hits, since a stopped link clock takes no snapshot of the words before it.
+    cycle = ctl.cycle() + 100
+    idle_links(case, core_edge(cycle))
+    base = max(link.stamp_now() for link in case.links) + 1000
+    crawl(case.links[3], 100, base - 50)
+    returning = case.links[1]
+    for k in range(2):
+        stamp = base + 200 + 100 * k
+        returning.word(word(model.HIT, 2 * k, stamp, 70 + k), stamp)
+    returning.idle_run(8, base + 400, 64)
+    returning.stop(150 * CORE_PS)
+    for n in (0, 1, 2):
+        case.links[n].idle_until(core_edge(cycle + 450))
+    cycle += 800
+    idle_links(case, core_edge(cycle))
+    ctl.until(cycle)
+    read_all(ctl, ["HITS1", "DROPS1", "HITS3"])
+    ctl.read("STATE", mask=0xFF1)
+    ctl.read("IRQ_STATUS", mask=0xF0)
+    ctl.write("IRQ_STATUS", 0xFF)
+
     # link 1 reset with its enable set, first word in the first cycle after release
     cycle = ctl.cycle() + 200
     ctl.until(cycle)
@@ -1268,8 +1291,9 @@ def links():
 
 def late_join(case, cycle):
     """Links 1 and 3 start late while link 2 holds R at the time X of its own hit, link 3 with its
-    first mark at X and then a hit at X, link 1 with a hit at X as its first word. Neither joins on
-    X, and each drops its hit at X as late when it joins on its next mark."""
+    first mark at X and then a hit at X, link 1 with two hits at X as its first words. Neither joins
+    on X, and each drops its hits at X as late when it joins on its next mark. Link 1's next mark is
+    a hit, which must pass once both late hits have gone."""
     ctl = case.control
     idle_links(case, core_edge(cycle))
     ctl.until(cycle)
@@ -1299,7 +1323,8 @@ def late_join(case, cycle):
     first = case.links[1]
     first.gap((hit_edge + 28 * CORE_PS - first.edge) // LINK_PS)
     first.word(word(model.HIT, 1, held, 46), held)
-    first.word(word(model.IDLE, 0, held + 2000, 0), held + 2000)
+    first.word(word(model.HIT, 3, held, 48), held)
+    first.word(word(model.HIT, 2, held + 2000, 47), held + 2000)
 
     end = hit_edge + 400 * CORE_PS
     idle_links(case, end)
