@@ -36,7 +36,7 @@ SOURCES_scan      = flow/scan_replace.tcl
 SOURCES_macro     = flow/macro_place.tcl
 SOURCES_pdn       = flow/pdn.tcl
 SOURCES_place     = flow/place.tcl flow/scan_stitch.tcl
-SOURCES_cts       = flow/cts.tcl flow/cts_outputs.tcl
+SOURCES_cts       = flow/cts.tcl flow/cts_outputs.tcl flow/cts_shift.tcl
 SOURCES_route     = flow/route.tcl
 SOURCES_eco       = flow/eco.tcl
 SOURCES_gds       = flow/gds.py
@@ -74,17 +74,18 @@ $(BUILD)/2_4_pdn.odb: $(BUILD)/2_3_macro.odb $(STAMPS)/pdn.sha
 $(BUILD)/3_5_place_dp.odb: $(BUILD)/2_4_pdn.odb $(STAMPS)/place.sha
 	$(OPENROAD) flow/place.tcl -log $(LOGS)/3_place.log > /dev/null
 
-cts: $(BUILD)/4_3_cts_outputs.odb
+cts: $(BUILD)/4_4_cts_shift.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 views: $(BUILD)/views/$(DESIGN).slow.lib
 
-$(BUILD)/4_3_cts_outputs.odb: $(BUILD)/3_5_place_dp.odb $(STAMPS)/cts.sha
+$(BUILD)/4_4_cts_shift.odb: $(BUILD)/3_5_place_dp.odb $(STAMPS)/cts.sha
 	$(OPENROAD) flow/cts.tcl -log $(LOGS)/4_cts.log > /dev/null
 	$(OPENROAD) flow/cts_outputs.tcl -log $(LOGS)/4_cts_outputs.log > /dev/null
+	$(OPENROAD) flow/cts_shift.tcl -log $(LOGS)/4_cts_shift.log > /dev/null
 
-$(BUILD)/5_2_route.odb: $(BUILD)/4_3_cts_outputs.odb $(STAMPS)/route.sha
+$(BUILD)/5_2_route.odb: $(BUILD)/4_4_cts_shift.odb $(STAMPS)/route.sha
 	$(OPENROAD) flow/route.tcl -log $(LOGS)/5_route.log > /dev/null
 
 $(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb $(STAMPS)/eco.sha
@@ -134,7 +135,8 @@ CHECKS := \
     "$(OPENROAD) scripts/check_utilization.tcl" \
     "$(OPENROAD) scripts/check_bus_plan.tcl" \
     "bash scripts/scan_shift.sh" \
-    "bash scripts/reset_x.sh" \
+    "bash scripts/reset_x.sh rtl" \
+    "bash scripts/reset_x.sh netlist" \
     "bash scripts/update_latency.sh" \
     "bash scripts/idle_power.sh"
 

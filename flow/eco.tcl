@@ -48,6 +48,14 @@ if {$setup_wns >= 0.0 && $hold_wns >= 0.0 && $antenna_nets == 0} {
     puts "flow: no ECO needed, setup $setup_wns ns, hold $hold_wns ns, no antenna violation"
     exit
 }
+
+# The round below stops in the detailed router on the diagonal wires that
+# buffer insertion leaves on routed nets (DRT-1010). Repair therefore runs
+# on the global routes, and this round only when ECO_ROUND is 1.
+if {!([info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) eq "1")} {
+    puts "flow: ECO round not run, setup $setup_wns ns, hold $hold_wns ns, $antenna_nets antenna nets"
+    exit
+}
 puts "flow: ECO round for setup $setup_wns ns, hold $hold_wns ns, $antenna_nets antenna nets"
 
 # ----------------------------------------------------------------------------

@@ -47,9 +47,20 @@ set_timing_derate -late  1.05 -net_delay
 # Tester
 # ----------------------------------------------------------------------------
 
-set tester_inputs [get_ports {rst_n frame_strobe ring_clk ring_in ring_load scan_in[*] link*_clk link*_data[*] link*_frame}]
+set tester_inputs [get_ports {frame_strobe ring_clk ring_in ring_load scan_in[*] link*_clk link*_data[*] link*_frame}]
 
 set_input_delay  -clock core_clk -max 10.0 $tester_inputs
 set_input_delay  -clock core_clk -min 0.0  $tester_inputs
 set_output_delay -clock core_clk -max 10.0 [all_outputs]
 set_output_delay -clock core_clk -min 0.0  [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Asynchronous ports
+# ----------------------------------------------------------------------------
+
+# In test mode the reset synchronizers pass rst_n straight to every reset
+# pin, and the tester holds it high for the whole shift. It is asynchronous
+# as in function, so one core period bounds it and it has no removal or
+# hold check against the shift clock.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

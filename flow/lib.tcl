@@ -53,6 +53,14 @@ proc hide_forwarded_outputs {} {
 proc set_global_routing {} {
     global signal_layers
     set_routing_layers -signal $signal_layers -clock Metal3-TopMetal1
+
+    # The technology LEF gives about half the wire capacitance that the
+    # extraction finds, so timing on the global routes read 0.9 ns better
+    # than sign-off. The placement estimate's figures are used instead.
+    foreach layer {Metal2 Metal3 Metal4 Metal5} {
+        set_layer_rc -layer $layer -resistance 5.2e-4 -capacitance 1.7e-4
+    }
+
     set_global_routing_layer_adjustment Metal2    0.65
     set_global_routing_layer_adjustment Metal3    0.50
     set_global_routing_layer_adjustment Metal4    0.15

@@ -111,5 +111,25 @@ connect_by_abutment
 # Each top port gets its pin on its pad's bond side.
 place_io_terminals [get_pins */pad] -allow_non_top_layer
 
+# The pad pin has shapes from Metal2 to TopMetal2, and the terminal lands on
+# the top one. TopMetal2 carries power only, so each port's pin is moved to
+# the same shape on TopMetal1.
+set port_layer [[ord::get_db_tech] findLayer TopMetal1]
+foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        set shapes {}
+        foreach box [$bpin getBoxes] {
+            lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set pin [odb::dbBPin_create $bterm]
+        foreach shape $shapes {
+            odb::dbBox_create $pin $port_layer {*}$shape
+        }
+        $pin setPlacementStatus $status
+    }
+}
+
 remove_io_rows
 global_connect
