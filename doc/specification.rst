@@ -217,6 +217,25 @@ Seal ring zone                                      70 um
 Die side, 2,500 + 2 x (40 + 180 + 70 + 70)          3,220 um
 ==================================================  ===============
 
+The RTL was frozen at the commit that gates the anode FIFO's read side on
+its waiting words (``Anode FIFO: unit clock gate opens on waiting words and
+heads``), and the core was fixed from the area that synthesis then measured.
+The growth factor from the synthesized cells to the routed cells (scan,
+repair, clock trees, hold cells and antenna diodes) was measured on the first
+routed run. The derivation is listed below.
+
+==================================================  ===============
+Item                                                Area or size
+==================================================  ===============
+Synthesized standard cells, buffers and ties aside  703,368 um2
+Growth to the routed cells, measured                1.47
+Macros (8 bank and 4 FIFO SRAMs)                    2,498,405 um2
+Core area, (2,498,405 + 1.47 x 703,368) / 0.52      6,792,992 um2
+Core side                                           2,606.3 um
+Core, on the row and site grid                      2,606.40 x 2,608.20 um
+Die side, 2,606.4 + 2 x (40 + 180 + 70 + 70)        3,329 um (rounded up)
+==================================================  ===============
+
 Each side holds 24 pads of 80 um between two 180 um corner cells. The pad
 row starts 140 um inside the die edge, so 3,220 - 2 x 140 - 2 x 180 =
 2,580 um lie between the corners for 1,920 um of pads. The remaining 660 um
