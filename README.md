@@ -10,23 +10,43 @@ clears the histogram one 32 KiB frame at a time over an 8-bit output port and
 configures the chip over a daisy-chained register ring. The chip is built
 flat in IHP SG13G2 at 100 MHz, with 12 SRAM macros and a 96-pad ring.
 
-![Placed layout](runs/place_core.png)
+![Routed layout](runs/route_first.png)
+
+## Status
+
+The RTL is frozen at commit 5570aae (`Anode FIFO: unit clock gate opens on
+waiting words and heads`). From that RTL, synthesis measured 34,717 logic
+cells (703,368 um2, buffers and ties aside), with WINDOW_DEPTH at 6, the
+nearest of the allowed depths to the planned 31,000 cells. At 52%
+utilization, with the measured growth of 1.47 to the routed cells and the
+2.498 mm2 of SRAMs, the core is fixed at 2,606.40 x 2,608.20 um and the die
+at 3,329 x 3,329 um (design specification, section 4.1). Later RTL changes
+need a reason from a report, a review or a failing test.
+
+The design is not signed off. The first routed run reached a sealed, filled
+GDS, and its partial sign-off failed on the items listed in runs/route_first.rst.
+The open items stand in signoff/pending with their figures.
 
 ## Targets and results
 
-The table gives each target of the specification with the measured figure,
-the run that made it and its commit. The design is not signed off.
+Each target of the specification is listed with its latest measured figure,
+the run that made it and its commit.
 
-| Target | Specification | Measured | Run | Status |
+| Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Logic cells | about 31,000 (limit 62,000) | 32,095 at WINDOW_DEPTH 8 | place_core | depth set to 6 |
-| Core utilization | 52% | 52.0% at legal placement | place_core | met at placement |
-| Setup, slow corner, placed | within 5% of 10 ns | -0.81 ns (core_clk) | place_core | open |
-| Throughput | 1000 events per kcycle | 952.33 | chip bench, test=workload | open |
-| Update latency | at most 8 cycles | 6 by construction | hsu_bank unit bench | script pending |
-| Idle power | at most 15% of full load | not measured | | open |
-| Static IR drop | at most 3% per rail | not measured | | open |
-| DRC, LVS, sign-off | SIGNOFF PASS | not run | | open |
+| Logic cells | about 31,000 (limit 62,000) | 34,717 | frozen synthesis, 5570aae | 12% over the estimate, within the limit |
+| Core utilization | 52% | 51.87% | route_first, 55fb4c9 | met |
+| Throughput | 1000 events per kcycle | 1000.00 | chip bench, test=workload, 4f4b5b8 | met |
+| Update latency | at most 8 core cycles | 6 on every bank | scripts/update_latency.sh, 35e7bad | met |
+| Idle power | at most 15% of full load | 14.8% (synthesized netlist, no clock tree) | scripts/idle_power.sh, 459e5d1 | met before the tree, final netlist open |
+| Setup, slow corner | no negative slack | -0.547 ns (route_first, older RTL) | route_first, 55fb4c9 | open |
+| Hold, slow and fast | no negative slack | -0.065 ns (route_first, older RTL) | route_first, 55fb4c9 | open |
+| Static IR drop | at most 3% per rail | not measured yet | | open |
+| Bench, coverage, mutants | all runs, 90%, 26 of 30 and 14 of 20 | 10 of 10 runs; lines 100%, branches 99.3%; 28 of 30, 15 of 20 | signoff, 4f4b5b8 | met |
+| Crossings | every crossing listed | 13 of 13 items | signoff on the placed database, 6863613 | met before the idle-power changes |
+| Scan | eight chains shift | 8 of 8 chains, 1,099 to 1,100 cycles | scripts/scan_shift.sh, 35e7bad | met on the placed database |
+| TopMetal2 spacing, bus plan | TM2.bR, plan matches the routed database | pass, pass | runs/flow_checks.rst, 55fb4c9 | met |
+| DRC, LVS, sign-off | SIGNOFF PASS | not run yet | | open |
 
 ## Use
 
