@@ -24,7 +24,7 @@ at 3,329 x 3,329 um (design specification, section 4.1). Later RTL changes
 need a reason from a report, a review or a failing test.
 
 The design is not signed off. The first routed run reached a sealed, filled
-GDS, and its partial sign-off failed on the items listed in runs/route_first.rst.
+GDS, and its partial sign-off failed on the items listed in the route_first run record.
 The open items stand in signoff/pending with their figures.
 
 ## Targets and results
@@ -45,7 +45,7 @@ the run that made it and its commit.
 | Bench, coverage, mutants | all runs, 90%, 26 of 30 and 14 of 20 | 10 of 10 runs; lines 100%, branches 99.3%; 28 of 30, 15 of 20 | signoff, 4f4b5b8 | met |
 | Crossings | every crossing listed | 13 of 13 items | signoff on the placed database, 6863613 | met before the idle-power changes |
 | Scan | eight chains shift | 8 of 8 chains, 1,099 to 1,100 cycles | scripts/scan_shift.sh, 35e7bad | met on the placed database |
-| TopMetal2 spacing, bus plan | TM2.bR, plan matches the routed database | pass, pass | runs/flow_checks.rst, 55fb4c9 | met |
+| TopMetal2 spacing, bus plan | TM2.bR, plan matches the routed database | pass, pass | flow_checks record, 55fb4c9 | met |
 | DRC, LVS, sign-off | SIGNOFF PASS | not run yet | | open |
 
 ## Use
