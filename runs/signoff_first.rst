@@ -179,13 +179,23 @@ scripts/scan_shift.sh            passed, 8 of 8 chains, 8,790 flip-flops
 scripts/reset_x.sh rtl           passed, no unknown output in 60,000 samples
 scripts/reset_x.sh netlist       passed, no unknown output in 60,000 samples
 scripts/update_latency.sh        passed, 6 cycles on all 8 banks
-scripts/idle_power.sh            not finished when this record was written
+scripts/idle_power.sh            failed, idle 5.322 mW over full load 28.690 mW
+                                 is 18.6% (limit 15%), final netlist
 ===============================  ==============================================
 
 The bus plan's routed table still holds the figures of route_first, and
 the new routing moved every bus (the gather bus from 1,980 um to 2,280 um,
 the event bus slew from 2.19 ns to 2.72 ns), so the plan must take the
 new figures.
+
+The idle power check now reads the final netlist with its clock trees
+(typical corner, no parasitics). The trees take 2.63 mW of the 5.32 mW of
+idle power, against 0.58 mW with ideal clocks on the synthesized netlist
+(idle_power, 14.8% there), so
+the gates near the root leave too much of each tree running::
+
+    Clock                  2.01e-03   6.20e-04   2.13e-06   2.63e-03  48.5%
+    idle_power: FAIL, idle 5.322 mW over full load 28.690 mW is 18.6% (limit 15%), standard cells, typical corner, final.v
 
 5. Not run or not met
 =====================
