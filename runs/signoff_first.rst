@@ -190,9 +190,8 @@ new figures.
 
 The idle power check now reads the final netlist with its clock trees
 (typical corner, no parasitics). The trees take 2.63 mW of the 5.32 mW of
-idle power, against 0.58 mW with ideal clocks on the synthesized netlist
-(idle_power, 14.8% there), so
-the gates near the root leave too much of each tree running::
+idle power, against 0.58 mW with ideal clocks on the synthesized netlist,
+where the check passed at 14.8% (idle_power)::
 
     Clock                  2.01e-03   6.20e-04   2.13e-06   2.63e-03  48.5%
     idle_power: FAIL, idle 5.322 mW over full load 28.690 mW is 18.6% (limit 15%), standard cells, typical corner, final.v
