@@ -10,7 +10,7 @@ clears the histogram one 32 KiB frame at a time over an 8-bit output port and
 configures the chip over a daisy-chained register ring. The chip is built
 flat in IHP SG13G2 at 100 MHz, with 12 SRAM macros and a 96-pad ring.
 
-![Routed layout](runs/route_first.png)
+![Final layout](runs/signoff_first.png)
 
 ## Status
 
@@ -23,9 +23,16 @@ utilization, with the measured growth of 1.47 to the routed cells and the
 at 3,329 x 3,329 um (design specification, section 4.1). Later RTL changes
 need a reason from a report, a review or a failing test.
 
-The design is not signed off. The first routed run reached a sealed, filled
-GDS, and its partial sign-off failed on the items listed in the route_first run record.
-The open items stand in signoff/pending with their figures.
+The design is not signed off. One `make signoff` from a clean checkout of
+the frozen RTL (commit 6790bf1) built the routed database and a sealed,
+metal-filled GDS and ran the sign-off command in every mode and corner.
+Twenty-three checks passed, among them the bench, gate-level simulation,
+coverage, mutants, equivalence, crossings, routing, antennas, power, IR drop
+and LVS. The misses, listed with their figures and causes in signoff/pending
+and in the signoff_first run record, are small setup and hold misses, port
+skew and clock slew at a few registers, six electrical pins, the density
+rules (no Activ fill yet, and the core centre under the metal coverage), the
+idle power on the final netlist and the bus plan's routed table.
 
 ## Targets and results
 
@@ -35,18 +42,19 @@ the run that made it and its commit.
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
 | Logic cells | about 31,000 (limit 62,000) | 34,717 | frozen synthesis, 5570aae | 12% over the estimate, within the limit |
-| Core utilization | 52% | 51.87% | route_first, 55fb4c9 | met |
-| Throughput | 1000 events per kcycle | 1000.00 | chip bench, test=workload, 4f4b5b8 | met |
-| Update latency | at most 8 core cycles | 6 on every bank | scripts/update_latency.sh, 35e7bad | met |
-| Idle power | at most 15% of full load | 14.8% (synthesized netlist, no clock tree) | scripts/idle_power.sh, 459e5d1 | met before the tree, final netlist open |
-| Setup, slow corner | no negative slack | -0.547 ns (route_first, older RTL) | route_first, 55fb4c9 | open |
-| Hold, slow and fast | no negative slack | -0.065 ns (route_first, older RTL) | route_first, 55fb4c9 | open |
-| Static IR drop | at most 3% per rail | not measured yet | | open |
-| Bench, coverage, mutants | all runs, 90%, 26 of 30 and 14 of 20 | 10 of 10 runs; lines 100%, branches 99.3%; 28 of 30, 15 of 20 | signoff, 4f4b5b8 | met |
-| Crossings | every crossing listed | 13 of 13 items | signoff on the placed database, 6863613 | met before the idle-power changes |
-| Scan | eight chains shift | 8 of 8 chains, 1,099 to 1,100 cycles | scripts/scan_shift.sh, 35e7bad | met on the placed database |
-| TopMetal2 spacing, bus plan | TM2.bR, plan matches the routed database | pass, pass | flow_checks record, 55fb4c9 | met |
-| DRC, LVS, sign-off | SIGNOFF PASS | not run yet | | open |
+| Core utilization | 52% | 51.93% | signoff_first, d8272b9 | met |
+| Throughput | 1000 events per kcycle | 1000.00 | chip bench test=workload, 4f4b5b8; signoff_first | met |
+| Update latency | at most 8 core cycles | 6 on every bank | scripts/update_latency.sh, signoff_first | met |
+| Idle power | at most 15% of full load | 18.6% (idle 5.322 mW, full load 28.690 mW, final netlist) | scripts/idle_power.sh, signoff_first, 249952a | open: the clock trees take 2.63 mW of idle |
+| Setup, slow corner, OCV | no negative slack | -0.137 ns (11 endpoints); rdo_valid output -0.063 ns | signoff_first | open |
+| Hold, slow and fast | no negative slack | function met; shift -0.338 ns (scan_in) | signoff_first | open |
+| Static IR drop | at most 3% per rail | 0.41% (VDD) | signoff_first | met |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 10 of 10 runs; 100%, 99.3%; 28 of 30, 15 of 20 | signoff_first | met |
+| Equivalence, crossings, LVS | pass | pass | signoff_first | met |
+| DRC with density | no marker | 34 density markers in 7 rules (Activ 33.16%, Metal2 34.97%, core-centre windows) | signoff_first | open |
+| Scan | eight chains shift | 8 of 8 chains, 8,790 flip-flops | scripts/scan_shift.sh, signoff_first | met |
+| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | no gap under 5 um in 61,560 lines | scripts/check_tm2_spacing.py, signoff_first | met |
+| Bus plan against the routed database | matches | 17 differences; every bus at its stations, worst slack +4.224 ns | scripts/check_bus_plan.tcl, signoff_first | open: the plan's table holds the first routed run |
 
 ## Use
 
@@ -63,6 +71,11 @@ scan check. Other targets:
 |---|---|
 | `make synth` | synthesized netlist with clock gates |
 | `make place` | floorplan, pad ring, scan, macros, power grid, placement |
+| `make cts`, `make route` | clock trees with repair, global and detailed routing |
+| `make gds` | GDS with the kit's cells, seal ring and metal fill |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make checks` | the project's own checks (scan shift, four-state reset, idle power, update latency, TopMetal2 spacing, utilization, bus plan) |
+| `make signoff` | everything above from a clean clone, then the sign-off command and the own checks |
 | `make model` | the two Murphi models (needs the rumur package) |
 | `make bench` | the chip testbench through sign-off |
 
