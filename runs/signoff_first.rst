@@ -183,10 +183,14 @@ scripts/idle_power.sh            failed, idle 5.322 mW over full load 28.690 mW
                                  is 18.6% (limit 15%), final netlist
 ===============================  ==============================================
 
-The bus plan's routed table still holds the figures of route_first, and
+The bus plan's routed table still held the figures of route_first, and
 the new routing moved every bus (the gather bus from 1,980 um to 2,280 um,
-the event bus slew from 2.19 ns to 2.72 ns), so the plan must take the
-new figures.
+the event bus slew from 2.19 ns to 2.72 ns). The table then took the
+figures of this run, read with the final database and its slow-corner
+SPEF, and the check passed on them::
+
+    check_bus_plan: event         2077  Metal1-TopMetal1      1   44   4.224   2.717   160
+    check_bus_plan: PASSED
 
 The idle power check now reads the final netlist with its clock trees
 (typical corner, no parasitics). The trees take 2.63 mW of the 5.32 mW of
