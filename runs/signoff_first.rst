@@ -203,8 +203,14 @@ where the check passed at 14.8% (idle_power)::
 5. Not run or not met
 =====================
 
-The full sign-off verdict was not yet printed when this record was written,
-since the main DRC deck and its extra rules were still running. The ECO
+The run was stopped at 15:45 while the main DRC deck and its extra rules
+were still running, after about an hour, so it printed no verdict, and the
+``make checks`` step after it did not run (the own checks above come from
+the second copy). The lock check read N/A in this run, because the clean
+checkout lies inside build/ with no lock beside it; CI's run compares it.
+The drc check was then run again alone on the same GDS and database with
+the extra rules left out (``extra_rules = false``, as a release run of a
+design over 10,000 cells does), in the record drc_main. The ECO
 round did not run (``ECO_ROUND`` unset), so the routed database is the
 final one. The own Activ and GatPoly fill was not written, so Activ stays
 under its density minimum. The next round is to repair hold without
