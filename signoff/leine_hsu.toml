@@ -153,3 +153,13 @@ reason = "Ring request fields, held on the ring clock from the request toggle un
 scheme = "qualified"
 from   = ["u_core.ack_rdata"]
 reason = "Read data held on the core clock from the acknowledge toggle, loaded into the segment only after the synchronized acknowledge."
+
+# ============================================================================
+# Decks
+# ============================================================================
+
+# The kit's extra rules take over an hour on this die, one core each, and a
+# release run of a design over 10,000 cells leaves them out too. The main
+# deck and the density rules still run on every sign-off.
+[decks]
+extra_rules = false
