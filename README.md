@@ -51,7 +51,7 @@ the run that made it and its commit.
 | Static IR drop | at most 3% per rail | 0.41% (VDD) | signoff_first | met |
 | Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 10 of 10 runs; 100%, 99.3%; 28 of 30, 15 of 20 | signoff_first | met |
 | Equivalence, crossings, LVS | pass | pass | signoff_first | met |
-| DRC with density | no marker | 34 density markers in 7 rules (Activ 33.16%, Metal2 34.97%, core-centre windows) | signoff_first | open |
+| DRC with density | no marker | main deck: none; density: 34 markers in 7 rules (Activ 33.16%, Metal2 34.97%, core-centre windows); extra rules not run | drc_main on the signoff_first GDS | open |
 | Scan | eight chains shift | 8 of 8 chains, 8,790 flip-flops | scripts/scan_shift.sh, signoff_first | met |
 | TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | no gap under 5 um in 61,560 lines | scripts/check_tm2_spacing.py, signoff_first | met |
 | Bus plan against the routed database | matches | 17 differences; every bus at its stations, worst slack +4.224 ns | scripts/check_bus_plan.tcl, signoff_first | open: the plan's table holds the first routed run |
