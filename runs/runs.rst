@@ -18,6 +18,7 @@ place_repair   3_5_place_dp   +0.002    0.000     -0.660     not run   n/a    3,
 cts_first      4_3_cts        -0.081    -0.081    +0.024     not run   n/a    3,492,393   cts_first.rst
 route_first    6_final GDS    -0.547    -10.11    -0.065     0         0      3,493,132   route_first.rst
 signoff_first  sign-off       -0.137    -0.935    +0.005     0         0      3,530,027   signoff_first.rst
+drc_main       drc            -0.137    -0.935    +0.005     0         34     3,530,027   drc_main.rst
 =============  =============  ========  ========  =========  ========  =====  ==========  ===============
 
 The area is the placed standard cells and SRAMs. The first run used a
