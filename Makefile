@@ -13,6 +13,7 @@ THREADS     ?= 4
 OPENROAD    := openroad -exit -no_init -threads $(THREADS)
 YOSYS       := yosys
 SIGNOFF     := signoff run signoff/$(DESIGN).toml
+SIGNOFF_ARGS ?=
 
 RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES   := flow/$(DESIGN).func.sdc flow/$(DESIGN).shift.sdc
@@ -37,8 +38,8 @@ SOURCES_macro     = flow/macro_place.tcl
 SOURCES_pdn       = flow/pdn.tcl
 SOURCES_place     = flow/place.tcl flow/scan_stitch.tcl
 SOURCES_cts       = flow/cts.tcl flow/cts_outputs.tcl flow/cts_shift.tcl
-SOURCES_route     = flow/route.tcl
-SOURCES_eco       = flow/eco.tcl
+SOURCES_route     = flow/route.tcl flow/route_shift.tcl flow/droute.tcl
+SOURCES_eco       = flow/eco.tcl flow/extract.tcl
 SOURCES_gds       = flow/gds.py
 SOURCES_views     = flow/views.tcl
 
@@ -86,10 +87,16 @@ $(BUILD)/4_4_cts_shift.odb: $(BUILD)/3_5_place_dp.odb $(STAMPS)/cts.sha
 	$(OPENROAD) flow/cts_shift.tcl -log $(LOGS)/4_cts_shift.log > /dev/null
 
 $(BUILD)/5_2_route.odb: $(BUILD)/4_4_cts_shift.odb $(STAMPS)/route.sha
-	$(OPENROAD) flow/route.tcl -log $(LOGS)/5_route.log > /dev/null
+	$(OPENROAD) flow/route.tcl -log $(LOGS)/5_1_grt.log > /dev/null
+	$(OPENROAD) flow/route_shift.tcl -log $(LOGS)/5_1_grt_shift.log > /dev/null
+	$(OPENROAD) flow/droute.tcl -log $(LOGS)/5_2_route.log > /dev/null
 
+# The routed database is extracted in a session of its own, and the ECO
+# session repairs on that SPEF.
 $(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb $(STAMPS)/eco.sha
-	$(OPENROAD) flow/eco.tcl -log $(LOGS)/6_eco.log > /dev/null
+	STAGE=5_2_route $(OPENROAD) flow/extract.tcl -log $(LOGS)/6_1_extract.log > /dev/null
+	$(OPENROAD) flow/eco.tcl -log $(LOGS)/6_2_eco.log > /dev/null
+	STAGE=6_final $(OPENROAD) flow/extract.tcl -log $(LOGS)/6_3_extract.log > /dev/null
 
 # ----------------------------------------------------------------------------
 # GDS: kit layouts, seal ring, fill
@@ -157,15 +164,17 @@ checks: $(BUILD)/views/$(DESIGN).slow.lib
 # not in git and no stale stage can reach the verdict.
 CHECKOUT := build/signoff_checkout
 
+# SIGNOFF_ARGS=--record writes runs/signoff.csv in the checkout, to be
+# committed from there.
 signoff:
 	rm -rf $(CHECKOUT)
 	git clone -q . $(CHECKOUT)
-	$(MAKE) -C $(CHECKOUT) signoff-here THREADS=$(THREADS)
+	$(MAKE) -C $(CHECKOUT) signoff-here THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
 
 signoff-here:
 	@status=0; \
 	$(MAKE) views || status=1; \
-	$(SIGNOFF) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 

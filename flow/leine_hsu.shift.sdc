@@ -47,7 +47,7 @@ set_timing_derate -late  1.05 -net_delay
 # Tester
 # ----------------------------------------------------------------------------
 
-set tester_inputs [get_ports {frame_strobe ring_clk ring_in ring_load scan_in[*] link*_clk link*_data[*] link*_frame}]
+set tester_inputs [get_ports {ring_clk ring_in ring_load scan_in[*] link*_clk link*_data[*] link*_frame}]
 
 set_input_delay  -clock core_clk -max 10.0 $tester_inputs
 set_input_delay  -clock core_clk -min 0.0  $tester_inputs
@@ -64,3 +64,9 @@ set_output_delay -clock core_clk -min 0.0  [all_outputs]
 # hold check against the shift clock.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# frame_strobe enters a two-stage synchronizer whose first stage shifts like
+# any other chain register, so the tester holds the pin through the shift.
+# As in function, one core period bounds the wire and hold has no meaning.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports frame_strobe]
+set_false_path -hold -from [get_ports frame_strobe]

@@ -82,6 +82,37 @@ proc save_stage {name} {
 }
 
 # ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# Fill, then detailed route on Metal1 to TopMetal1. Nets still over the
+# antenna ratio get diodes and are routed again, at most twice, since each
+# round reruns the router. Plain fill only, since the kit's decap cells
+# break Metal1 spacing beside some cells.
+proc route_with_diodes {drc_report antenna_report} {
+    global dont_use
+    set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    set diode_cell sg13g2_antennanp
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+
+    set_routing_layers -signal Metal1-TopMetal1 -clock Metal1-TopMetal1
+    detailed_route -droute_end_iter 64 -output_drc $drc_report -verbose 1
+
+    unset_dont_use $diode_cell
+    for {set round 0} {$round < 2 && [check_antennas -report_file $antenna_report]} {incr round} {
+        remove_fillers
+        repair_antennas $diode_cell -iterations 3
+        filler_placement $fill_cells
+        global_connect
+        detailed_route -droute_end_iter 64 -output_drc $drc_report -verbose 1
+    }
+    set_dont_use $dont_use
+    return [check_antennas -report_file $antenna_report]
+}
+
+# ----------------------------------------------------------------------------
 # Units and queries
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,23 @@
+# ============================================================================
+# extract.tcl : parasitic extraction and timing of a routed stage
+# ============================================================================
+
+source flow/lib.tcl
+
+set stage $::env(STAGE)
+set ::clock_tree_built 1
+load_stage $stage
+hide_forwarded_outputs
+
+# The kit ships no extraction rules, so the ones of the installed flow's
+# platform are read where they lie. Extraction rewrites the router's patches
+# in memory, so this session never writes the database.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $build/$stage.spef
+read_spef -corner slow $build/$stage.spef
+read_spef -corner fast $build/$stage.spef
+
+report_stage_timing $stage
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.electrical.rpt
+check_antennas -report_file $reports/$stage.antenna.rpt

@@ -1,0 +1,70 @@
+# ============================================================================
+# route_shift.tcl : shift-mode hold repair on global routes
+# ============================================================================
+
+source flow/lib.tcl
+
+# Repair in function sizes and buffers the long scan_in nets, so the shift
+# hold delay of the tree stage is checked again on the global routes.
+read_db $build/5_1_grt_func.odb
+read_kit_libs
+set ::clock_tree_built 1
+read_constraints shift
+set_dont_use $dont_use
+
+set_global_routing
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt_shift.congestion.rpt
+
+estimate_parasitics -global_routing
+report_checks -path_delay min -corner slow -group_path_count 5 -digits 3 > $reports/5_1_grt_shift.before.rpt
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# Only the scan paths are repaired here. In shift every scan flip-flop takes
+# SCD, and delay cells on functional paths, placed for hold against the
+# shift clock, cost function up to 1.3 ns of setup on the merge paths. These
+# exceptions live in this session alone.
+set functional {}
+foreach inst [instances_of sg13g2_sdfrbpq_*] {
+    lappend functional [get_pins [$inst getName]/D]
+}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend functional [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+}
+set_false_path -hold -to $functional
+
+set hold_margin 0.08
+unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+for {set pass 0} {$pass < 4 && [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {incr pass} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+}
+set_dont_use $dont_use
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_shift.congestion.rpt
+
+estimate_parasitics -global_routing
+report_checks -path_delay min -corner slow -group_path_count 5 -digits 3 > $reports/5_1_grt_shift.after.rpt
+puts [format "flow: 5_1_grt shift hold %.3f ns, setup %.3f ns" \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The detailed routes run longer than the global ones, so the ratio keeps a
+# 30% margin here and the routed nets are checked again later.
+set diode_cell sg13g2_antennanp
+unset_dont_use $diode_cell
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+check_antennas -report_file $reports/5_1_grt.antenna.rpt
+set_dont_use $dont_use
+save_stage 5_1_grt
