@@ -40,7 +40,7 @@ SOURCES_place     = flow/place.tcl flow/scan_stitch.tcl
 SOURCES_cts       = flow/cts.tcl flow/cts_outputs.tcl flow/cts_shift.tcl
 SOURCES_route     = flow/route.tcl flow/route_shift.tcl flow/droute.tcl
 SOURCES_eco       = flow/eco.tcl flow/extract.tcl
-SOURCES_gds       = flow/gds.py
+SOURCES_gds       = flow/gds.py flow/fill.py
 SOURCES_views     = flow/views.tcl
 
 $(STAMPS)/%.sha: FORCE
@@ -111,7 +111,9 @@ KIT_LEFS    := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/l
 KIT_GDS     := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
                $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
 
-# The seal ring spans the die, whose size is read from the DEF.
+# The seal ring spans the die, whose size is read from the DEF. The kit's
+# Activ fill does not finish on a die of this size, so the kit fills metal
+# alone and flow/fill.py adds the Activ fill and a denser metal pass.
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(STAMPS)/gds.sha
 	LEFS="$(KIT_LEFS)" GDS_FILES="$(KIT_GDS)" $(KLAYOUT) -r flow/gds.py \
 	    -rd source=$(BUILD)/6_final.def -rd output=$(BUILD)/6_1_merged.gds -rd top=$(DESIGN) \
@@ -119,8 +121,10 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(STAMPS)/gds.sha
 	die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000; exit}' $(BUILD)/6_final.def); \
 	$(KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(BUILD)/6_1_merged.gds \
 	    -rd output=$(BUILD)/6_2_sealed.gds -rd width=$$die -rd height=$$die >> $(LOGS)/6_gds.log 2>&1
-	$(KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(BUILD)/6_final.gds -rd no_activ \
+	$(KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(BUILD)/6_3_kit_fill.gds -rd no_activ \
 	    $(BUILD)/6_2_sealed.gds >> $(LOGS)/6_gds.log 2>&1
+	$(KLAYOUT) -r flow/fill.py -rd input=$(BUILD)/6_3_kit_fill.gds -rd output=$(BUILD)/6_final.gds \
+	    >> $(LOGS)/6_gds.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Hand-off views
