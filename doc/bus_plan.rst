@@ -55,18 +55,18 @@ with 5% OCV, and slew the worst transition on a bus pin there.
 ==========  ============  ================  ========  =========  ==========  =========
 Bus         Length (um)   Layers            Stations  Repeaters  Slack (ns)  Slew (ns)
 ==========  ============  ================  ========  =========  ==========  =========
-Link 0      1,003         Metal1-Metal5     1         24         6.099       1.077
-Link 1      971           Metal1-TopMetal1  1         11         4.439       2.067
-Link 2      1,125         Metal1-Metal5     1         26         7.040       1.675
-Link 3      1,185         Metal1-TopMetal1  1         14         6.216       1.499
-Event       2,077         Metal1-TopMetal1  1         44         4.224       2.717
-Gather      2,280         Metal1-TopMetal1  2         0          7.108       1.693
+Link 0      1,003         Metal1-Metal5     1         24         6.099       1.078
+Link 1      971           Metal1-TopMetal1  1         11         4.793       1.651
+Link 2      1,125         Metal1-Metal5     1         26         7.212       1.263
+Link 3      1,186         Metal1-TopMetal1  1         14         6.181       1.623
+Event       2,077         Metal1-TopMetal1  1         44         4.229       2.760
+Gather      2,283         Metal1-TopMetal1  2         0          6.856       1.362
 ==========  ============  ================  ========  =========  ==========  =========
 
 Every bus has its planned stations and meets setup with more than 4 ns to
-spare, in the run signoff_first on the frozen RTL. The links run 971 to
-1,185 um against the planned 300 and 1,300 um. The routed length sums both
+spare, in the run signoff_second on the frozen RTL. The links run 971 to
+1,186 um against the planned 300 and 1,300 um. The routed length sums both
 segments, from the receiver registers to the word register and from there
 to the write port. The event bus runs 2,077 um against 1,900 um and carries
-the worst slew, 2.717 ns, over the 2.51 ns limit of the slow Liberty, so it
+the worst slew, 2.760 ns, over the 2.51 ns limit of the slow Liberty, so it
 is the first candidate for a repeater plan of its own.
