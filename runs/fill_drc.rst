@@ -23,16 +23,16 @@ kit's fill leaves. The second pass places boxes 1.0 um wide and 4.4, 2.0 and
 um from the kit's fill. On Metal1 it starts with 2.4 x 4.0 um boxes between
 the rails of the filler rows. The areas it added are listed below.
 
-========  ==========  ===========
-Layer     Added (mm2) Of the die
-========  ==========  ===========
-Activ     0.811       7.32%
-Metal1    1.653       14.92%
-Metal2    0.567       5.12%
-Metal3    0.638       5.76%
-Metal4    0.583       5.26%
-Metal5    0.811       7.32%
-========  ==========  ===========
+========  ============  ===========
+Layer     Added (mm2)   Of the die
+========  ============  ===========
+Activ     0.811         7.32%
+Metal1    1.653         14.92%
+Metal2    0.567         5.12%
+Metal3    0.638         5.76%
+Metal4    0.583         5.26%
+Metal5    0.811         7.32%
+========  ============  ===========
 
 3. Result
 =========

@@ -9,17 +9,19 @@ Each run that decided something has its own record beside this table.
 Setup slack is at the slow corner with 5% OCV and 0.3 ns uncertainty, hold
 slack at the fast corner. Before the clock tree every clock is ideal.
 
-=============  =============  ========  ========  =========  ========  =====  ==========  ===============
-Run            Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)  Record
-=============  =============  ========  ========  =========  ========  =====  ==========  ===============
-place_first    3_5_place_dp   -1.146    -3.154    -0.662     not run   n/a    2,875,805   place_first.rst
-place_core     3_5_place_dp   -1.355    -52.266   -0.661     not run   n/a    3,381,296   place_core.rst
-place_repair   3_5_place_dp   +0.002    0.000     -0.660     not run   n/a    3,403,869   place_repair.rst
-cts_first      4_3_cts        -0.081    -0.081    +0.024     not run   n/a    3,492,393   cts_first.rst
-route_first    6_final GDS    -0.547    -10.11    -0.065     0         0      3,493,132   route_first.rst
-signoff_first  sign-off       -0.137    -0.935    +0.005     0         0      3,530,027   signoff_first.rst
-drc_main       drc            -0.137    -0.935    +0.005     0         34     3,530,027   drc_main.rst
-=============  =============  ========  ========  =========  ========  =====  ==========  ===============
+==============  =============  ========  ========  =========  ========  =====  ==========  ===============
+Run             Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)  Record
+==============  =============  ========  ========  =========  ========  =====  ==========  ===============
+place_first     3_5_place_dp   -1.146    -3.154    -0.662     not run   n/a    2,875,805   place_first.rst
+place_core      3_5_place_dp   -1.355    -52.266   -0.661     not run   n/a    3,381,296   place_core.rst
+place_repair    3_5_place_dp   +0.002    0.000     -0.660     not run   n/a    3,403,869   place_repair.rst
+cts_first       4_3_cts        -0.081    -0.081    +0.024     not run   n/a    3,492,393   cts_first.rst
+route_first     6_final GDS    -0.547    -10.11    -0.065     0         0      3,493,132   route_first.rst
+signoff_first   sign-off       -0.137    -0.935    +0.005     0         0      3,530,027   signoff_first.rst
+drc_main        drc            -0.137    -0.935    +0.005     0         34     3,530,027   drc_main.rst
+signoff_second  sign-off       -0.032    -0.033    -0.235     0         34     3,538,619   signoff_second.rst
+fill_drc        drc            n/a       n/a       n/a        n/a       0      3,530,027   fill_drc.rst
+==============  =============  ========  ========  =========  ========  =====  ==========  ===============
 
 The area is the placed standard cells and SRAMs. The first run used a
 stand-in core, the others the full RTL. WNS and TNS cover every group,
@@ -30,4 +32,7 @@ and the DRC count is the detailed router's own, since the kit's deck has
 not been run. From route_first on, setup and hold are the worst of the
 views' one-corner sessions with extracted parasitics. In signoff_first
 they are the sign-off command's, from a clean checkout, where function
-hold passed at every corner and shift hold did not.
+hold passed at every corner and shift hold did not. In signoff_second the
+worst setup is the rdo_valid output, since every register path met setup,
+and the worst hold is in shift. fill_drc ran only the drc check on the
+signoff_first  database with the own fill.

@@ -10,7 +10,7 @@ clears the histogram one 32 KiB frame at a time over an 8-bit output port and
 configures the chip over a daisy-chained register ring. The chip is built
 flat in IHP SG13G2 at 100 MHz, with 12 SRAM macros and a 96-pad ring.
 
-![Final layout](runs/signoff_first.png)
+![Final layout](runs/signoff_second.png)
 
 ## Status
 
@@ -23,16 +23,19 @@ utilization, with the measured growth of 1.47 to the routed cells and the
 at 3,329 x 3,329 um (design specification, section 4.1). Later RTL changes
 need a reason from a report, a review or a failing test.
 
-The design is not signed off. One `make signoff` from a clean checkout of
-the frozen RTL (commit 6790bf1) built the routed database and a sealed,
-metal-filled GDS and ran the sign-off command in every mode and corner.
-Twenty-three checks passed, among them the bench, gate-level simulation,
-coverage, mutants, equivalence, crossings, routing, antennas, power, IR drop
-and LVS. The misses, listed with their figures and causes in signoff/pending
-and in the signoff_first run record, are small setup and hold misses, port
-skew and clock slew at a few registers, six electrical pins, the density
-rules (no Activ fill yet, and the core centre under the metal coverage), the
-idle power on the final netlist and the bus plan's routed table.
+The design is not signed off. The latest `make signoff` from a clean checkout
+(commit d00ef49, run signoff_second) built the routed database and a sealed,
+metal-filled GDS in 1 h 38 min and ran the sign-off command in every mode and
+corner. Function setup and hold, the port skew of the core clock and the
+antenna, routing, IR drop, equivalence, crossings, bench, gate-level
+simulation, coverage and mutant checks passed. The misses, listed with their
+figures and causes in signoff/pending and in the signoff_second run record,
+are rdo_valid output setup by 0.032 ns, shift hold behind the link data
+inputs (3 to 14 endpoints by corner), link 3 port skew, clock slew at 14 event bus registers, four slew
+and five capacitance pins, and the idle power on the final netlist. The own
+Activ and dense metal fill (commit 1cd8d40) came after that run. With it,
+the sign-off DRC of the signoff_first database found no marker in the 591
+rules of the kit's main and density decks (run fill_drc).
 
 ## Targets and results
 
@@ -42,19 +45,19 @@ the run that made it and its commit.
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
 | Logic cells | about 31,000 (limit 62,000) | 34,717 | frozen synthesis, 5570aae | 12% over the estimate, within the limit |
-| Core utilization | 52% | 51.93% | signoff_first, d8272b9 | met |
+| Core utilization | 52% | 52.05% | signoff_second, d00ef49 | met |
 | Throughput | 1000 events per kcycle | 1000.00 | chip bench test=workload, 4f4b5b8; signoff_first | met |
-| Update latency | at most 8 core cycles | 6 on every bank | scripts/update_latency.sh, signoff_first | met |
-| Idle power | at most 15% of full load | 18.6% (idle 5.322 mW, full load 28.690 mW, final netlist) | scripts/idle_power.sh, signoff_first, 249952a | open: the clock trees take 2.63 mW of idle |
-| Setup, slow corner, OCV | no negative slack | -0.137 ns (11 endpoints); rdo_valid output -0.063 ns | signoff_first | open |
-| Hold, slow and fast | no negative slack | function met; shift -0.338 ns (scan_in) | signoff_first | open |
-| Static IR drop | at most 3% per rail | 0.41% (VDD) | signoff_first | met |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 10 of 10 runs; 100%, 99.3%; 28 of 30, 15 of 20 | signoff_first | met |
-| Equivalence, crossings, LVS | pass | pass | signoff_first | met |
-| DRC with density | no marker | main deck: none; density: 34 markers in 7 rules (Activ 33.16%, Metal2 34.97%, core-centre windows); extra rules not run | drc_main on the signoff_first GDS | open |
-| Scan | eight chains shift | 8 of 8 chains, 8,790 flip-flops | scripts/scan_shift.sh, signoff_first | met |
-| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | no gap under 5 um in 61,560 lines | scripts/check_tm2_spacing.py, signoff_first | met |
-| Bus plan against the routed database | matches | 17 differences; every bus at its stations, worst slack +4.224 ns | scripts/check_bus_plan.tcl, signoff_first | open: the plan's table holds the first routed run |
+| Update latency | at most 8 core cycles | 6 on every bank | scripts/update_latency.sh, signoff_second | met |
+| Idle power | at most 15% of full load | 18.8% (idle 5.430 mW, full load 28.940 mW, final netlist) | scripts/idle_power.sh, signoff_second, d00ef49 | open: the clock trees take most of the difference |
+| Setup, slow corner, OCV | no negative slack | every register path met; rdo_valid output -0.032 ns | signoff_second | open |
+| Hold, slow and fast | no negative slack | function met; shift -0.235 ns (link 1 data input) | signoff_second | open |
+| Static IR drop | at most 3% per rail | 0.41% (VDD), 0.19% (VSS) | signoff_second | met |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 10 of 10 runs; 100%, 99.3%; 28 of 30, 15 of 20 | signoff_second | met |
+| Equivalence, crossings, LVS | pass | pass | signoff_second | met |
+| DRC with density | no marker | none in 591 rules with the own fill (Activ 40.48%, Metal2 40.09%); extra rules not run | fill_drc, 1cd8d40 on the signoff_first GDS; signoff_second predates the fill (34 density markers) | met on fill_drc, not yet in a clean run |
+| Scan | eight chains shift | 8 of 8 chains, 8,790 flip-flops | scripts/scan_shift.sh, signoff_second | met |
+| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | no gap under 5 um in 61,560 lines | scripts/check_tm2_spacing.py, signoff_second | met |
+| Bus plan against the routed database | matches | every bus at its stations, worst slack +4.229 ns; table taken from this run | scripts/check_bus_plan.tcl, signoff_second | met once the table was renewed |
 
 ## Use
 
@@ -71,11 +74,11 @@ scan check. Other targets:
 |---|---|
 | `make synth` | synthesized netlist with clock gates |
 | `make place` | floorplan, pad ring, scan, macros, power grid, placement |
-| `make cts`, `make route` | clock trees with repair, global and detailed routing |
-| `make gds` | GDS with the kit's cells, seal ring and metal fill |
+| `make cts`, `make route`, `make eco` | clock trees with repair, global and detailed routing, extraction and the ECO round on the extracted routes |
+| `make gds` | GDS with the kit's cells, seal ring, the kit's metal fill and the own Activ and metal fill |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make checks` | the project's own checks (scan shift, four-state reset, idle power, update latency, TopMetal2 spacing, utilization, bus plan) |
-| `make signoff` | everything above from a clean clone, then the sign-off command and the own checks |
+| `make signoff` | everything above from a clean clone, then the sign-off command and the own checks (`SIGNOFF_ARGS=--record` writes runs/signoff.csv in the clone) |
 | `make model` | the two Murphi models (needs the rumur package) |
 | `make bench` | the chip testbench through sign-off |
 
