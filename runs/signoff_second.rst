@@ -198,6 +198,7 @@ that database's netlist. The trial was not kept.
 The kit's extra DRC rules were not run (``decks.extra_rules = false``).
 The GDS of this run carries the kit's metal fill alone, since the own fill
 landed after the clone. ``make signoff`` ran ``make checks`` again after the
-sign-off command, and its figures matched the run beside it where they had
-ended when this record was written. The idle power stays over its limit
+sign-off command, with the same figures as the run beside it (2 failed:
+the bus plan against the old table, and the idle power), so ``make
+signoff`` ended with an error, as its verdict requires. The idle power stays over its limit
 (18.8%), and no flow change in this run addresses it.
