@@ -55,4 +55,7 @@ signoff/pending had nothing left under them. Those rows were then removed.
 
 LVS was not run on the filled GDS, and the extra rules were not run. No
 clean ``make signoff`` has yet built the GDS with this fill. signoff_second
-was cloned from d00ef49, before it.
+was cloned from d00ef49, before it. ``make gds`` at commit 4da3d09 on the
+signoff_second database then ran the new rule through in 21 min (the fill
+took 535 s and added the same areas within 0.01 mm2), but drc was not run on
+that GDS.
