@@ -20,7 +20,7 @@ SDC_FILES   := flow/$(DESIGN).func.sdc flow/$(DESIGN).shift.sdc
 FLOW_COMMON := flow/setup.tcl flow/lib.tcl
 
 .PHONY: all synth floorplan place cts route eco gds views checks signoff signoff-here \
-        ci-flow check-floorplan model bench ci clean FORCE
+        ci-flow check-floorplan pad-list model bench ci clean FORCE
 
 all: views
 
@@ -134,6 +134,12 @@ $(BUILD)/views/$(DESIGN).slow.lib: $(BUILD)/6_final.gds $(STAMPS)/views.sha
 	for corner in typ fast slow; do \
 	    CORNER=$$corner $(OPENROAD) flow/views.tcl -log $(LOGS)/7_views_$$corner.log > /dev/null || exit 1; \
 	done
+
+# The pad list in the integration notes is generated from the final
+# database. DB=FILE takes another one.
+pad-list:
+	@mkdir -p $(LOGS)
+	DOC=doc/integration.rst $(OPENROAD) scripts/pad_list.tcl -log $(LOGS)/pad_list.log
 
 # ----------------------------------------------------------------------------
 # Own sign-off checks

@@ -259,6 +259,117 @@ foreach side {west east north south} {
 }
 
 # ----------------------------------------------------------------------------
+# Pad list
+# ----------------------------------------------------------------------------
+
+# Every pad must sit where the committed pad list of the integration notes
+# puts it, with the same cell and net, and the list must hold no other pad.
+# PAD_LIST=FILE checks another copy of the list.
+set pad_list  [expr {[info exists ::env(PAD_LIST)] ? $::env(PAD_LIST) : "doc/integration.rst"}]
+set tolerance 1.0
+array set bonded_pin {
+    sg13g2_IOPadVdd   vdd
+    sg13g2_IOPadVss   vss
+    sg13g2_IOPadIOVdd iovdd
+    sg13g2_IOPadIOVss iovss
+}
+
+set rows {}
+if {![file readable $pad_list]} {
+    fail "pad list $pad_list cannot be read"
+} else {
+    set channel [open $pad_list]
+    set lines [split [read -nonewline $channel] \n]
+    close $channel
+    set first [lsearch -glob $lines ".. pad list: *"]
+    set last  [lsearch -exact $lines ".. end of pad list"]
+    if {$first < 0 || $last < $first} {
+        fail "$pad_list has no pad list markers"
+        set lines {}
+    } else {
+        set lines [lrange $lines [expr {$first + 1}] [expr {$last - 1}]]
+    }
+
+    # Columns are the spans of the first rule line, as in RST.
+    set rules [lsearch -all -regexp $lines {^=+( +=+)*$}]
+    if {[llength $lines] && [llength $rules] != 3} {
+        fail "pad list table has [llength $rules] rule lines, not 3"
+    } elseif {[llength $lines]} {
+        set spans [regexp -all -inline -indices {=+} [lindex $lines [lindex $rules 0]]]
+        set header [lrange $lines [expr {[lindex $rules 0] + 1}] [expr {[lindex $rules 1] - 1}]]
+        set expected_header {Side No. {X (um)} {Y (um)} Cell Net}
+        set names {}
+        foreach span $spans {
+            lappend names [string trim [string range [lindex $header 0] {*}$span]]
+        }
+        if {[llength $header] != 1 || [lrange $names 0 5] ne $expected_header} {
+            fail "pad list header reads '$names', not starting with '$expected_header'"
+        }
+        for {set index [expr {[lindex $rules 1] + 1}]} {$index < [lindex $rules 2]} {incr index} {
+            set line [lindex $lines $index]
+            set fields {}
+            set covered [string repeat " " [string length $line]]
+            foreach span $spans {
+                lappend fields [string trim [string range $line {*}$span]]
+                lassign $span from to
+                set covered [string replace $covered $from $to [string range $line $from $to]]
+            }
+            lassign $fields side number x y cell net
+            if {$covered ne $line || $side ni {west east north south} || ![string is integer -strict $number]
+                    || ![string is double -strict $x] || ![string is double -strict $y] || $cell eq "" || $net eq ""} {
+                fail "pad list line cannot be read: '$line'"
+                continue
+            }
+            lappend rows [list $side $x $y $cell $net]
+        }
+    }
+}
+result pad_list_rows [llength $rows]
+if {[llength $rows] != 4 * $pads_per_side} {
+    fail "pad list holds [llength $rows] pads, not [expr {4 * $pads_per_side}]"
+}
+
+set placed_pads {}
+foreach inst [masters_like sg13g2_IOPad*] {
+    set master [[$inst getMaster] getName]
+    set pin [expr {[info exists bonded_pin($master)] ? $bonded_pin($master) : "pad"}]
+    set iterm [$inst findITerm $pin]
+    set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+    set box [$inst getBBox]
+    set x [expr {[um [expr {([$box xMin] + [$box xMax]) / 2 - [$die xMin]}]]}]
+    set y [expr {[um [expr {([$box yMin] + [$box yMax]) / 2 - [$die yMin]}]]}]
+    lappend placed_pads [list [side_of $inst] $x $y $master $net [$inst getName]]
+}
+
+set pad_faults 0
+foreach row $rows {
+    lassign $row side x y cell net
+    set found ""
+    foreach placed $placed_pads {
+        if {abs([lindex $placed 1] - $x) <= $tolerance && abs([lindex $placed 2] - $y) <= $tolerance} {
+            set found $placed
+        }
+    }
+    if {$found eq ""} {
+        incr pad_faults
+        fail "pad list puts $net ($cell) at ($x, $y) on the $side side, where no pad is placed"
+        continue
+    }
+    set matched([lindex $found 5]) 1
+    if {[lrange $found 3 4] ne [list $cell $net] || [lindex $found 0] ne $side} {
+        incr pad_faults
+        fail "pad at ($x, $y) is [lindex $found 4] ([lindex $found 3], [lindex $found 0]), the pad list says $net ($cell, $side)"
+    }
+}
+foreach placed $placed_pads {
+    if {[llength $rows] && ![info exists matched([lindex $placed 5])]} {
+        incr pad_faults
+        fail "pad [lindex $placed 5] ([lindex $placed 4]) at ([format %.1f [lindex $placed 1]], [format %.1f [lindex $placed 2]]) is not in the pad list"
+    }
+}
+result pad_list_faults $pad_faults
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
