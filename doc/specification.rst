@@ -52,24 +52,73 @@ through the bank field and out at the north pads:
 2.1 Units
 ---------
 
-The units and their planned sizes are listed below. The cell counts are the
-plan's estimates and will be replaced by the synthesized counts at RTL freeze.
+The units are listed below with the size that the plan gave them and the
+size that synthesis measured on the frozen RTL (commit 5570aae, unchanged in
+run signoff_second). Cells are logic cells mapped to the slow-corner library,
+flip-flops and clock gates included, with buffers, ties, pads and SRAMs left
+aside. The flow synthesizes the chip flat, which gives 34,717 cells and 8,790
+flip-flops. The units were measured with the same synthesis steps but with
+every unit kept as a module of its own (scripts/unit_sizes.tcl, run
+unit_sizes). Their sum is 35,283 cells and 8,950 flip-flops, because no
+optimization crosses a unit boundary there. A wrapper is counted in the unit
+that holds it.
 
-=====================  ===========  ======================================  ========  ======
-Unit                   Domain       Function                                Memories  Cells
-=====================  ===========  ======================================  ========  ======
-hsu_link_rx x4         linkN        capture, word check, time mark                    2,400
-hsu_anode_fifo x4      linkN, core  four queues, head buffers, snapshot     256x32    3,600
-hsu_sync_queue         link0, core  SYNC lane, 32 entries with loss marker            500
-hsu_merge              core         link nodes, final node, R, set-aside              3,000
-hsu_combiner           core         window, clusters, centroid, sync ref              5,800
-hsu_binner             core         bin from sync reference, E0                       500
-hsu_event_bus          core         station E1, four channel copies                   300
-hsu_bank x8            core         read-modify-write, forwarding, clear    1024x32   9,600
-hsu_readout            core         frame sequencer, gather, serializer               1,800
-hsu_ring, hsu_status   ring, core   register ring, counters, interrupt                2,600
-wrappers and ties      all          SRAM, clock, reset and sync wrappers              900
-=====================  ===========  ======================================  ========  ======
+=====================  ===========  ======================================  ========  ======  ======  ==========
+Unit                   Domain       Function                                Memories  Plan    Cells   Flip-flops
+=====================  ===========  ======================================  ========  ======  ======  ==========
+hsu_link_rx x4         linkN        capture, word check, time mark                    2,400   1,813   689
+hsu_anode_fifo x4      linkN, core  four queues, head buffers, snapshot     256x32    3,600   7,616   2,696
+hsu_sync_queue         link0, core  SYNC lane, 32 entries with loss marker            500     1,134   634
+hsu_merge              core         link nodes, final node, R, set-aside              3,000   10,863  725
+hsu_combiner           core         window, clusters, centroid, sync ref              5,800   4,143   712
+hsu_binner             core         bin from sync reference, E0                       500     298     17
+hsu_event_bus          core         station E1, four channel copies                   300     79      60
+hsu_bank x8            core         read-modify-write, forwarding, clear    1024x32   9,600   4,714   1,696
+hsu_readout            core         frame sequencer, gather, serializer               1,800   1,255   843
+hsu_ring, hsu_status   ring, core   register ring, counters, interrupt                2,600   3,315   863
+wrappers and ties      all          reset, clock and strobe wrappers of               900     53      15
+                                    hsu_core
+Total                                                                                 31,000  35,283  8,950
+=====================  ===========  ======================================  ========  ======  ======  ==========
+
+The flat count lies 12% above the plan's total. The units that differ from
+their plan by more than a third are listed below with the cause.
+
+=====================  ========  ==================================================================
+Unit                   Measured  Cause
+                       / plan
+=====================  ========  ==================================================================
+hsu_merge              3.6       Every head of the 16 queues is compared with R (late), with its
+                                 own link's mark (wrap) and with the stale limit, beside the
+                                 earliest-of-four select of each link node. The set-aside and join
+                                 rules that the merge model added need a watchdog per link with the
+                                 join window. Kept apart, the four link nodes measured 1,637 cells
+                                 each, the four watchdogs 526 each, the SYNC lane node 579 and the
+                                 final node with its bounds and tie order 1,938. The plan counted
+                                 one compare tree per node.
+hsu_sync_queue         2.3       Eight entries cover less than the backlog that the queues allow
+                                 (design review results, section 2), so the SYNC lane holds 32
+                                 entries of 18 bits in flip-flops, the last free one for a loss
+                                 marker.
+hsu_anode_fifo x4      2.1       Each FIFO holds three-entry head buffers of 26 bits for its four
+                                 queues (312 flip-flops) and the snapshot of mark, write pointers
+                                 and counts on both sides of its crossing. For the idle power the
+                                 snapshot is split into parts that load only when they differ,
+                                 which adds a compare per part (about 400 cells per FIFO, run
+                                 idle_power).
+hsu_bank x8            0.49      The forwarding match is decided at U2 into four select bits, so W
+                                 holds a four-way select and one 16-bit saturating increment on the
+                                 half that bin[0] selects. A bank measured 589 cells against 1,200
+                                 planned.
+hsu_event_bus          0.26      E1 is four 15-bit registers and their clock gates. The repeaters
+                                 that the plan counted here are placed by the flow after synthesis.
+hsu_combiner           0.71      WINDOW_DEPTH is 6, not the planned 8 (run window_depth).
+wrappers and ties      0.06      The wrappers inside units are counted with their unit, and the
+                                 SRAM BIST and mask ties fall under the ties that the count leaves
+                                 aside. What remains is the reset synchronizers, clock
+                                 multiplexers, strobe synchronizer, rdo_clk gate and two output
+                                 registers of hsu_core.
+=====================  ========  ==================================================================
 
 2.2 Merge
 ---------
