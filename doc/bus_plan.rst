@@ -15,7 +15,7 @@ through are given in the design specification, section 4.2.
 The planned figures are derived from the floorplan. Lengths are Manhattan
 distances from the driving register to the farthest load, summed over the
 segments. They are estimates until the routed database gives the figures of
-section 2.
+section 3.
 
 ==========  =====  =======  ==================================  ============  ==============  ========
 Bus         Bits   Clock    From, to                            Length (um)   Layers          Stations
@@ -38,19 +38,106 @@ the FIFO channel. The event bus runs up the spine to station E1, which has
 one copy for each of the four pin channels, and then across to the channel.
 The gather runs from the channels to the spine and up to the readout at the
 top, through two stations. Where a bus must cross a bank, it uses Metal5 or
-TopMetal1 between the power stripes. Repeaters are left to the flow's repair
-and are counted from the routed database.
+TopMetal1 between the power stripes. Repeaters are planned in section 2 and
+placed by the flow right after global placement.
 
-2. Routed figures
+2. Repeaters
+============
+
+2.1 Slew target
+---------------
+
+Every pin of a long bus must switch within 0.6 ns at the slow corner. The
+slow Liberty allows 2.51 ns, but its input slew index steps from 0.33 to
+0.64 ns and then to 1.26 ns, so a slew above 0.64 ns is read from a coarse
+table. A receiving buffer also gains about 0.35 ns of delay for every ns of
+input slew. The repeaters are spaced for 0.4 ns under the worst wire load,
+and the remaining 0.2 ns covers routed detours (the event bus ran 9% over
+its plan in the run signoff_second) and the difference between the
+placement estimate and extraction.
+
+2.2 Wire and cells
+------------------
+
+Metal2 to Metal5 are 0.2 um wide at 0.103 ohm per square, which gives
+0.52 ohm/um. The extraction rules give Metal3 between Metal2 and Metal4,
+with neighbours at the 0.21 um minimum spacing on both sides, 2 x 0.114
+fF/um of coupling and 0.027 fF/um to the layers, or 0.255 fF/um. Sign-off
+scales capacitance by 1.12 at the slow corner, so 0.29 fF/um is used.
+TopMetal1 has 0.011 ohm/um and about 0.18 fF/um.
+
+The slew at the far end of a run of length L is taken as the square root of
+s_d^2 + s_w^2. Here s_d is the driver's output transition from the slow
+Liberty at the load C = 0.29 fF/um x L + C_in, and s_w = ln 9 x (r c L^2 / 2
++ r L C_in) is the slew that the wire adds. The table below gives the
+result for the buffers, each driving the input of the next.
+
+=============  =========  ===========  =======  =======  =======  ==============
+Cell           C_in (fF)  ns per pF    600 um   800 um   1000 um  Run for 0.4 ns
+=============  =========  ===========  =======  =======  =======  ==============
+sg13g2_buf_4   3.5        1.54         0.30     0.40     0.51     790 um
+sg13g2_buf_8   8.0        0.78         0.17     0.23     0.31     1,230 um
+sg13g2_buf_16  15.9       0.39         0.13     0.17     0.23     1,400 um
+=============  =========  ===========  =======  =======  =======  ==============
+
+A drive-1 scan flip-flop (about 6.2 ns per pF) reaches 0.27 ns over 100 um
+and 0.81 ns over 400 um, so a bus register drives only what lies within
+100 um of it. The wire resistance adds little below about 800 um, and the
+slew is set by the driver.
+
+2.3 Plan
+--------
+
+Each bus net gets a chain of repeaters for every group of loads that lies
+more than 100 um from its driver, a group being all loads within 150 um of
+the farthest one left. The first repeater of a chain is placed beside the
+driving register, and the others split the Manhattan path into equal runs
+no longer than the spacing. Of the two L-shaped paths, the one with less
+length over the SRAMs is taken, so the vertical run of an event or gather
+net lies in the spine or the receiver strip and the horizontal run in a
+channel. A register with more than four loads within 100 um gets one more
+repeater beside it for those loads. The longest run from a repeater to a
+load is then the spacing plus 150 um, which is 750 um for sg13g2_buf_4 and
+0.38 ns by the table above.
+
+The repeaters of each bus are listed below. The event bus uses sg13g2_buf_8
+because it carries the bank address, whose read takes most of the period,
+and the larger cell needs fewer stages over its 1.9 mm. The gather and the
+links have more bits and time to spare, so sg13g2_buf_4 serves them.
+
+==========  =============  ============  =================  ===========
+Bus         Cell           Spacing (um)  Run layers         Target (ns)
+==========  =============  ============  =================  ===========
+Link 0      sg13g2_buf_4   600           Metal3, Metal4     0.6
+Link 1      sg13g2_buf_4   600           Metal3, Metal4     0.6
+Link 2      sg13g2_buf_4   600           Metal3, Metal4     0.6
+Link 3      sg13g2_buf_4   600           Metal3, Metal4     0.6
+Event       sg13g2_buf_8   800           Metal4, Metal5     0.6
+Gather      sg13g2_buf_4   600           Metal4, Metal5     0.6
+==========  =============  ============  =================  ===========
+
+The vertical runs belong on Metal4 and the horizontal runs on Metal3 or
+Metal5, and Metal5 or TopMetal1 where a run crosses a bank. The installed
+OpenROAD has no routing layer range for a single net (only the global
+signal and clock ranges and non-default width and spacing rules), so the
+bus nets route within the flow's Metal2 to TopMetal1 range, and section 3
+reports the layers that they take. The repeaters are named
+bus_repeater_BUS_N and marked dont_touch, so that later repair neither
+removes nor resizes them. Their nets stay free for the buffers of
+repair_design and the delay cells of hold repair.
+
+3. Routed figures
 =================
 
 The routed figures below are read from the final database and its
 slow-corner parasitics by the project's bus plan check, which compares them
 with this table. Lengths are Manhattan distances from each station to the
 farthest load of the next, summed over the segments. Layers are those of the
-routed wires. Repeaters are the buffers and inverters that the flow's repair
-placed on the bus paths. Slack is the worst setup slack at the slow corner
-with 5% OCV, and slew the worst transition on a bus pin there.
+routed wires. Repeaters are the buffers and inverters on the bus paths, the
+planned ones of section 2 and those of the flow's repair. Slack is the worst
+setup slack at the slow corner with 5% OCV, and slew the worst transition on
+a bus pin there. The figures below come from the run signoff_second, before
+the repeater plan of section 2, so its routed slews exceed the target.
 
 ==========  ============  ================  ========  =========  ==========  =========
 Bus         Length (um)   Layers            Stations  Repeaters  Slack (ns)  Slew (ns)
@@ -69,4 +156,4 @@ spare, in the run signoff_second on the frozen RTL. The links run 971 to
 segments, from the receiver registers to the word register and from there
 to the write port. The event bus runs 2,077 um against 1,900 um and carries
 the worst slew, 2.760 ns, over the 2.51 ns limit of the slow Liberty, so it
-is the first candidate for a repeater plan of its own.
+is the first candidate for the repeater plan of section 2.

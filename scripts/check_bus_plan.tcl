@@ -137,6 +137,13 @@ proc net_layers {iterm} {
 
 set layer_order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 
+# Planned repeaters by bus and index, with their cells
+foreach inst [$block getInsts] {
+    if {[regexp {^bus_repeater_(.*)$} [$inst getName] -> name]} {
+        set repeater_cell($name) [[$inst getMaster] getName]
+    }
+}
+
 foreach bus {link0 link1 link2 link3 event gather} {
     set length 0.0
     set slack 1e9
@@ -213,10 +220,13 @@ foreach bus {link0 link1 link2 link3 event gather} {
 # Plan
 # ----------------------------------------------------------------------------
 
-# Section 1 of the plan gives each bus its stations, section 2 the routed
-# figures: length, layers, stations, repeaters, slack and slew. The routed
-# stations must be the planned ones. The routed figures must agree with the
-# database, lengths within 5%, slack and slew within 20 ps, the rest exactly.
+# Section 1 of the plan gives each bus its stations, section 2 its repeater
+# cell and slew target, section 3 the routed figures: length, layers,
+# stations, repeaters, slack and slew. The routed stations must be the
+# planned ones. Every bus must hold its planned repeaters (bus_repeater_BUS_N)
+# in the planned cell, and its worst slew must meet the target. The routed
+# figures must agree with the database, lengths within 5%, slack and slew
+# within 20 ps, the rest exactly.
 set label(link0)  "Link 0"
 set label(link1)  "Link 1"
 set label(link2)  "Link 2"
@@ -239,12 +249,16 @@ if {![file exists $plan]} {
     set channel [open $plan]
     set text [read $channel]
     close $channel
-    set split [string first "2. Routed figures" $text]
-    if {$split < 0} {
+    set repeated [string first "2. Repeaters" $text]
+    set split [string first "3. Routed figures" $text]
+    if {$repeated < 0 || $split < $repeated} {
+        lappend failures "no repeater plan before the routed figures in $plan"
+        set repeated [string length $text]
         set split [string length $text]
     }
-    set planned [split [string range $text 0 $split] "\n"]
-    set routed  [split [string range $text $split end] "\n"]
+    set planned   [split [string range $text 0 $repeated] "\n"]
+    set repeaters [split [string range $text $repeated $split] "\n"]
+    set routed    [split [string range $text $split end] "\n"]
     foreach bus {link0 link1 link2 link3 event gather} {
         lassign $measured($bus) routed_length routed_used routed_stations routed_count routed_slack routed_slew
 
@@ -253,6 +267,30 @@ if {![file exists $plan]} {
             lappend failures "$bus: no planned row in $plan"
         } elseif {[lindex $row end] != $routed_stations} {
             lappend failures "$bus: planned with [lindex $row end] stations, routed with $routed_stations"
+        }
+
+        set row [plan_row $repeaters $bus]
+        if {$row eq ""} {
+            lappend failures "$bus: no repeater plan in $plan"
+        } else {
+            set cell   [lindex $row 0]
+            set target [lindex $row end]
+            set placed [lsearch -all -inline -glob [array names repeater_cell] "${bus}_*"]
+            if {![llength $placed]} {
+                lappend failures "$bus: no planned repeater in the database"
+            }
+            set other 0
+            foreach name $placed {
+                if {$repeater_cell($name) ne $cell} {
+                    incr other
+                }
+            }
+            if {$other} {
+                lappend failures "$bus: $other of [llength $placed] repeaters are not the planned $cell"
+            }
+            if {$routed_slew > $target} {
+                lappend failures "$bus: worst slew $routed_slew ns over the target of $target ns"
+            }
         }
 
         set row [plan_row $routed $bus]
