@@ -159,9 +159,19 @@ joins, its waiting hits at or before R are dropped as late, because a hit of
 another link at R may already have left. When no link is live, R stands still,
 so a link whose mark has moved 2^17 LSB or more past R (after every link has
 been out for over 5.12 us) can't join: the host sees every link set aside in
-STATE and IRQ_STATUS, and writes CONTROL.arm low and high again, which
-restarts R at the earliest valid mark. The 64-cycle watch and the set-aside bits
-of STATE cover only links that have joined.
+STATE and IRQ_STATUS, and writes CONTROL.arm low and high again, after which
+the first link to advance restarts R (section 6). The 64-cycle watch and the
+set-aside bits of STATE cover only links that have joined.
+
+A link that returns from a clock stop may first send words that its TDC held
+through the stop. When the stop lasts nearly a whole number of wraps, their
+timestamps lie just after R modulo 2^18 although they are a wrap or more old.
+A returning link's time is expected to have moved on by 256 LSB for every core
+cycle since its last accepted mark, and a mark that lies more than 32 core
+cycles (8192 LSB) ahead of that time does not let the link join. Such held
+words wait, and they are dropped as late once the link joins on a current
+mark. Held words less than 32 core cycles ahead of that time can't be told
+from current ones, and whether they pass is free.
 
 While a link's queues hold no word, its mark reaches the merge at least once
 in every 16 cycles of its link clock, so the merge may see an advance of a
@@ -179,9 +189,8 @@ without an output slot and counted in DROPSn of their link:
 A SYNC that lies before R when it reaches the merge, which happens only when
 link 0 returns from set-aside, is taken as a loss marker at R.
 
-When acquisition is armed, R starts at the earliest of the valid marks and the
-hits already waiting in the merge's lane buffers. Once started,
-R keeps advancing while acquisition is disarmed, so clusters still close.
+Arming restarts R as section 6 describes. Once started, R keeps advancing
+while acquisition is disarmed, so clusters still close.
 
 3.2 Combiner
 ------------
@@ -360,9 +369,30 @@ link_reset set and a word on that link              the word is ignored
 
 While CONTROL.arm is low, HIT and SYNC words are discarded at the queues and
 counted, and the sync reference is invalid. Arming flushes the SYNC lane and
-the combiner window without events, starts R at the earliest valid mark, and
-events are counted only after the first SYNC that follows. Hits queued before
-disarming still pass the merge, and their events count as SYNCLESS.
+the combiner window without events, restarts R, and events are counted only
+after the first SYNC that follows. Hits queued before disarming still pass the
+merge, and their events count as SYNCLESS.
+
+R restarts at the earliest of the marks of the links in the merge and of the
+hits waiting for them in the merge's lane buffers. A link that is set aside
+when arming takes effect takes no part in this start, so neither its mark nor
+its waiting hits move R. What each link does at arming is listed below.
+
+=====================================  ===================  =========================================
+Link when arming takes effect          Part in the start    Afterwards
+=====================================  ===================  =========================================
+in the merge, not set aside            mark, waiting hits   stays in the merge
+set aside, another link in the merge   none                 joins by section 3.1 and drops its
+                                                            waiting hits at or before R as late
+set aside, no link in the merge        none                 see below
+no valid mark, disabled or in reset    none                 joins by section 3.1
+=====================================  ===================  =========================================
+
+When no link is in the merge at arming, R does not start until a link joins.
+The first link whose mark advances after arming joins on that mark, whatever R
+was before, and R starts at the earliest of that mark and the hits waiting for
+the link, so those hits pass the merge. Later links join by section 3.1. This
+is how re-arming recovers a chip whose links have all been set aside.
 
 7. Resets
 =========

@@ -324,11 +324,15 @@ class Chip:
             self.sync_lane.clear()
             self.sync_buffer.clear()
             self.clusters = []
+
+            # A set-aside link takes no part in the restart. With no link in the merge, R stays
+            # unset until the first link joins, and _join then takes any advanced mark.
             self.merge_time = self._start_time()
             self._publish(core_edge(self.cycle))
 
     def _start_time(self):
-        """Earliest of the live links' marks and of the hits waiting in their lane buffers."""
+        """Earliest of the marks of the links in the merge and of the hits waiting for them in their
+        lane buffers. A set-aside link's mark and waiting hits are left out. None with no link in the merge."""
         times = []
         for n in range(4):
             if self._live(n):
@@ -533,7 +537,16 @@ class Chip:
     def _join(self, n, now):
         """A link that is out joins on an advanced mark strictly after R and less than half a wrap after it.
         Its waiting hits at or before R are then dropped as late, and on link 0 a waiting SYNC before R
-        becomes a loss marker."""
+        becomes a loss marker.
+
+        While R is unset, as after an arming that found no link in the merge, the first link whose mark
+        advances joins at once, a set-aside one included. R then starts at the earliest of its mark and
+        its waiting hits, so those hits pass.
+
+        Times are unwrapped here, so words that a link held through a stop are judged by their true time
+        even when the stop lasted nearly a whole number of wraps. The chip decides the same from the
+        mark's lead over the time since the link's last mark, except within 32 core cycles of a whole
+        wrap, which the cases avoid."""
         if self.joined[n] and not self.set_aside[n]:
             return
         if self.link_in_reset[n] or not (self.control >> (4 + n)) & 1:
