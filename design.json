@@ -90,7 +90,9 @@
       "+test=hotcolumn",
       "+test=synclane",
       "+test=overflow",
-      "+test=ring"
+      "+test=ring",
+      "+test=wrapstop",
+      "+test=armaside"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1752,11 +1752,115 @@ def ctl_cycle_after(ctl, cycles):
 
 
 # ----------------------------------------------------------------------------
+# wrapstop: a link back after a stop of nearly one wrap with held hits
+# ----------------------------------------------------------------------------
+
+def wrapstop():
+    case = Case("wrapstop", limit_us=120)
+    ctl = case.control
+    randomizer = random.Random(23)
+    power_up(case, window=0, offset=0, shift=7)
+    start = 1400
+    idle_links(case, core_edge(start))
+    stop_cycles = 976
+
+    # links 0, 1 and 3 carry hits and SYNCs through the stop
+    slots = make_slots(case, start + stop_cycles + 500)
+    place_syncs(slots, 1, slots[0].count, 16)
+    fill_traffic(slots, randomizer, 1, slots[0].count, window=0, coincidence=0.0, hit_share=0.3,
+                 anodes=[a for a in range(16) if a >> 2 != 2])
+    for n in (0, 1, 3):
+        slots[n].emit()
+
+    # Link 2 stops on IDLE words, so nothing of it waits. After 976 cycles its time lies 48 cycles
+    # short of a whole wrap past its last mark, so the three hits that the TDC held through the
+    # stop lie ahead of the current time modulo 2^18 by more than any mark lag, while they are a
+    # wrap old.
+    stopped = case.links[2]
+    stopped.idle_until(core_edge(start + 200))
+    held = stopped.last_stamp
+    stopped.stop(stop_cycles * CORE_PS)
+    for k in range(3):
+        stamp = held + 300 * (k + 1)
+        stopped.word(word(model.HIT, k, stamp, 40 + k), stamp)
+
+    # Its next word waits until the current time has passed the held hits modulo 2^18 by 48 cycles,
+    # since an earlier one would be an order error, and R must lie past them when the link joins.
+    while (stopped.stamp_now() - stopped.last_stamp) % WRAP > WRAP // 2 or \
+            (stopped.stamp_now() - stopped.last_stamp) % WRAP < 48 * 256:
+        stopped.gap(1)
+    stopped.idle_until(core_edge(start + stop_cycles + 500))
+
+    end = start + stop_cycles + 700
+    idle_links(case, core_edge(end + 4000))
+    ctl.until(start + 300)
+    ctl.read("STATE", mask=0xF0)
+    ctl.until(end)
+    read_all(ctl, ["HITS0", "HITS1", "HITS2", "HITS3", "DROPS2", "EVENTS", "SYNCLESS", "OUT_OF_RANGE",
+                   "LINK_ERRORS"])
+    read_status(ctl)
+    return case
+
+
+# ----------------------------------------------------------------------------
+# armaside: arming while a set-aside link has hits waiting
+# ----------------------------------------------------------------------------
+
+def armaside():
+    case = Case("armaside", limit_us=160)
+    ctl = case.control
+    power_up(case, window=0, offset=0, shift=6)
+    start = 1400
+    idle_links(case, core_edge(start))
+
+    # link 2 stops behind three hits while link 3 crawls below them, so they wait and the link is set aside
+    base = max(link.stamp_now() for link in case.links) + 1000
+    crawl(case.links[3], 100, base - 50)
+    waiting = case.links[2]
+    for k in range(3):
+        stamp = base + 200 + 100 * k
+        waiting.word(word(model.HIT, k, stamp, 30 + k), stamp)
+    # IDLE words follow the hits, since a stopped link clock takes no snapshot of the words before it
+    waiting.idle_run(8, base + 500, 64)
+    stopped_at = waiting.edge
+    for n in (0, 1):
+        case.links[n].idle_until(core_edge(start + 400))
+
+    # Links 0, 1 and 3 are disabled and acquisition disarmed once link 2 is set aside, then armed.
+    # Link 2 returns at its own time 40 cycles after the arming, under 2^17 LSB after its hits.
+    ctl.until(cycle_at(stopped_at))
+    ctl.write("CONTROL", 0x40)
+    arm = ctl.write("CONTROL", 0x41)
+    back = arm + 40 * CORE_PS
+    waiting.stop(back - waiting.edge - LINK_PS)
+    waiting.idle_until(back + 300 * CORE_PS)
+    ctl.until(cycle_at(back) + 200)
+    read_all(ctl, ["HITS2", "DROPS2"])
+    ctl.read("STATE", mask=0xF1)
+
+    # the other links come back and events count after the next SYNC
+    enable = ctl.write("CONTROL", CONTROL_ALL | ARM)
+    cycle = cycle_at(enable) + 100
+    idle_links(case, core_edge(cycle))
+    slots = make_slots(case, cycle + 600)
+    place_syncs(slots, 2, slots[0].count, 16)
+    fill_traffic(slots, random.Random(29), 1, slots[0].count, window=0, coincidence=0.0, hit_share=0.5)
+    emit(slots)
+    end = cycle_at(max(link.edge for link in case.links)) + 200
+    idle_links(case, core_edge(end + 3000))
+    ctl.until(end)
+    read_all(ctl, ["HITS0", "HITS1", "HITS2", "HITS3", "DROPS2", "EVENTS", "SYNCLESS"])
+    read_status(ctl)
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
 SCENARIOS = {"workload": workload, "idle": idle, "reset": reset_case, "pixels": pixels, "links": links,
-             "arming": arming, "hotcolumn": hotcolumn, "synclane": synclane, "overflow": overflow, "ring": ring}
+             "arming": arming, "hotcolumn": hotcolumn, "synclane": synclane, "overflow": overflow, "ring": ring,
+             "wrapstop": wrapstop, "armaside": armaside}
 
 
 def main(names):
