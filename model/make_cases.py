@@ -1743,8 +1743,35 @@ def ring():
     ctl.read("STATE", mask=0x7)
     ctl.strobe(expect_start=False)
     ctl.frame(0, 0, prefix=128)
+    ctl.after_frame()
+    error_before_stop(case, ctl.cycle() + 100)
     idle_links(case, core_edge(ctl_cycle_after(ctl, 2000)))
     return case
+
+
+def error_before_stop(case, cycle):
+    """Two words of the reserved type on link 1, 11 link cycles before its clock stops. The second error
+    count comes while the snapshot of the first is in flight, so it crosses only if its change keeps the
+    link asking for a snapshot. LINK_ERRORS is read while the clock is stopped, at six phases of the
+    idle link's snapshot pacing."""
+    ctl = case.control
+    link = case.links[1]
+    for phase in range(6):
+        idle_links(case, core_edge(cycle))
+        link.gap(3 * phase)
+        for _ in range(2):
+            stamp = link.stamp_now()
+            link.word(word(model.RESERVED, 0, stamp, 0), stamp)
+        link.gap(11)
+        stop_at = link.edge
+        link.stop(400 * CORE_PS)
+        for n in (0, 2, 3):
+            case.links[n].idle_until(stop_at + 400 * CORE_PS)
+        ctl.until(cycle_at(stop_at) + 30)
+        ctl.read("LINK_ERRORS")
+        cycle = cycle_at(link.edge) + 100
+    idle_links(case, core_edge(cycle))
+    ctl.until(cycle)
 
 
 def ctl_cycle_after(ctl, cycles):
