@@ -52,7 +52,7 @@ the run that made it and its commit.
 | Setup, slow corner, OCV | no negative slack | every register path met; rdo_valid output -0.032 ns | signoff_second | open |
 | Hold, slow and fast | no negative slack | function met; shift -0.235 ns (link 1 data input) | signoff_second | open |
 | Static IR drop | at most 3% per rail | 0.41% (VDD), 0.19% (VSS) | signoff_second | met |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 10 of 10 runs; 100%, 99.3%; 28 of 30, 15 of 20 | signoff_second | met |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 10 of 12 runs (wrapstop and armaside fail on the frozen merge); 100%, 99.3%; 28 of 30, 16 of 20 on the other ten | weakness_tests | open: coverage and mutants need every run to pass |
 | Equivalence, crossings, LVS | pass | pass | signoff_second | met |
 | DRC with density | no marker | none in 591 rules with the own fill (Activ 40.48%, Metal2 40.09%); extra rules not run | fill_drc, 1cd8d40 on the signoff_first GDS; signoff_second predates the fill (34 density markers) | met on fill_drc, not yet in a clean run |
 | Scan | eight chains shift | 8 of 8 chains, 8,790 flip-flops | scripts/scan_shift.sh, signoff_second | met |
