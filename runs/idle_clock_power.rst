@@ -154,7 +154,7 @@ Hold WNS at fast, before repair (ns)   -1.738         -1.376
 The trunk rebuild takes 0.87 mW off idle and about as much off full load,
 since the trunk runs in both. A first attempt with leaf groups within
 100 um, a 400 um level span and 250 um hops placed 248 buffers for the
-184 it removed and read 20.8% (idle 7.354 mW, full load 35.47 mW), so the
+184 it removed and read 20.7% (idle 7.354 mW, full load 35.47 mW), so the
 group spans set the gain.
 
 The same rebuild does not reach 15% alone. On the basis of the check, the
