@@ -370,7 +370,8 @@ module hsu_merge (
     // an earlier lane head. Every mark is sampled in the first cycle into the
     // bound registers, which are unused during the scan, and the scan then
     // takes one link per cycle. Compares here use half a wrap, which is
-    // enough for marks sampled in one cycle.
+    // enough for marks sampled in one cycle. A set-aside link takes no part,
+    // so its lane is skipped as well.
     reg  [1:0]  scan_index;
     reg         scan_found;
     reg  [17:0] scan_time;
@@ -379,7 +380,7 @@ module hsu_merge (
     wire [17:0] scan_lane    = lane_time[18*scan_index +: 18];
     wire [17:0] scan_held    = held_time[18*scan_index +: 18];
     wire [17:0] scan_value   = lane_valid[scan_index] ? scan_lane : scan_held;
-    wire        scan_include = lane_valid[scan_index] | scan_join[scan_index];
+    wire        scan_include = scan_join[scan_index];
     wire        scan_earlier = (scan_value - scan_time) >= 18'h20000;
     wire        scan_take    = scan_include & (!scan_found | scan_earlier);
     wire [17:0] scan_result  = scan_take ? scan_value : scan_time;
@@ -405,12 +406,15 @@ module hsu_merge (
         end
     end
 
-    wire scan_done = scanning & scan_last & (scan_found | scan_take);
+    wire scan_done  = scanning & scan_last & (scan_found | scan_take);
+    wire scan_empty = scanning & scan_last & !(scan_found | scan_take);
 
     // ------------------------------------------------------------------------
     // Merge time and outputs
     // ------------------------------------------------------------------------
 
+    // A scan that finds no link leaves R unset, and the first link that
+    // moves starts it with a scan of its own.
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             merge_valid <= 1'b0;
@@ -422,6 +426,9 @@ module hsu_merge (
             force_join  <= scan_join;
         end else begin
             force_join  <= 4'd0;
+            if (scan_empty) begin
+                merge_valid <= 1'b0;
+            end
             if (advance) begin
                 merge_now <= merge_next;
             end

@@ -49,8 +49,10 @@ module hsu_merge_watch (
     // mark lies about n x 256 past the last trusted one, modulo one wrap
     // (1,024 cycles). A word that was held in a stopped link carries an old
     // time instead, and its mark is not trusted.
-    // The window is 64 cycles either way.
-    wire on_time = (mark_time - last_mark - {idle_cycles, 8'd0} + 18'h04000) < 18'h08000;
+    // The window reaches 64 cycles back but only 32 ahead, because a fresh
+    // mark leads that time by no more than the last trusted mark lagged. A
+    // mark held through a stop of nearly a whole wrap lands just ahead.
+    wire on_time = (mark_time - last_mark - {idle_cycles, 8'd0} + 18'h04000) <= 18'h06000;
     wire trusted = advance & (!last_valid | joined | on_time);
 
     // A set-aside link feeds its queues only while its snapshot stands still.
@@ -72,6 +74,11 @@ module hsu_merge_watch (
     wire rejoin  = request & join_hold;
 
     assign joining = usable & !joined & ((force_join & !aside) | rejoin);
+
+    // With R not started, as after an arming that found no link in the
+    // merge, a set-aside link that moves is no longer set aside, so the
+    // arming scan takes it at once and starts R at its mark or lane head.
+    wire freed = aside & advance & !merge_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -183,6 +190,10 @@ module hsu_merge_watch (
             joined  <= 1'b1;
             moved   <= 1'b0;
             changed <= !joined;
+        end else if (freed) begin
+            aside   <= 1'b0;
+            stirred <= 1'b0;
+            changed <= 1'b1;
         end else if (timeout) begin
             joined  <= 1'b0;
             aside   <= 1'b1;
