@@ -548,9 +548,16 @@ for every queued word of a set-aside link, including one still being
 fetched. A link joins only on a mark that has moved within the watchdog's 64
 cycles, so a link that was out for more than half a wrap can't join on an
 aliased mark. When no link is live, R restarts at the joining link's mark
-once the queued words of set-aside links have left. The design takes the first two. In place of the third, R stands still
-while no link is live, and the host restarts it by re-arming (interface
-specification, section 3.1); the model does not check that recovery.
+once the queued words of set-aside links have left. The design takes the
+first two. Its watchdog counts the cycles since a link's last accepted mark
+only modulo one wrap, so it also lets a returning link join only on a mark
+no more than 32 core cycles ahead of the time expected from that count.
+Words held through a stop that ends within 32 cycles of a whole number of
+wraps are the one exception, and whether they pass is free (interface
+specification, section 3.1). In place of the third rule, R stands still
+while no link is live, and the host re-arms. The first link whose mark then
+advances starts R at its mark or its earliest waiting hit (interface
+specification, section 6). The model does not check that recovery.
 
 The watchdog is taken to fire only for a stopped link clock, because a
 running link sends a word at least every four cycles. In the model R starts
