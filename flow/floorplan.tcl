@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl : die and core from the measured area, pad ring
+# floorplan.tcl : the frozen die and core, pad ring
 # ============================================================================
 
 source flow/lib.tcl
@@ -45,18 +45,33 @@ set from_stack  [expr {2 * $fifo_height + $fifo_channel + $fifo_to_bank \
     + 4 * $bank_height + 2 * $bank_channel + $bank_gap + $north_strip + 4 * $row_height}]
 set from_width  [expr {2 * ($bank_column_x + $bank_width) + $spine_width}]
 
-set core_side [expr {max($from_area, $from_stack, $from_width)}]
-set core_width  [expr {ceil($core_side / $site_width) * $site_width}]
-set core_height [expr {ceil($core_side / $row_height) * $row_height}]
+# The outline was fixed at RTL freeze from these figures (Specification,
+# Floorplan): the core and die below are set, not derived again, so a change
+# of synthesis or repair cannot move them. A core under the macro stack or
+# the bank width stops the flow; one under the area figure is reported, and
+# the utilization check judges the final database.
+set core_width  $frozen_core_width
+set core_height $frozen_core_height
+set die_side    $frozen_die_side
+foreach {name need} [list stack $from_stack width $from_width] {
+    if {$need > min($core_width, $core_height)} {
+        error "flow: the frozen core ($core_width x $core_height um) is under the $name figure [format %.1f $need] um"
+    }
+}
+if {$from_area > min($core_width, $core_height)} {
+    puts [format "flow: warning: the measured cells ask for a core of %.1f um, over the frozen one" $from_area]
+}
 
 # ----------------------------------------------------------------------------
 # Die
 # ----------------------------------------------------------------------------
 
-set edge      [expr {$seal_margin + $bondpad_depth + $pad_depth + $ring_margin}]
-set die_side  [expr {ceil(max($core_width, $core_height) + 2 * $edge)}]
-set core_x    [expr {floor(($die_side - $core_width) / 2 / $site_width) * $site_width}]
-set core_y    [expr {floor(($die_side - $core_height) / 2 / $row_height) * $row_height}]
+set edge [expr {$seal_margin + $bondpad_depth + $pad_depth + $ring_margin}]
+if {$die_side < max($core_width, $core_height) + 2 * $edge} {
+    error "flow: the frozen die ($die_side um) leaves under $edge um for the pad ring"
+}
+set core_x [expr {floor(($die_side - $core_width) / 2 / $site_width) * $site_width}]
+set core_y [expr {floor(($die_side - $core_height) / 2 / $row_height) * $row_height}]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_side $die_side] \

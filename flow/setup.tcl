@@ -82,6 +82,13 @@ set utilization       0.52
 # 1.41 with the clock trees and 1.46 after setup and hold repair, so 1.47
 # leaves room for antenna diodes and the routed ECO.
 set area_growth       1.47
+# The outline, fixed at RTL freeze: 52% utilization of the measured cells
+# (703,368 um2 from synthesis, grown by 1.47) and the SRAMs (2,498,405 um2)
+# gives a core side of 2,606.3 um, rounded up to the site and row grid, and
+# the pad ring's 360 um on each side a square die of 3,329 um.
+set frozen_core_width  2606.40
+set frozen_core_height 2608.20
+set frozen_die_side    3329
 set site              CoreSite
 set row_height        3.78
 set site_width        0.48

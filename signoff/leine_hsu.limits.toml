@@ -97,3 +97,18 @@ density = true                 # the die is filled
 [[goal]]
 figure = "bench_events_per_kcycle"
 min = 1000                     # one event per core cycle sustained, FIFOs backlogged, over at least 20,000 cycles
+
+# Outline, fixed at RTL freeze: 52% utilization of the measured cells and the
+# SRAMs gives a core of 2,606.40 x 2,608.20 um and a square die of 3,329 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 11082241                 # 3,329 x 3,329 um
+
+[[goal]]
+figure = "die_width_um"
+max = 3329.0
+
+[[goal]]
+figure = "die_height_um"
+max = 3329.0
