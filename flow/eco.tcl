@@ -10,8 +10,8 @@ hide_forwarded_outputs
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-read_spef -corner slow $build/5_2_route.spef
-read_spef -corner fast $build/5_2_route.spef
+read_spef -corner slow $build/5_2_route.slow.spef
+read_spef -corner fast $build/5_2_route.fast.spef
 
 set setup_wns    [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns     [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -85,10 +85,8 @@ global_route -end_incremental
 # Antennas, fill and detailed route
 # ----------------------------------------------------------------------------
 
-set diode_cell sg13g2_antennanp
-unset_dont_use $diode_cell
-repair_antennas $diode_cell -iterations 3 -ratio_margin 10
-set_dont_use $dont_use
+# The router's own antenna rounds mend the few routed nets over the ratio,
+# so no diodes go in ahead of it.
 route_with_diodes $reports/6_final.drc.rpt $reports/6_final.antenna.rpt
 
 save_stage 6_final

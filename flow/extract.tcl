@@ -15,8 +15,19 @@ hide_forwarded_outputs
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 write_spef $build/$stage.spef
-read_spef -corner slow $build/$stage.spef
-read_spef -corner fast $build/$stage.spef
+
+# Sign-off takes the slow corner at maximum RC and the fast one at minimum,
+# which it forms from the nominal extraction by scaling every capacitance by
+# 1.12 and 0.88 (the SPEF's capacitance unit) with resistance unchanged. The
+# flow times and repairs on the same files.
+foreach {corner unit} {slow 1.12 typ 1 fast 0.88} {
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $unit PF/" $build/$stage.spef > $build/$stage.$corner.spef
+    if {[exec grep -c "^\\*C_UNIT $unit PF\$" $build/$stage.$corner.spef] != 1} {
+        error "extract: no capacitance unit written to $build/$stage.$corner.spef"
+    }
+}
+read_spef -corner slow $build/$stage.slow.spef
+read_spef -corner fast $build/$stage.fast.spef
 
 report_stage_timing $stage
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.electrical.rpt

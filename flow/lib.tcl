@@ -30,13 +30,20 @@ proc read_kit_libs {} {
     }
 }
 
-# Wire estimate before extraction: the kit's 0.103 ohm per square at the
-# 0.2 um minimum width of Metal2 to Metal5, and about 0.17 fF/um.
-proc read_constraints {{mode func}} {
+# Wire estimate before extraction, fitted per corner to the extracted
+# routes of the run signoff_second (run rc_correlation): the
+# length-weighted mean of Metal2 to TopMetal1, with capacitance scaled by
+# 1.12 at slow and 0.88 at fast as sign-off scales it.
+proc read_constraints {{mode func} {corners {slow fast}}} {
     global design
     read_sdc flow/$design.$mode.sdc
-    set_wire_rc -signal -resistance 5.2e-4 -capacitance 1.7e-4
-    set_wire_rc -clock  -resistance 5.2e-4 -capacitance 1.7e-4
+    set capacitance(slow) {1.630e-04 1.663e-04}
+    set capacitance(fast) {1.281e-04 1.307e-04}
+    foreach corner $corners {
+        lassign $capacitance($corner) signal clock
+        set_wire_rc -corner $corner -signal -resistance 4.382e-04 -capacitance $signal
+        set_wire_rc -corner $corner -clock  -resistance 4.385e-04 -capacitance $clock
+    }
 }
 
 # With two corners in one session, the forwarded rdo_clk takes the latency
@@ -55,10 +62,18 @@ proc set_global_routing {} {
     set_routing_layers -signal $signal_layers -clock Metal3-TopMetal1
 
     # The technology LEF gives about half the wire capacitance that the
-    # extraction finds, so timing on the global routes read 0.9 ns better
-    # than sign-off. The placement estimate's figures are used instead.
-    foreach layer {Metal2 Metal3 Metal4 Metal5} {
-        set_layer_rc -layer $layer -resistance 5.2e-4 -capacitance 1.7e-4
+    # extraction finds. Each layer's resistance and capacitance are fitted to
+    # the extracted routes of the run signoff_second, with capacitance scaled
+    # by 1.12 at slow and 0.88 at fast (run rc_correlation).
+    foreach {layer resistance slow fast} {
+        Metal2    4.387e-04 1.316e-04 1.034e-04
+        Metal3    4.414e-04 1.831e-04 1.439e-04
+        Metal4    4.362e-04 1.621e-04 1.274e-04
+        Metal5    4.400e-04 1.750e-04 1.375e-04
+        TopMetal1 1.373e-05 1.271e-04 9.983e-05
+    } {
+        set_layer_rc -corner slow -layer $layer -resistance $resistance -capacitance $slow
+        set_layer_rc -corner fast -layer $layer -resistance $resistance -capacitance $fast
     }
 
     set_global_routing_layer_adjustment Metal2    0.65
@@ -172,6 +187,29 @@ proc source_port {iterm} {
     return ""
 }
 
+# Registers whose D pin the given input port reaches through its pad,
+# buffers and hold delay cells
+proc port_registers {port} {
+    set found {}
+    set nets [list [[[pad_of $port] findITerm p2c] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate4sd* $master]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "D"} {
+                lappend found $inst
+            }
+        }
+    }
+    return $found
+}
+
 proc instances_of {pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -180,6 +218,123 @@ proc instances_of {pattern} {
         }
     }
     return $found
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# Outputs of the tree's buffers and of the clock gates
+proc tree_drivers {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[string match clkbuf_* $name] || [string match clksplit_* $name] || [string match clkleaf_* $name]} {
+            lappend found [$inst findITerm X]
+        } elseif {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+            lappend found [$inst findITerm GCLK]
+        }
+    }
+    return $found
+}
+
+proc sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc clock_driver {iterm} {
+    foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+            return $candidate
+        }
+    }
+    return ""
+}
+
+proc load_groups {loads limit} {
+    set xs [lsort -integer [lmap load $loads {lindex $load 0}]]
+    set ys [lsort -integer [lmap load $loads {lindex $load 1}]]
+    set span_x [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set span_y [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $loads] < 2 || max($span_x, $span_y) <= $limit} {
+        return [list $loads]
+    }
+    set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 0 : 1}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [load_groups [lrange $sorted $half end] $limit]]
+}
+
+# Leaf nets whose loads spread over more than 200 um and whose worst sink
+# slew at slow is over the limit are split by location into groups no wider
+# than 100 um, each on a buf_8 at its middle. The caller has estimated the
+# parasitics, from placement or from global routes.
+proc repair_long_leaves {slew_limit prefix} {
+    set leaf_span  [dbu 200]
+    set group_span [dbu 100]
+    set near       [dbu 50]
+    set repeated 0
+    foreach driver [tree_drivers] {
+        if {[string match sg13g2_slgcp_* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set net [$driver getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set origin [[$driver getInst] getBBox]
+        set driver_x [expr {([$origin xMin] + [$origin xMax]) / 2}]
+        set driver_y [expr {([$origin yMin] + [$origin yMax]) / 2}]
+        set loads {}
+        set xs [list $driver_x]
+        set ys [list $driver_y]
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver || [$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                set loads {}
+                break
+            }
+            set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            lappend loads [list $x $y $iterm]
+            lappend xs $x
+            lappend ys $y
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        if {[llength $loads] == 0 || [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] <= $leaf_span} {
+            continue
+        }
+        set worst 0.0
+        foreach load $loads {
+            set worst [expr {max($worst, [get_property [sta_pin [lindex $load 2]] slew_max])}]
+        }
+        if {$worst <= $slew_limit} {
+            continue
+        }
+        foreach group [load_groups $loads $group_span] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+            if {abs($x - $driver_x) + abs($y - $driver_y) <= $near} {
+                continue
+            }
+            # insert_buffer appends a number to the names it is given, so the
+            # new buffer is found as the driver of its first load.
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+                -load_pins [lmap load $group {sta_pin [lindex $load 2]}] \
+                -buffer_name ${prefix}_$repeated -net_name ${prefix}_net_$repeated
+            set buffer [[clock_driver [lindex $group 0 2]] getInst]
+            $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
+            $buffer setPlacementStatus PLACED
+            incr repeated
+        }
+    }
+    puts "flow: $repeated buffers shorten long clock leaves"
+    return $repeated
 }
 
 # ----------------------------------------------------------------------------

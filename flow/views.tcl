@@ -23,16 +23,9 @@ read_sdc flow/$design.func.sdc
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The slow corner takes the wires 11% above nominal and the fast one 11%
-# below, as sign-off does.
-set rc_factor(slow) 1.11
-set rc_factor(typ)  1.00
-set rc_factor(fast) 0.89
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-adjust_rc -res_factor $rc_factor($corner) -cc_factor $rc_factor($corner) -gndc_factor $rc_factor($corner)
-write_spef $views/$design.$corner.spef
+# The extraction stage wrote the corner's SPEF, at sign-off's maximum RC at
+# slow and minimum at fast.
+file copy -force $build/6_final.$corner.spef $views/$design.$corner.spef
 read_spef -corner $corner $views/$design.$corner.spef
 
 # ----------------------------------------------------------------------------
