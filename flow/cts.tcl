@@ -37,23 +37,11 @@ clock_tree_synthesis \
 
 # The tree builder leaves some trunk nets with 16 loads. Each is split by
 # location into groups of 8, each group on a buf_8 of its own.
-proc clock_drivers {} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match clkbuf_* [$inst getName]] || [string match clksplit_* [$inst getName]]} {
-            lappend found [$inst findITerm X]
-        } elseif {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
-            lappend found [$inst findITerm GCLK]
-        }
-    }
-    return $found
-}
-
 set fanout_limit 8
 set split 0
 for {set pass 0} {$pass < 3} {incr pass} {
     set crowded 0
-    foreach driver [clock_drivers] {
+    foreach driver [tree_drivers] {
         set net [$driver getNet]
         if {$net eq "NULL"} {
             continue
@@ -89,98 +77,9 @@ puts "flow: $split buffers split crowded clock nets"
 
 # Long leaves
 
-# Some leaf nets, whose loads are registers, gates and SRAMs, still spread
-# over several hundred um, and their far sinks see more than 150 ps of slew
-# at typical, about 160 ps at slow. Such a net's loads are split by location
-# into groups no wider than 100 um, and each group gets a buf_8 at its
-# middle.
-proc load_groups {loads limit} {
-    set xs [lsort -integer [lmap load $loads {lindex $load 0}]]
-    set ys [lsort -integer [lmap load $loads {lindex $load 1}]]
-    set span_x [expr {[lindex $xs end] - [lindex $xs 0]}]
-    set span_y [expr {[lindex $ys end] - [lindex $ys 0]}]
-    if {[llength $loads] < 2 || max($span_x, $span_y) <= $limit} {
-        return [list $loads]
-    }
-    set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 0 : 1}] $loads]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                   [load_groups [lrange $sorted $half end] $limit]]
-}
-
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set leaf_slew  0.16
-set leaf_span  [dbu 200]
-set group_span [dbu 100]
-set near       [dbu 50]
-set repeated 0
-foreach driver [clock_drivers] {
-    if {[string match sg13g2_slgcp_* [[[$driver getInst] getMaster] getName]]} {
-        continue
-    }
-    set net [$driver getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set origin [[$driver getInst] getBBox]
-    set driver_x [expr {([$origin xMin] + [$origin xMax]) / 2}]
-    set driver_y [expr {([$origin yMin] + [$origin yMax]) / 2}]
-    set loads {}
-    set xs [list $driver_x]
-    set ys [list $driver_y]
-    foreach iterm [$net getITerms] {
-        if {$iterm eq $driver || [$iterm isOutputSignal]} {
-            continue
-        }
-        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-            set loads {}
-            break
-        }
-        set box [[$iterm getInst] getBBox]
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            set x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
-            set y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
-        } else {
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-        lappend loads [list $x $y $iterm]
-        lappend xs $x
-        lappend ys $y
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    if {[llength $loads] == 0 || [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] <= $leaf_span} {
-        continue
-    }
-    set worst 0.0
-    foreach load $loads {
-        set iterm [lindex $load 2]
-        set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
-        set worst [expr {max($worst, $slew)}]
-    }
-    if {$worst <= $leaf_slew} {
-        continue
-    }
-    foreach group [load_groups $loads $group_span] {
-        set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
-        if {abs($x - $driver_x) + abs($y - $driver_y) <= $near} {
-            continue
-        }
-        set pins {}
-        foreach load $group {
-            set iterm [lindex $load 2]
-            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $pins \
-            -location [list [microns $x] [microns $y]] \
-            -buffer_name clkleaf_$repeated -net_name clkleaf_net_$repeated
-        incr repeated
-    }
-}
-puts "flow: $repeated buffers shorten long clock leaves"
+repair_long_leaves 0.13 clkleaf
 
 # Readout port registers
 
@@ -188,15 +87,6 @@ puts "flow: $repeated buffers shorten long clock leaves"
 # gated tree and rdo_byte behind a second gate below it, up to 1.1 ns after
 # the other port registers. Both are hung on one buffer of their own, fed
 # from the first buffer after the readout clock gate.
-proc clock_driver {iterm} {
-    foreach candidate [[$iterm getNet] getITerms] {
-        if {[$candidate isOutputSignal]} {
-            return $candidate
-        }
-    }
-    return ""
-}
-
 proc gate_ahead {iterm} {
     set chain {}
     for {set driver [clock_driver $iterm]} {$driver ne ""} {set driver [clock_driver [[$driver getInst] findITerm A]]} {
@@ -212,10 +102,25 @@ proc gate_ahead {iterm} {
     return [list "" $chain]
 }
 
+# Tree buffers left without a load are removed, up the chain.
+proc remove_idle_buffers {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set driver [lindex [$net getITerms] 0]
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || ![$driver isOutputSignal]} {
+            return
+        }
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
 set block [ord::get_db_block]
 set valid_clock [[$block findInst {u_core.rdo_byte_valid$_DFF_PN0_}] findITerm CLK]
 lassign [gate_ahead $valid_clock] readout_gate valid_chain
-lassign [gate_ahead [[$block findInst {u_core.rdo_byte\[0\]$_DFF_PN0_}] findITerm CLK]] byte_gate byte_chain
+lassign [gate_ahead [[$block findInst {u_core.rdo_byte\[0\]$_DFF_PN0_}] findITerm CLK]] byte_gate
 if {$readout_gate eq "" || $byte_gate eq "" || [llength $valid_chain] < 2} {
     error "readout port registers: clock gates not found"
 }
@@ -237,32 +142,73 @@ $port_net setSigType CLOCK
 [$port_buffer findITerm A] connect $source_net
 [$port_buffer findITerm X] connect $port_net
 foreach sink $sinks {
+    set old [$sink getNet]
     $sink disconnect
     $sink connect $port_net
-}
-
-# Tree buffers left without a load are removed.
-set chain_names {}
-foreach buffer [concat $valid_chain $byte_chain] {
-    lappend chain_names [$buffer getName]
-}
-set removed 1
-while {$removed} {
-    set removed 0
-    foreach name $chain_names {
-        set buffer [$block findInst $name]
-        if {$buffer eq "NULL"} {
-            continue
-        }
-        set output [[$buffer findITerm X] getNet]
-        if {[llength [$output getITerms]] == 1} {
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $output
-            set removed 1
-        }
-    }
+    remove_idle_buffers $old
 }
 puts "flow: readout port registers on rdo_port_clkbuf behind [[lindex $valid_chain end] getName]"
+
+# Link port registers
+
+# The tree builder spreads a link's capture registers over its link tree,
+# up to 0.5 ns apart, and the port skew limit is 0.5 ns from their mean. The
+# registers that the link's data and frame pads feed are split by location
+# into two groups, each on a buf_8 at its middle, both fed from the root net
+# of the link tree, so all nine see one buffer of insertion.
+proc tree_root_net {iterm} {
+    set net [$iterm getNet]
+    for {set driver [clock_driver $iterm]} {$driver ne ""} {set driver [clock_driver [[$driver getInst] findITerm A]]} {
+        set net [$driver getNet]
+        if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+    }
+    return $net
+}
+
+set link_buffers 0
+foreach link {0 1 2 3} {
+    set sinks {}
+    set registers {}
+    foreach port [concat [lmap bit {0 1 2 3 4 5 6 7} {string cat link${link}_data\[ $bit \]}] link${link}_frame] {
+        lappend registers {*}[port_registers $port]
+    }
+    foreach inst $registers {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+            continue
+        }
+        set box [$inst getBBox]
+        lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $clock]
+    }
+    if {[llength $sinks] != 9} {
+        error "link $link: [llength $sinks] port registers found, 9 expected"
+    }
+    set root_net [tree_root_net [lindex $sinks 0 2]]
+    set sinks [lsort -integer -index 1 $sinks]
+    foreach group [list [lrange $sinks 0 4] [lrange $sinks 5 end]] {
+        set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+        set name link${link}_port_clkbuf_$link_buffers
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block link${link}_port_clk_$link_buffers]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $root_net
+        [$buffer findITerm X] connect $net
+        foreach sink $group {
+            set clock [lindex $sink 2]
+            set old [$clock getNet]
+            $clock disconnect
+            $clock connect $net
+            remove_idle_buffers $old
+        }
+        incr link_buffers
+    }
+}
+puts "flow: $link_buffers buffers carry the link port registers"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

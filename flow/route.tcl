@@ -28,6 +28,13 @@ report_stage_timing 5_1_grt_before
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
+
+# The placement estimate misses the detours of long clock leaves, so they
+# are judged again on the global routes, at slow, where sign-off's limit of
+# 150 ps at typical leaves about 20 ps for the routed wires. insert_buffer
+# legalises each new buffer, which needs a placement run in the session.
+repair_long_leaves 0.13 clkleaf_grt
+detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt.congestion.rpt
 
 # The global-route estimate reads setup about 0.7 ns worse than extraction,
