@@ -36,7 +36,7 @@ SOURCES_floorplan = flow/floorplan.tcl flow/pad_ring.tcl $(FLOW_COMMON) $(SDC_FI
 SOURCES_scan      = flow/scan_replace.tcl
 SOURCES_macro     = flow/macro_place.tcl
 SOURCES_pdn       = flow/pdn.tcl
-SOURCES_place     = flow/place.tcl flow/scan_stitch.tcl
+SOURCES_place     = flow/place.tcl flow/scan_stitch.tcl flow/bus_repeaters.tcl
 SOURCES_cts       = flow/cts.tcl flow/cts_outputs.tcl flow/cts_shift.tcl
 SOURCES_route     = flow/route.tcl flow/route_shift.tcl flow/droute.tcl
 SOURCES_eco       = flow/eco.tcl flow/extract.tcl
@@ -83,7 +83,8 @@ views: $(BUILD)/views/$(DESIGN).slow.lib
 
 $(BUILD)/4_4_cts_shift.odb: $(BUILD)/3_5_place_dp.odb $(STAMPS)/cts.sha
 	$(OPENROAD) flow/cts.tcl -log $(LOGS)/4_cts.log > /dev/null
-	$(OPENROAD) flow/cts_outputs.tcl -log $(LOGS)/4_cts_outputs.log > /dev/null
+	CORNER=slow $(OPENROAD) flow/cts_outputs.tcl -log $(LOGS)/4_cts_outputs_slow.log > /dev/null
+	CORNER=fast $(OPENROAD) flow/cts_outputs.tcl -log $(LOGS)/4_cts_outputs.log > /dev/null
 	$(OPENROAD) flow/cts_shift.tcl -log $(LOGS)/4_cts_shift.log > /dev/null
 
 $(BUILD)/5_2_route.odb: $(BUILD)/4_4_cts_shift.odb $(STAMPS)/route.sha
