@@ -22,14 +22,25 @@ report_checks -path_delay min -corner slow -group_path_count 5 -digits 3 > $repo
 # Hold repair
 # ----------------------------------------------------------------------------
 
-# Only the scan paths are repaired here. In shift every scan flip-flop takes
-# SCD, and delay cells on functional paths, placed for hold against the
-# shift clock, cost function up to 1.3 ns of setup on the merge paths. These
+# Only the scan paths and the link capture registers are repaired here. In
+# shift every scan flip-flop takes SCD, and delay cells on functional paths,
+# placed for hold against the shift clock, cost function up to 1.3 ns of
+# setup on the merge paths. The capture registers take the link data pads
+# with the tester's 0 ns minimum delay in shift and have about 5 ns of
+# setup slack in function, so their D pins keep the hold check. These
 # exceptions live in this session alone.
+foreach port [get_ports {link*_data[*] link*_frame}] {
+    foreach inst [port_registers [get_full_name $port]] {
+        set captured_pin([$inst getName]/D) 1
+    }
+}
 set functional {}
 foreach inst [instances_of sg13g2_sdfrbpq_*] {
-    lappend functional [get_pins [$inst getName]/D]
+    if {![info exists captured_pin([$inst getName]/D)]} {
+        lappend functional [get_pins [$inst getName]/D]
+    }
 }
+puts "flow: [array size captured_pin] link capture pins keep their shift hold check"
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
         foreach iterm [$inst getITerms] {
