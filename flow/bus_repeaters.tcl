@@ -386,14 +386,13 @@ foreach bus $bus_names {
     }
 }
 
-# Each repeater is marked so that later repair neither removes nor resizes
-# it. The nets stay free, so repair_design can still add a buffer where a
-# routed run comes out longer than planned, and hold repair can still put
-# its delay cells in front of the loads.
+# The repeaters are left free of dont_touch. With it, hold repair stopped
+# on a gather register whose only loads were marked repeaters (RSZ-3009).
+# The bus paths keep over 5 ns of setup slack, so setup repair has no cause
+# to remove them, and the bus plan check counts them on the final database.
 foreach bus $bus_names {
     foreach inst $bus_placed($bus) {
         $inst setPlacementStatus PLACED
-        set_dont_touch [sta::find_instance [$inst getName]]
     }
 }
 
