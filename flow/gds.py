@@ -60,6 +60,43 @@ for cell in list(layout.top_cells()):
         cell.prune_cell()
 
 # ----------------------------------------------------------------------------
+# Bond pads
+# ----------------------------------------------------------------------------
+
+# The pad cells end at their pad pin, 5 to 75 um along the cell's outer
+# edge. Each gets a square 70 um bond pad from the kit's bondpad cell
+# (TopMetal2 down to Metal3, with its passivation opening) abutting that
+# edge, in the 70 um band between the pad row and the seal ring.
+library = pya.Library.library_by_name("SG13_dev")
+if library is None:
+    print("gds: the kit's SG13_dev cell library is not loaded")
+    sys.exit(1)
+variant = layout.add_pcell_variant(library, library.layout().pcell_declaration("bondpad").id(),
+                                   {"diameter": "70u", "shape": "square"})
+bondpad = layout.create_cell("bondpad_70x70")
+bondpad.insert(pya.CellInstArray(variant, pya.Trans()))
+half = bondpad.bbox().width() // 2
+
+pads = [instance.bbox() for instance in design.each_inst()
+        if instance.cell.name.startswith("sg13g2_IOPad")]
+low_x = min(box.left for box in pads)
+high_x = max(box.right for box in pads)
+low_y = min(box.bottom for box in pads)
+high_y = max(box.top for box in pads)
+for box in pads:
+    if box.width() < box.height():
+        y = box.bottom - half if box.bottom == low_y else box.top + half
+        centre = pya.Point(box.center().x, y)
+    else:
+        x = box.left - half if box.left == low_x else box.right + half
+        centre = pya.Point(x, box.center().y)
+    design.insert(pya.CellInstArray(bondpad.cell_index(), pya.Trans(centre.x, centre.y)))
+print(f"gds: {len(pads)} bond pads of {2 * half * layout.dbu:.0f} um")
+if len(pads) != 96:
+    print(f"gds: {len(pads)} pad cells found, 96 expected")
+    sys.exit(1)
+
+# ----------------------------------------------------------------------------
 # Write
 # ----------------------------------------------------------------------------
 
