@@ -285,6 +285,12 @@ Core, on the row and site grid                      2,606.40 x 2,608.20 um
 Die side, 2,606.4 + 2 x (40 + 180 + 70 + 70)        3,329 um (rounded up)
 ==================================================  ===============
 
+The flow sets this core and die as fixed figures. It still measures the
+synthesized area and stops if the core is under the macro stack or the bank
+width, and reports a core under the area figure, but a later change of
+synthesis or repair does not move the outline. The utilization check reads
+the final database.
+
 Each side holds 24 pads of 80 um between two 180 um corner cells. The pad
 row starts 140 um inside the die edge, so 3,220 - 2 x 140 - 2 x 180 =
 2,580 um lie between the corners for 1,920 um of pads. The remaining 660 um
@@ -400,12 +406,30 @@ delay at the slow corner and 0.3 ns of uncertainty leave over 4 ns.
 rises in 4.11 ns and falls in 3.91 ns at the slow corner
 (sg13g2_io_fast_1p32V_3p6V_m40C and sg13g2_io_slow_1p08V_3p0V_125C, 0.1 ns
 input slew). A falling data bit thus reaches the pin 0.37 ns before the
-rising clock that launched it. With the 0.05 ns uncertainty and the skew
-between the output registers and the ``rdo_clk`` gate, ``rdo_data`` and
-``rdo_valid`` carry at least 0.7 ns of hold delay at the fast corner. At the
-slow corner that delay is about 1.4 ns. The data then reach the pin about
-1.6 ns after the clock edge, against the 5.2 ns that the 4.5 ns output delay
-and 0.3 ns uncertainty leave, so about 3.5 ns of setup slack remains.
+rising clock that launched it.
+
+The board samples ``rdo_data`` and ``rdo_valid`` on the rising edge of
+``rdo_clk`` with 4.5 ns of setup, and the SDC holds them to a minimum output
+delay of -0.7 ns. With 0.3 ns of setup and 0.05 ns of hold uncertainty, each
+output must therefore change at its pin between 0.75 ns and 5.2 ns after the
+``rdo_clk`` edge at its pin, a window of 4.45 ns. The 5% OCV derates and the
+spread of the pads and registers between the slow and the fast corner take
+about 1 ns of it. The rest is split between the two checks by a chain of
+delay cells in front of each output pad.
+
+A chain's delay at the slow corner is 2.3 times its delay at the fast
+corner (``sg13g2_dlygate4sd1_1`` to ``sd3_1``, light load). Let h0 be the
+hold slack at fast and s0 the setup slack at slow of an output without a
+chain. A chain of fast delay d gives a hold slack of h0 + d and a setup
+slack of s0 - 2.3 d, which are equal for d = (s0 - h0) / 3.3. The flow
+builds each chain at the clock tree stage from the placement estimate, on
+which the routed database reads the outputs 0.17 ns later at fast and
+0.29 ns later at slow (run signoff_second), so the chain is sized for equal
+routed margins. The same rule applies to the eight data bits and
+``rdo_valid``. In the run signoff_second, whole ``sd3_1`` cells were added
+until hold passed, which left 0.39 to 0.45 ns of hold slack and -0.03 to
+0.19 ns of setup slack. Centred, the same window leaves about 0.3 ns to each
+check.
 
 The output pads' Liberty capacitance limit (2.63 pF at the slow corner) lies
 below the 10 pF board load, although their delay tables reach 30 pF. The
