@@ -122,9 +122,10 @@ OpenROAD has no routing layer range for a single net (only the global
 signal and clock ranges and non-default width and spacing rules), so the
 bus nets route within the flow's Metal2 to TopMetal1 range, and section 3
 reports the layers that they take. The repeaters are named
-bus_repeater_BUS_N and marked dont_touch, so that later repair neither
-removes nor resizes them. Their nets stay free for the buffers of
-repair_design and the delay cells of hold repair.
+bus_repeater_BUS_N. They carry no dont_touch, because hold repair stopped
+on a gather register whose only loads were marked repeaters (RSZ-3009). The
+bus paths keep several ns of setup slack, so setup repair has no cause to
+remove them, and the bus plan check counts them on the final database.
 
 3. Routed figures
 =================
