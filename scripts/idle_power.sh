@@ -6,8 +6,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 limit=${LIMIT:-15}
-work=build/checks/power
+work=${WORK:-build/checks/power}
 mkdir -p "$work"
+rm -f "$work/power_table.rst"
 
 fail() {
     echo "idle_power: FAIL, $1"
@@ -17,18 +18,21 @@ fail() {
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 # ----------------------------------------------------------------------------
-# Netlist: NETLIST, else the final database's, else the synthesized one
+# Final database, its typical-corner SPEF and its netlist
 # ----------------------------------------------------------------------------
+
+database=${DB:-build/leine_hsu/6_final.odb}
+spef=${SPEF:-${database%.odb}.typ.spef}
+[ -f "$database" ] || fail "missing $database"
+[ -f "$spef" ] || fail "missing $spef"
 
 if [ -n "${NETLIST:-}" ]; then
     netlist=$NETLIST
-elif [ -f build/leine_hsu/6_final.odb ]; then
+else
     netlist=$work/final.v
-    DB=build/leine_hsu/6_final.odb OUT=$work openroad -exit -no_init -threads 2 scripts/scan_shift.tcl \
+    DB=$database OUT=$work openroad -exit -no_init -threads 2 scripts/scan_shift.tcl \
         > "$work/netlist.log" 2>&1 || fail "openroad could not write the final netlist, see $work/netlist.log"
     mv "$work/netlist.v" "$netlist"
-else
-    netlist=build/leine_hsu/1_synth.v
 fi
 [ -f "$netlist" ] || fail "missing $netlist"
 
@@ -91,23 +95,67 @@ for run in idle workload; do
                    $0 = substr($0, 1, RSTART - 1) "(T0 " value ")" substr($0, RSTART + RLENGTH) }
         { print }' "$saif" > "$saif.window" || fail "could not window $saif"
 
-    NETLIST=$netlist SAIF=$saif.window SCOPE=${SCOPE:-idle_power_replay/dut} REPORT=$work/$run.power.rpt \
-        sta -no_init -exit scripts/idle_power.tcl > "$work/$run.power.log" 2>&1 \
-        || fail "sta stopped on run $run, see $work/$run.power.log"
-    read -r annotated missing < <(awk '/^saif / { a = $2 } /^unannotated / { m = $2 } END { print a + 0, m + 0 }' "$work/$run.power.log")
+    log=$work/$run.power.log
+    NETLIST=$netlist SPEF=$spef SAIF=$saif.window SCOPE=${SCOPE:-idle_power_replay/dut} REPORT=$work/$run.power.rpt \
+        sta -no_init -exit scripts/idle_power.tcl > "$log" 2>&1
+    grep -q "^GROUP Total " "$log" || fail "sta stopped on run $run, see $log"
+
+    read -r nets unannotated < <(awk '/^spef_nets / { n = $2 } /^spef_unannotated / { u = $2 } END { print n + 0, u + 0 }' "$log")
+    echo "  SPEF: $nets nets, $unannotated drivers without parasitics"
+    [ "$nets" -gt 0 ] && [ $((100 * unannotated)) -le $((5 * nets)) ] \
+        || fail "run $run leaves $unannotated of $nets nets without parasitics from $spef, see $log"
+
+    read -r annotated missing < <(awk '/^saif / { a = $2 } /^unannotated / { m = $2 } END { print a + 0, m + 0 }' "$log")
     echo "  $annotated pins annotated, $missing left without activity"
     [ "$annotated" -gt 0 ] && [ $((100 * missing)) -le $((5 * (annotated + missing))) ] \
-        || fail "run $run annotates $annotated pins and misses $missing, see $work/$run.power.log"
-    power[$run]=$(awk '/^STDCELL_POWER/ { print $2 }' "$work/$run.power.log")
-    [ -n "${power[$run]}" ] || fail "no standard-cell power for run $run, see $work/$run.power.log"
+        || fail "run $run annotates $annotated pins and misses $missing, see $log"
+
+    for group in Sequential Combinational Clock Macro Pad Total; do
+        value=$(awk -v group="$group" '$1 == "GROUP" && $2 == group { print $3 }' "$log")
+        [ "$(wc -w <<< "$value")" -eq 1 ] || fail "report group $group of run $run missing or repeated, see $log"
+        power[$run,$group]=$value
+    done
 done
+
+# ----------------------------------------------------------------------------
+# Power table
+# ----------------------------------------------------------------------------
+
+# Standard cells are the three groups left when the SRAMs (Macro) and the
+# pads (Pad) are taken out. Their clock trees fall in the Clock group.
+row() {
+    awk -v label="$1" -v idle="$2" -v load="$3" \
+        'BEGIN { printf "%-32s  %10.3f  %10.3f\n", label, idle * 1e3, load * 1e3 }'
+}
+
+cells() {
+    awk -v a="${power[$1,Sequential]}" -v b="${power[$1,Combinational]}" -v c="${power[$1,Clock]}" \
+        'BEGIN { printf "%.6e\n", a + b + c }'
+}
+
+rule="================================  ==========  =========="
+{
+    echo "Power of the final netlist at the typical corner with extracted parasitics"
+    echo "and propagated clocks, from the idle and workload testbench runs, in mW."
+    echo
+    echo "$rule"
+    printf "%-32s  %10s  %10s\n" "Group" "Idle" "Full load"
+    echo "$rule"
+    row "Standard cells" "$(cells idle)" "$(cells workload)"
+    row "Clock network (standard cells)" "${power[idle,Clock]}" "${power[workload,Clock]}"
+    row "SRAM macros" "${power[idle,Macro]}" "${power[workload,Macro]}"
+    row "Pads" "${power[idle,Pad]}" "${power[workload,Pad]}"
+    row "Total" "${power[idle,Total]}" "${power[workload,Total]}"
+    echo "$rule"
+} > "$work/power_table.rst"
+cat "$work/power_table.rst"
 
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
-read -r idle_mw workload_mw ratio < <(awk -v idle="${power[idle]}" -v load="${power[workload]}" \
+read -r idle_mw workload_mw ratio < <(awk -v idle="$(cells idle)" -v load="$(cells workload)" \
     'BEGIN { printf "%.3f %.3f %.1f\n", idle * 1e3, load * 1e3, (load > 0 ? 100 * idle / load : 1e9) }')
-figure="idle $idle_mw mW over full load $workload_mw mW is $ratio% (limit $limit%), standard cells, typical corner, $(basename "$netlist")"
+figure="idle $idle_mw mW over full load $workload_mw mW is $ratio% (limit $limit%), standard cells, typical corner, $(basename "$spef")"
 awk -v ratio="$ratio" -v limit="$limit" 'BEGIN { exit !(ratio <= limit) }' || fail "$figure"
 echo "idle_power: PASS, $figure"

@@ -1,8 +1,8 @@
 # ============================================================================
-# idle_power.tcl : standard-cell power of one activity file
+# idle_power.tcl : power groups of one activity file
 # ============================================================================
 
-# Run from the project root: NETLIST=FILE SAIF=FILE SCOPE=PATH sta -exit idle_power.tcl
+# Run from the project root: NETLIST=FILE SPEF=FILE SAIF=FILE SCOPE=PATH REPORT=FILE sta -exit idle_power.tcl
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -13,37 +13,72 @@ foreach name {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist} 
 
 read_verilog $::env(NETLIST)
 link_design leine_hsu
+
+# ----------------------------------------------------------------------------
+# Propagated clocks and parasitics
+# ----------------------------------------------------------------------------
+
+# The SDC propagates the clocks only once the tree is built, and ideal
+# clocks would leave the tree's wires out of the clock power.
+set ::clock_tree_built 1
 read_sdc flow/leine_hsu.func.sdc
-if {[info exists ::env(SPEF)]} {
-    read_spef $::env(SPEF)
+foreach clock [get_clocks *] {
+    if {![get_property $clock is_propagated]} {
+        error "clock [get_name $clock] is not propagated"
+    }
 }
+
+read_spef $::env(SPEF)
+set annotation $::env(REPORT).spef
+report_parasitic_annotation > $annotation
+set channel [open $annotation]
+set text [read $channel]
+close $channel
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+    error "no parasitic annotation report in $annotation"
+}
+puts "spef_nets [llength [get_nets *]]"
+puts "spef_unannotated $unannotated"
 
 read_saif -scope $::env(SCOPE) $::env(SAIF)
 report_activity_annotation
 
 # ----------------------------------------------------------------------------
-# Standard cells alone
+# Report groups
 # ----------------------------------------------------------------------------
 
-# The report's Macro and Pad groups hold the SRAMs and the pads, so the
-# standard cells are its other groups.
-report_power > $::env(REPORT)
+report_power -digits 4 > $::env(REPORT)
 set channel [open $::env(REPORT)]
 set report [read $channel]
 close $channel
 puts $report
 
-set cells 0.0
-set groups {}
+set names {Sequential Combinational Clock Macro Pad Total}
+array set power {}
 foreach line [split $report "\n"] {
-    if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group internal switching leakage total]} {
-        lappend groups $group
-        if {$group in {Sequential Combinational Clock}} {
-            set cells [expr {$cells + $total}]
+    if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\S+%$} $line -> group internal switching leakage total]
+        && $group in $names} {
+        if {[info exists power($group)] || ![string is double -strict $total]} {
+            error "report_power group $group repeated or unreadable: $line"
         }
+        set power($group) $total
     }
 }
-if {[llength $groups] != 6} {
-    error "report_power gave the groups {$groups}"
+foreach group $names {
+    if {![info exists power($group)]} {
+        error "report_power gave no $group group"
+    }
 }
-puts [format "STDCELL_POWER %.6e W" $cells]
+
+# The printed groups must add up to the total, else a line was misread.
+set sum 0.0
+foreach group [lrange $names 0 end-1] {
+    set sum [expr {$sum + $power($group)}]
+}
+if {abs($sum - $power(Total)) > 1e-3 * $power(Total) + 1e-9} {
+    error "report_power groups add up to $sum W against a total of $power(Total) W"
+}
+
+foreach group $names {
+    puts "GROUP $group $power($group)"
+}
