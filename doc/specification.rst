@@ -444,7 +444,8 @@ load is the activity of the workload testbench run (4 x 25 Mhit/s with
 coincidences, SYNCs and a frame readout). Idle is the activity of the idle
 run, in which the links send IDLE words and acquisition is armed. Both are
 computed on the final netlist with its extracted parasitics at the typical
-corner, and the SRAM macros are left out of both figures. The project's idle
+corner and with propagated clocks, so the clock trees count with their wires.
+The SRAM macros and the pads are left out of both figures. The project's idle
 power script gives the ratio.
 
 8. Protocol models
