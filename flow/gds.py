@@ -63,35 +63,37 @@ for cell in list(layout.top_cells()):
 # Bond pads
 # ----------------------------------------------------------------------------
 
-# The pad cells end at their pad pin, 5 to 75 um along the cell's outer
-# edge. Each gets a square 70 um bond pad from the kit's bondpad cell
-# (TopMetal2 down to Metal3, with its passivation opening) abutting that
-# edge, in the 70 um band between the pad row and the seal ring.
+# The pad cells end at their pad pin, a 3 um strip 5 to 75 um along the
+# cell's outer edge on Metal2 to TopMetal2. Each gets a TopMetal2 bond pad
+# from the kit's bondpad cell, with its passivation opening, that reaches
+# 3 um into the cell over the strip. A pad abutting the strip broke the
+# 7 um metal exit rule (Pad.fR) on every metal, and a full metal stack over
+# the strip broke the TopVia spacing rules. At 72.2 um the pad's dfpad also
+# takes in the cell's Metal2 from 3.91 um, which Pad.fR holds too.
 library = pya.Library.library_by_name("SG13_dev")
 if library is None:
     print("gds: the kit's SG13_dev cell library is not loaded")
     sys.exit(1)
 variant = layout.add_pcell_variant(library, library.layout().pcell_declaration("bondpad").id(),
-                                   {"diameter": "70u", "shape": "square"})
-bondpad = layout.create_cell("bondpad_70x70")
+                                   {"diameter": "72.2u", "shape": "square", "stack": "nil"})
+bondpad = layout.create_cell("bondpad_72x72")
 bondpad.insert(pya.CellInstArray(variant, pya.Trans()))
 half = bondpad.bbox().width() // 2
+overlap = round(3.0 / layout.dbu)
 
 pads = [instance.bbox() for instance in design.each_inst()
         if instance.cell.name.startswith("sg13g2_IOPad")]
 low_x = min(box.left for box in pads)
-high_x = max(box.right for box in pads)
 low_y = min(box.bottom for box in pads)
-high_y = max(box.top for box in pads)
 for box in pads:
     if box.width() < box.height():
-        y = box.bottom - half if box.bottom == low_y else box.top + half
+        y = box.bottom - half + overlap if box.bottom == low_y else box.top + half - overlap
         centre = pya.Point(box.center().x, y)
     else:
-        x = box.left - half if box.left == low_x else box.right + half
+        x = box.left - half + overlap if box.left == low_x else box.right + half - overlap
         centre = pya.Point(x, box.center().y)
     design.insert(pya.CellInstArray(bondpad.cell_index(), pya.Trans(centre.x, centre.y)))
-print(f"gds: {len(pads)} bond pads of {2 * half * layout.dbu:.0f} um")
+print(f"gds: {len(pads)} bond pads of {2 * half * layout.dbu:.1f} um")
 if len(pads) != 96:
     print(f"gds: {len(pads)} pad cells found, 96 expected")
     sys.exit(1)
