@@ -152,19 +152,26 @@ puts "flow: readout port registers on rdo_port_clkbuf behind [[lindex $valid_cha
 # Link port registers
 
 # The tree builder spreads a link's capture registers over its link tree,
-# up to 0.5 ns apart, and the port skew limit is 0.5 ns from their mean. The
-# registers that the link's data and frame pads feed are split by location
-# into two groups, each on a buf_8 at its middle, both fed from the root net
-# of the link tree, so all nine see one buffer of insertion.
-proc tree_root_net {iterm} {
-    set net [$iterm getNet]
-    for {set driver [clock_driver $iterm]} {$driver ne ""} {set driver [clock_driver [[$driver getInst] findITerm A]]} {
-        set net [$driver getNet]
-        if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-            break
+# and sign-off holds each port register to 0.5 ns of the mean arrival of the
+# link clock's registers. The registers that the link's data and frame pads
+# feed are grouped by location, no group wider than 100 um, and each group
+# is hung on a buf_8 at its middle. The buffers are fed from the net ahead
+# of the leaf that clocks the next stage (data_beat), so the port registers
+# sit one buffer below it like any leaf. Fed from the root of the link
+# tree, they came 0.77 to 0.93 ns ahead of the mean at slow (run
+# closure_first).
+proc next_stage_leaf {capture} {
+    foreach iterm [[[$capture findITerm Q] getNet] getITerms] {
+        set inst [$iterm getInst]
+        set clock [$inst findITerm CLK]
+        if {[$iterm isInputSignal] && $clock ne "NULL" && [$clock getNet] ne "NULL"} {
+            set leaf [clock_driver $clock]
+            if {$leaf ne "" && [string match sg13g2_buf_* [[[$leaf getInst] getMaster] getName]]} {
+                return [[[$leaf getInst] findITerm A] getNet]
+            }
         }
     }
-    return $net
+    return ""
 }
 
 set link_buffers 0
@@ -185,9 +192,20 @@ foreach link {0 1 2 3} {
     if {[llength $sinks] != 9} {
         error "link $link: [llength $sinks] port registers found, 9 expected"
     }
-    set root_net [tree_root_net [lindex $sinks 0 2]]
-    set sinks [lsort -integer -index 1 $sinks]
-    foreach group [list [lrange $sinks 0 4] [lrange $sinks 5 end]] {
+    set source_net [next_stage_leaf [lindex $registers 0]]
+    if {$source_net eq ""} {
+        error "link $link: no leaf buffer found behind the capture registers"
+    }
+    set groups {}
+    foreach group [load_groups $sinks [dbu 100]] {
+        if {[llength $group] > 8} {
+            set group [lsort -integer -index 1 $group]
+            lappend groups [lrange $group 0 4] [lrange $group 5 end]
+        } else {
+            lappend groups $group
+        }
+    }
+    foreach group $groups {
         set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
         set name link${link}_port_clkbuf_$link_buffers
@@ -196,7 +214,7 @@ foreach link {0 1 2 3} {
         $buffer setPlacementStatus PLACED
         set net [odb::dbNet_create $block link${link}_port_clk_$link_buffers]
         $net setSigType CLOCK
-        [$buffer findITerm A] connect $root_net
+        [$buffer findITerm A] connect $source_net
         [$buffer findITerm X] connect $net
         foreach sink $group {
             set clock [lindex $sink 2]
