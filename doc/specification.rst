@@ -429,7 +429,11 @@ routed margins. The same rule applies to the eight data bits and
 ``rdo_valid``. In the run signoff_second, whole ``sd3_1`` cells were added
 until hold passed, which left 0.39 to 0.45 ns of hold slack and -0.03 to
 0.19 ns of setup slack. Centred, the same window leaves about 0.3 ns to each
-check.
+check. In the run closure_first the sized chains left 0.38 to 0.48 ns of
+hold slack and -0.03 to 0.13 ns of setup slack, against about 0.45 ns of
+each expected. Hold landed where expected, so the chains' delay at slow on
+the routed database is about 2.6 times their fast delay rather than 2.3,
+and the next chains must be checked in a slow session after they are built.
 
 The output pads' Liberty capacitance limit (2.63 pF at the slow corner) lies
 below the 10 pF board load, although their delay tables reach 30 pF. The

@@ -40,7 +40,11 @@ global_route -start_incremental
 
 # Setup is repaired by sizing and pin swaps alone, so that every net keeps
 # its extracted parasitics. Buffer removal left nets of fanout 30, and the
-# new nets had no parasitics until they were extracted again.
+# new nets had no parasitics until they were extracted again. repair_design
+# judges nets on its own placement estimate, so it does not see a net that
+# detours round a macro: in a trial on closure_first a 40% slew margin
+# buffered 87 other nets and left the 0.149 pF enable net of a FIFO 1 clock
+# gate (2.23 ns of slew) as it was.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02 -skip_last_gasp -skip_buffering -skip_buffer_removal -skip_gate_cloning
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
@@ -64,14 +68,22 @@ foreach inst [$block getInsts] {
     }
 }
 
-# An incremental detailed route stopped on pins of untouched cells that had
-# lost their access points beside the new cells (DRT-1231). Every signal
-# wire is therefore removed and routed again along the kept guides.
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-        continue
+# Only the nets of new and resized cells are routed again. An earlier round
+# that also let setup repair remove buffers stopped on DRT-1231 at a pin of
+# an untouched cell; with sizing, buffers from repair_design and hold cells
+# alone, the incremental route found every pin (run closure_first, 105
+# nets).
+set touched {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
     }
+}
+set rerouted 0
+dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr rerouted
