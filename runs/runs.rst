@@ -21,6 +21,7 @@ signoff_first   sign-off       -0.137    -0.935    +0.005     0         0      3
 drc_main        drc            -0.137    -0.935    +0.005     0         34     3,530,027   drc_main.rst
 signoff_second  sign-off       -0.032    -0.033    -0.235     0         34     3,538,619   signoff_second.rst
 fill_drc        drc            n/a       n/a       n/a        n/a       0      3,530,027   fill_drc.rst
+closure_first   sign-off       -0.428    -0.502    -0.055     0         0      3,546,283   closure_first.rst
 ==============  =============  ========  ========  =========  ========  =====  ==========  ===============
 
 The area is the placed standard cells and SRAMs. The first run used a
@@ -35,4 +36,6 @@ they are the sign-off command's, from a clean checkout, where function
 hold passed at every corner and shift hold did not. In signoff_second the
 worst setup is the rdo_valid output, since every register path met setup,
 and the worst hold is in shift. fill_drc ran only the drc check on the
-signoff_first  database with the own fill.
+signoff_first  database with the own fill. In closure_first the worst
+setup is a clock gate enable in function and the worst hold is in shift.
+Its flow figures at sign-off's maximum RC are listed in its record.

@@ -10,32 +10,32 @@ clears the histogram one 32 KiB frame at a time over an 8-bit output port and
 configures the chip over a daisy-chained register ring. The chip is built
 flat in IHP SG13G2 at 100 MHz, with 12 SRAM macros and a 96-pad ring.
 
-![Final layout](runs/signoff_second.png)
+![Final layout](runs/closure_first.png)
 
 ## Status
 
-The RTL is frozen at commit 5570aae (`Anode FIFO: unit clock gate opens on
-waiting words and heads`). From that RTL, synthesis measured 34,717 logic
-cells (703,368 um2, buffers and ties aside), with WINDOW_DEPTH at 6, the
-nearest of the allowed depths to the planned 31,000 cells. At 52%
-utilization, with the measured growth of 1.47 to the routed cells and the
-2.498 mm2 of SRAMs, the core is fixed at 2,606.40 x 2,608.20 um and the die
-at 3,329 x 3,329 um (design specification, section 4.1). Later RTL changes
-need a reason from a report, a review or a failing test.
+The RTL was frozen at commit 5570aae and changed once since, at commit
+6c22d23, where two directed tests (wrapstop and armaside) failed on the
+merge's join and arming rules (run merge_fix). Synthesis now measures
+34,872 logic cells (705,332 um2), 155 more than at freeze. The outline stays
+as fixed at freeze: a core of 2,606.40 x 2,608.20 um and a die of 3,329 x
+3,329 um, which the flow sets rather than derives (design specification,
+section 4.1).
 
-The design is not signed off. The latest `make signoff` from a clean checkout
-(commit d00ef49, run signoff_second) built the routed database and a sealed,
-metal-filled GDS in 1 h 38 min and ran the sign-off command in every mode and
-corner. Function setup and hold, the port skew of the core clock and the
-antenna, routing, IR drop, equivalence, crossings, bench, gate-level
-simulation, coverage and mutant checks passed. The misses, listed with their
-figures and causes in signoff/pending and in the signoff_second run record,
-are rdo_valid output setup by 0.032 ns, shift hold behind the link data
-inputs (3 to 14 endpoints by corner), link 3 port skew, clock slew at 14 event bus registers, four slew
-and five capacitance pins, and the idle power on the final netlist. The own
-Activ and dense metal fill (commit 1cd8d40) came after that run. With it,
-the sign-off DRC of the signoff_first database found no marker in the 591
-rules of the kit's main and density decks (run fill_drc).
+The design is not signed off. The latest `make signoff` from a clean
+checkout (run closure_first, commit ef12ef2 through the ECO round and
+51c69ad for the GDS and sign-off, whose flow files differ only in the bond
+pads) built the routed database, a sealed and filled GDS with 96 bond pads
+and the views, and ran the sign-off command in every mode and corner.
+It ended SIGNOFF FAIL with 25 checks passed, among them DRC with density (main and density decks, no marker on the GDS with the bond pads and the own fill), LVS 22 of 22, equivalence, crossings, routing, antenna, IR drop, bench, coverage and mutants; slack, clocks and gatesim failed and electrical stayed open. Gatesim failed only on two pending rows that the merge change had made stale. The misses, each with its figure and cause in
+signoff/pending and the run record, are function setup at one FIFO 1 clock
+gate enable (-0.428 ns), readout output setup (-0.026 ns on 4 outputs), shift
+hold at a synchronizer's first stage (-0.055 ns), the port skew of the four
+link clocks, clock slew at one link register, four slew and four
+capacitance pins, the idle power (22.3% against 15%) and the bus plan's
+routed slews. Fixes for the link port skew, the clock slew and the ECO
+reroute landed after that run (27782f4, e0f954a) and await the next clean
+run.
 
 ## Targets and results
 
@@ -44,20 +44,33 @@ the run that made it and its commit.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Logic cells | about 31,000 (limit 62,000) | 34,717 | frozen synthesis, 5570aae | 12% over the estimate, within the limit |
-| Core utilization | 52% | 52.05% | signoff_second, d00ef49 | met |
-| Throughput | 1000 events per kcycle | 1000.00 | chip bench test=workload, 4f4b5b8; signoff_first | met |
-| Update latency | at most 8 core cycles | 6 on every bank | scripts/update_latency.sh, signoff_second | met |
-| Idle power | at most 15% of full load | 18.8% (idle 5.430 mW, full load 28.940 mW, final netlist) | scripts/idle_power.sh, signoff_second, d00ef49 | open: the clock trees take most of the difference |
-| Setup, slow corner, OCV | no negative slack | every register path met; rdo_valid output -0.032 ns | signoff_second | open |
-| Hold, slow and fast | no negative slack | function met; shift -0.235 ns (link 1 data input) | signoff_second | open |
-| Static IR drop | at most 3% per rail | 0.41% (VDD), 0.19% (VSS) | signoff_second | met |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 10 of 12 runs (wrapstop and armaside fail on the frozen merge); 100%, 99.3%; 28 of 30, 16 of 20 on the other ten | weakness_tests | open: coverage and mutants need every run to pass |
-| Equivalence, crossings, LVS | pass | pass | signoff_second | met |
-| DRC with density | no marker | none in 591 rules with the own fill (Activ 40.48%, Metal2 40.09%); extra rules not run | fill_drc, 1cd8d40 on the signoff_first GDS; signoff_second predates the fill (34 density markers) | met on fill_drc, not yet in a clean run |
-| Scan | eight chains shift | 8 of 8 chains, 8,790 flip-flops | scripts/scan_shift.sh, signoff_second | met |
-| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | no gap under 5 um in 61,560 lines | scripts/check_tm2_spacing.py, signoff_second | met |
-| Bus plan against the routed database | matches | every bus at its stations, worst slack +4.229 ns; table taken from this run | scripts/check_bus_plan.tcl, signoff_second | met once the table was renewed |
+| Logic cells | about 31,000 (limit 62,000) | 34,872 | synthesis of 6c22d23 (merge_fix; closure_first) | 12% over the estimate, within the limit |
+| Core utilization | 52% | 52.17% | closure_first, ef12ef2 | met |
+| Throughput | 1000 events per kcycle | 1000.00 | chip bench test=workload, 4f4b5b8; the bench passes in closure_first | met |
+| Update latency | at most 8 core cycles | 6 on every bank | scripts/update_latency.sh, closure_first | met |
+| Idle power | at most 15% of full load | 22.3% (idle 8.084 mW, full load 36.211 mW, standard cells, final SPEF at typical, propagated clocks) | scripts/idle_power.sh, closure_first, 51c69ad | open: ungated clock trunks and leaves |
+| Setup, slow corner, OCV | no negative slack | -0.428 ns at one FIFO 1 clock gate enable; readout outputs -0.026 ns | closure_first | open |
+| Hold, slow and fast | no negative slack | function met; shift -0.055 ns at a synchronizer's first stage | closure_first | open |
+| Port skew and clock slew | 0.5 ns; 150 ps at typical | link clocks 0.77 to 0.94 ns; 155.5 ps at one pin | closure_first | open: fixed in 27782f4, not yet run clean |
+| Static IR drop | at most 3% per rail | 0.64% (VDD), 0.20% (VSS) | closure_first | met |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 12 of 12 runs; 100% and 99.3% (merge_fix), coverage passes in closure_first; 28 of 30, 17 of 20 | closure_first; merge_fix | met |
+| Equivalence, crossings, LVS | pass | equivalence 6 of 6, crossings 13 of 13, LVS 22 of 22 on the GDS with bond pads and fill | closure_first | met |
+| DRC with density, bond pads | no marker | no marker in the main and density decks, with 96 bond pads and the own fill; the kit's extra rules not run | closure_first, 51c69ad | met |
+| Scan | eight chains shift | 8 of 8 chains, 8,790 flip-flops | scripts/scan_shift.sh, closure_first | met |
+| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | no gap under 5 um in 55,954 lines | scripts/check_tm2_spacing.py, closure_first | met |
+| Bus plan against the routed database | slew at most 0.6 ns on the long buses | links 0.27 to 1.63 ns, event 1.425 ns, gather 0.947 ns; 688 planned repeaters placed | scripts/check_bus_plan.tcl, closure_first | open |
+
+The power of the final netlist at the typical corner with its extracted
+parasitics and propagated clocks, from the idle and workload testbench runs
+of closure_first, is listed below in mW.
+
+| Group | Idle | Full load |
+|---|---|---|
+| Standard cells | 8.084 | 36.211 |
+| Clock network (part of the standard cells) | 4.729 | 14.871 |
+| SRAM macros | 0.023 | 3.391 |
+| Pads | 0.213 | 18.939 |
+| Total | 8.320 | 58.541 |
 
 ## Use
 
