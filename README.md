@@ -45,20 +45,20 @@ the run that made it and its commit.
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
 | Logic cells | about 31,000 (limit 62,000) | 34,872 | synthesis of 6c22d23 (merge_fix; closure_first) | 12% over the estimate, within the limit |
-| Core utilization | 52% | 52.17% | closure_first, ef12ef2 | met |
+| Core utilization | 52% | 52.17% | closure_first, 51c69ad | met |
 | Throughput | 1000 events per kcycle | 1000.00 | chip bench test=workload, 4f4b5b8; the bench passes in closure_first | met |
-| Update latency | at most 8 core cycles | 6 on every bank | scripts/update_latency.sh, closure_first | met |
+| Update latency | at most 8 core cycles | 6 on every bank | scripts/update_latency.sh, closure_first, 51c69ad | met |
 | Idle power | at most 15% of full load | 22.3% (idle 8.084 mW, full load 36.211 mW, standard cells, final SPEF at typical, propagated clocks) | scripts/idle_power.sh, closure_first, 51c69ad | open: ungated clock trunks and leaves |
-| Setup, slow corner, OCV | no negative slack | -0.428 ns at one FIFO 1 clock gate enable; readout outputs -0.026 ns | closure_first | open |
-| Hold, slow and fast | no negative slack | function met; shift -0.055 ns at a synchronizer's first stage | closure_first | open |
-| Port skew and clock slew | 0.5 ns; 150 ps at typical | link clocks 0.77 to 0.94 ns; 155.5 ps at one pin | closure_first | open: fixed in 27782f4, not yet run clean |
-| Static IR drop | at most 3% per rail | 0.64% (VDD), 0.20% (VSS) | closure_first | met |
+| Setup, slow corner, OCV | no negative slack | -0.428 ns at one FIFO 1 clock gate enable; readout outputs -0.026 ns | closure_first, 51c69ad | open |
+| Hold, slow and fast | no negative slack | function met; shift -0.055 ns at a synchronizer's first stage | closure_first, 51c69ad | open |
+| Port skew and clock slew | 0.5 ns; 150 ps at typical | link clocks 0.77 to 0.94 ns; 155.5 ps at one pin | closure_first, 51c69ad | open: fixed in 27782f4, not yet run clean |
+| Static IR drop | at most 3% per rail | 0.64% (VDD), 0.20% (VSS) | closure_first, 51c69ad | met |
 | Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 12 of 12 runs; 100% and 99.3% (merge_fix), coverage passes in closure_first; 28 of 30, 17 of 20 | closure_first; merge_fix | met |
-| Equivalence, crossings, LVS | pass | equivalence 6 of 6, crossings 13 of 13, LVS 22 of 22 on the GDS with bond pads and fill | closure_first | met |
+| Equivalence, crossings, LVS | pass | equivalence 6 of 6, crossings 13 of 13, LVS 22 of 22 on the GDS with bond pads and fill | closure_first, 51c69ad | met |
 | DRC with density, bond pads | no marker | no marker in the main and density decks, with 96 bond pads and the own fill; the kit's extra rules not run | closure_first, 51c69ad | met |
-| Scan | eight chains shift | 8 of 8 chains, 8,790 flip-flops | scripts/scan_shift.sh, closure_first | met |
-| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | no gap under 5 um in 55,954 lines | scripts/check_tm2_spacing.py, closure_first | met |
-| Bus plan against the routed database | slew at most 0.6 ns on the long buses | links 0.27 to 1.63 ns, event 1.425 ns, gather 0.947 ns; 688 planned repeaters placed | scripts/check_bus_plan.tcl, closure_first | open |
+| Scan | eight chains shift | 8 of 8 chains, 8,790 flip-flops | scripts/scan_shift.sh, closure_first, 51c69ad | met |
+| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | no gap under 5 um in 55,954 lines | scripts/check_tm2_spacing.py, closure_first, 51c69ad | met |
+| Bus plan against the routed database | slew at most 0.6 ns on the long buses | links 0.27 to 1.63 ns, event 1.425 ns, gather 0.947 ns; 688 planned repeaters placed | scripts/check_bus_plan.tcl, closure_first, 51c69ad | open |
 
 The power of the final netlist at the typical corner with its extracted
 parasitics and propagated clocks, from the idle and workload testbench runs
