@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
             set box [[$load getInst] getBBox]
             set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
             set far [expr {max($far, $distance)}]
-            lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+            lappend loads [sta_pin $load]
         }
         if {$far <= $near || [llength $loads] == 0} {
             continue
