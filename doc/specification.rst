@@ -417,23 +417,24 @@ spread of the pads and registers between the slow and the fast corner take
 about 1 ns of it. The rest is split between the two checks by a chain of
 delay cells in front of each output pad.
 
-A chain's delay at the slow corner is 2.3 times its delay at the fast
-corner (``sg13g2_dlygate4sd1_1`` to ``sd3_1``, light load). Let h0 be the
+A chain's delay at the slow corner is about 2.3 times its delay at the fast
+corner in the Liberty tables (``sg13g2_dlygate4sd1_1`` to ``sd3_1``, light
+load), and 2.6 times on the routed database (see below). Let h0 be the
 hold slack at fast and s0 the setup slack at slow of an output without a
 chain. A chain of fast delay d gives a hold slack of h0 + d and a setup
-slack of s0 - 2.3 d, which are equal for d = (s0 - h0) / 3.3. The flow
+slack of s0 - 2.6 d, which are equal for d = (s0 - h0) / 3.6. The flow
 builds each chain at the clock tree stage from the placement estimate, on
 which the routed database reads the outputs 0.17 ns later at fast and
 0.29 ns later at slow (run signoff_second), so the chain is sized for equal
 routed margins. The same rule applies to the eight data bits and
 ``rdo_valid``. In the run signoff_second, whole ``sd3_1`` cells were added
 until hold passed, which left 0.39 to 0.45 ns of hold slack and -0.03 to
-0.19 ns of setup slack. Centred, the same window leaves about 0.3 ns to each
-check. In the run closure_first the sized chains left 0.38 to 0.48 ns of
-hold slack and -0.03 to 0.13 ns of setup slack, against about 0.45 ns of
-each expected. Hold landed where expected, so the chains' delay at slow on
-the routed database is about 2.6 times their fast delay rather than 2.3,
-and the next chains must be checked in a slow session after they are built.
+0.19 ns of setup slack. In the run closure_first the chains were sized with
+a ratio of 2.3 and left 0.38 to 0.48 ns of hold slack and -0.03 to 0.13 ns
+of setup slack, against about 0.45 ns of each expected. Hold landed where
+expected, so the chains' delay at slow on the routed database is about 2.6
+times their fast delay, and the flow sizes the chains with that ratio since
+then. With it, the same outputs would keep about 0.27 ns of each.
 
 The output pads' Liberty capacitance limit (2.63 pF at the slow corner) lies
 below the 10 pF board load, although their delay tables reach 30 pF. The

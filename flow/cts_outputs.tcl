@@ -49,7 +49,9 @@ report_checks -path_delay min -to $outputs -digits 3 -format full_clock_expanded
 # ----------------------------------------------------------------------------
 
 # Design specification, readout output window: a chain's delay at slow is
-# 2.3 times that at fast, and the routed database reads each output 0.17 ns
+# 2.6 times that at fast on the routed database (run closure_first, where
+# chains sized with 2.3 landed hold as expected and setup about 0.45 ns
+# short), and the routed database reads each output 0.17 ns
 # later at fast and 0.29 ns later at slow than this placement estimate (run
 # signoff_second). The hold slack at fast that leaves equal routed margins
 # for setup at slow and hold at fast is
@@ -58,7 +60,7 @@ report_checks -path_delay min -to $outputs -digits 3 -format full_clock_expanded
 # of each pad, the largest that still fits the gap, until the hold slack is
 # within 0.06 ns of that target. Hold repair does not act on paths that end
 # at an output port, so the chain is built here.
-set ratio       2.3
+set ratio       2.6
 set hold_shift  0.17
 set setup_shift 0.29
 set margin      0.05

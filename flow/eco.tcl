@@ -37,6 +37,98 @@ foreach inst [$block getInsts] {
 remove_fillers
 set_global_routing
 global_route -start_incremental
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Nets slow on the extracted routes
+# ----------------------------------------------------------------------------
+
+# repair_design and repair_timing judge wires on their own placement
+# estimate, so a net that the router led round a macro keeps the slew that
+# extraction finds (closure_first: an o21ai_1 at 2.24 ns behind the worst
+# setup path, and 352 fF on three drivers). Such nets are read here, before
+# any edit, at slow with sign-off's maximum RC. A net over 0.25 pF gets a
+# buf_4 at each group of loads no wider than 250 um, a net whose slowest
+# load sees more than 1.2 ns gets a buf_8 in place of a smaller buffer, or
+# a buf_4 at its driver.
+set scene [sta::find_scene slow]
+set slow_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL SCAN RESET}} {
+        continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] == 0 || [llength [$net getBTerms]]
+        || [[[$driver getInst] getMaster] isBlock] || [[[$driver getInst] getMaster] isPad]
+        || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set capacitance [expr {[[get_nets [$net getName]] capacitance $scene max] * 1e12}]
+    set slew 0.0
+    foreach iterm $loads {
+        set slew [expr {max($slew, [get_property [sta_pin $iterm] slew_max])}]
+    }
+    if {$capacitance > 0.25 || $slew > 1.2} {
+        lappend slow_nets [list $net $driver $loads $capacitance $slew]
+    }
+}
+
+set split 0
+set upsized 0
+set isolated 0
+foreach entry $slow_nets {
+    lassign $entry net driver loads capacitance slew
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set origin [$inst getBBox]
+    set driver_x [expr {([$origin xMin] + [$origin xMax]) / 2}]
+    set driver_y [expr {([$origin yMin] + [$origin yMax]) / 2}]
+    puts [format "flow: slow net %-48s %-22s fanout %3d %.3f pF %.3f ns" \
+        [$net getName] $master [llength $loads] $capacitance $slew]
+    if {$capacitance > 0.25} {
+        set placed {}
+        foreach iterm $loads {
+            set box [expr {[[[$iterm getInst] getMaster] isBlock] ? [$iterm getBBox] : [[$iterm getInst] getBBox]}]
+            lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+        }
+        foreach group [load_groups $placed [dbu 250]] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+            if {abs($x - $driver_x) + abs($y - $driver_y) <= [dbu 50]} {
+                continue
+            }
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+                -load_pins [lmap load $group {sta_pin [lindex $load 2]}] \
+                -buffer_name eco_split_$split -net_name eco_split_net_$split
+            set buffer [[clock_driver [lindex $group 0 2]] getInst]
+            $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
+            $buffer setPlacementStatus PLACED
+            incr split
+        }
+    } elseif {[string match sg13g2_buf_* $master]} {
+        if {$master ne "sg13g2_buf_8" && $master ne "sg13g2_buf_16"} {
+            $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+            incr upsized
+        }
+    } else {
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+            -load_pins [lmap iterm $loads {sta_pin $iterm}] \
+            -buffer_name eco_drive_$isolated -net_name eco_drive_net_$isolated
+        set buffer [[clock_driver [lindex $loads 0]] getInst]
+        $buffer setLocation $driver_x [expr {[$origin yMin]}]
+        $buffer setPlacementStatus PLACED
+        incr isolated
+    }
+}
+puts "flow: [llength $slow_nets] slow nets on the extracted routes: $split load groups buffered, $upsized buffers upsized, $isolated drivers buffered"
 
 # Setup is repaired by sizing and pin swaps alone, so that every net keeps
 # its extracted parasitics. Buffer removal left nets of fanout 30, and the

@@ -52,4 +52,23 @@ global_route -end_incremental -congestion_report_file $reports/5_1_grt.congestio
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt_func
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt.electrical.rpt
+
+# The shift hold repair that follows may add delay only where function has
+# room for it: the scan flip-flops whose D pin has less than 1.5 ns of
+# function setup slack here are listed for it. A pin that function does not
+# time (a synchronizer's first stage) is not listed.
+set channel [open $build/5_1_grt_func.tight_pins w]
+set tight 0
+foreach inst [instances_of sg13g2_sdfrbpq_*] {
+    set slack [get_property [get_pins [$inst getName]/D] slack_max]
+    if {![string is double -strict $slack]} {
+        error "no function setup slack read at [$inst getName]/D: $slack"
+    }
+    if {$slack < 1.5} {
+        puts $channel [$inst getName]
+        incr tight
+    }
+}
+close $channel
+puts "flow: $tight scan flip-flops have less than 1.5 ns of function setup slack at D"
 save_stage 5_1_grt_func
