@@ -88,33 +88,40 @@ slew is set by the driver.
 2.3 Plan
 --------
 
-Each bus net gets a chain of repeaters for every group of loads that lies
-more than 100 um from its driver, a group being all loads within 150 um of
-the farthest one left. The first repeater of a chain is placed beside the
-driving register, and the others split the Manhattan path into equal runs
-no longer than the spacing. Of the two L-shaped paths, the one with less
-length over the SRAMs is taken, so the vertical run of an event or gather
-net lies in the spine or the receiver strip and the horizontal run in a
-channel. A register with more than four loads within 100 um gets one more
-repeater beside it for those loads. The longest run from a repeater to a
-load is then the spacing plus 150 um, which is 750 um for sg13g2_buf_4 and
-0.38 ns by the table above.
+The bus nets are every net on a path from a station register to the next
+station, traced through the logic and not only along the timer's worst path
+to each endpoint, and every net that a station register drives directly or
+through buffers. Each bus net gets a chain of repeaters for every group of
+loads that lies more than 100 um from its driver, a group being all loads
+within 150 um of the farthest one left. The first repeater of a chain is
+placed beside the driving register, and the others split the Manhattan path
+into equal runs no longer than the spacing. Of the two L-shaped paths, the
+one with less length over the SRAMs is taken, so the vertical run of an
+event or gather net lies in the spine or the receiver strip and the
+horizontal run in a channel. A register with more than four loads within
+100 um gets one more repeater beside it for those loads. The longest run
+from a repeater to a load is then the spacing plus 150 um, which is 750 um
+for sg13g2_buf_4 and 0.38 ns by the table above.
 
 The repeaters of each bus are listed below. The event bus uses sg13g2_buf_8
 because it carries the bank address, whose read takes most of the period,
 and the larger cell needs fewer stages over its 1.9 mm. The gather and the
-links have more bits and time to spare, so sg13g2_buf_4 serves them.
+links have more bits and time to spare, so sg13g2_buf_4 serves them. The
+counts are those that the flow placed at global placement in the run
+bus_fix. Link 0 takes the most because its receiver also drives the SYNC
+lane in the south centre through the fanout buffers of synthesis, and each
+buffer gets its own chain (106 of the 223 repeaters).
 
-==========  =============  ============  =================  ===========
-Bus         Cell           Spacing (um)  Run layers         Target (ns)
-==========  =============  ============  =================  ===========
-Link 0      sg13g2_buf_4   600           Metal3, Metal4     0.6
-Link 1      sg13g2_buf_4   600           Metal3, Metal4     0.6
-Link 2      sg13g2_buf_4   600           Metal3, Metal4     0.6
-Link 3      sg13g2_buf_4   600           Metal3, Metal4     0.6
-Event       sg13g2_buf_8   800           Metal4, Metal5     0.6
-Gather      sg13g2_buf_4   600           Metal4, Metal5     0.6
-==========  =============  ============  =================  ===========
+==========  =============  ============  =================  =========  ===========
+Bus         Cell           Spacing (um)  Run layers         Repeaters  Target (ns)
+==========  =============  ============  =================  =========  ===========
+Link 0      sg13g2_buf_4   600           Metal3, Metal4     223        0.6
+Link 1      sg13g2_buf_4   600           Metal3, Metal4     75         0.6
+Link 2      sg13g2_buf_4   600           Metal3, Metal4     70         0.6
+Link 3      sg13g2_buf_4   600           Metal3, Metal4     80         0.6
+Event       sg13g2_buf_8   800           Metal4, Metal5     131        0.6
+Gather      sg13g2_buf_4   600           Metal4, Metal5     351        0.6
+==========  =============  ============  =================  =========  ===========
 
 The vertical runs belong on Metal4 and the horizontal runs on Metal3 or
 Metal5, and Metal5 or TopMetal1 where a run crosses a bank. The installed
@@ -134,11 +141,13 @@ The routed figures below are read from the final database and its
 slow-corner parasitics by the project's bus plan check, which compares them
 with this table. Lengths are Manhattan distances from each station to the
 farthest load of the next, summed over the segments. Layers are those of the
-routed wires. Repeaters are the buffers and inverters on the bus paths, the
-planned ones of section 2 and those of the flow's repair. Slack is the worst
-setup slack at the slow corner with 5% OCV, and slew the worst transition on
-a bus pin there. The figures below come from the run signoff_second, before
-the repeater plan of section 2, so its routed slews exceed the target.
+routed wires of the bus nets of section 2.3. Repeaters are the buffers and
+inverters that drive a bus net, the planned ones of section 2 and those of
+the flow's repair. Slack is the worst setup slack at the slow corner with
+5% OCV over the paths of each station register, taken one register at a
+time, and slew the worst transition on any pin of a bus net there. The
+figures below come from the run signoff_second, before the repeater plan of
+section 2, so its routed slews exceed the target.
 
 ==========  ============  ================  ========  =========  ==========  =========
 Bus         Length (um)   Layers            Stations  Repeaters  Slack (ns)  Slew (ns)

@@ -193,7 +193,91 @@ proc bus_site {from corner to distance} {
 # Bus nets
 # ----------------------------------------------------------------------------
 
-# Nets driven along the paths of each segment, the clock aside
+# Registers, clock gates, macros and pads end a path.
+set bus_path_ends {}
+foreach cell [all_registers -cells] {
+    dict set bus_path_ends [sta::sta_to_db_inst $cell] 1
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad] || [string match sg13g2_*lgcp_* [$master getName]]} {
+        dict set bus_path_ends $inst 1
+    }
+}
+
+proc bus_signal_nets {iterms} {
+    set nets {}
+    foreach iterm $iterms {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Output nets of the registers, followed through buffers and inverters
+proc bus_output_nets {registers} {
+    set queue {}
+    foreach register $registers {
+        foreach iterm [[sta::sta_to_db_inst $register] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend queue {*}[bus_signal_nets [list $iterm]]
+            }
+        }
+    }
+    set found {}
+    for {set k 0} {$k < [llength $queue]} {incr k} {
+        set net [lindex $queue $k]
+        if {[dict exists $found $net]} {
+            continue
+        }
+        dict set found $net 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend queue {*}[bus_signal_nets [list $output]]
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# Nets from which one of the pins can be reached through logic
+proc bus_fan_in {pins} {
+    set queue [bus_signal_nets [lmap pin $pins {sta::sta_to_db_pin $pin}]]
+    set cone {}
+    for {set k 0} {$k < [llength $queue]} {incr k} {
+        set net [lindex $queue $k]
+        if {[dict exists $cone $net]} {
+            continue
+        }
+        dict set cone $net 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isOutputSignal] || [dict exists $::bus_path_ends $inst]} {
+                continue
+            }
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend queue {*}[bus_signal_nets [list $input]]
+                }
+            }
+        }
+    }
+    return $cone
+}
+
+# Every net on a path from a station register to the next station, and
+# every net that a station register drives directly or through buffers.
+# The paths are traced through the netlist, because the timer's worst path
+# per endpoint leaves out the other inputs of the logic, such as the E1 bin
+# bits on the data inputs of the U0 multiplexers.
 proc bus_nets_of {segments} {
     set nets {}
     foreach segment $segments {
@@ -201,30 +285,32 @@ proc bus_nets_of {segments} {
         if {![llength $from] || ![llength $to]} {
             error "bus_repeaters: a station has no registers or pins in the database"
         }
-        foreach path_end [find_timing_paths -from $from -to $to -path_delay max \
-                -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-            foreach point [lrange [get_property $path_end points] 1 end] {
-                set iterm [sta::sta_to_db_pin [get_property $point pin]]
-                if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
-                    lappend nets [$iterm getNet]
-                }
+        set cone [bus_fan_in $to]
+        set queue [bus_output_nets $from]
+        set found {}
+        for {set k 0} {$k < [llength $queue]} {incr k} {
+            set net [lindex $queue $k]
+            if {![dict exists $cone $net] || [dict exists $found $net]} {
+                continue
             }
-            set iterm [sta::sta_to_db_pin [get_property [lindex [get_property $path_end points] 0] pin]]
-            set inst [$iterm getInst]
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend nets [$output getNet]
+            dict set found $net 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && ![dict exists $::bus_path_ends $inst]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal]} {
+                            lappend queue {*}[bus_signal_nets [list $output]]
+                        }
+                    }
                 }
             }
         }
-    }
-    set found {}
-    foreach net [lsort -unique $nets] {
-        if {[$net getSigType] eq "SIGNAL"} {
-            lappend found $net
+        if {![dict size $found]} {
+            error "bus_repeaters: no net leads from a station to the next"
         }
+        lappend nets {*}[dict keys $found] {*}[bus_output_nets $from]
     }
-    return $found
+    return [lsort -unique $nets]
 }
 
 proc bus_driver {net} {
