@@ -78,7 +78,7 @@ foreach inst [instances_of sg13g2_slgcp_*] {
     lappend narrow [get_pins [$inst getName]/GATE]
 }
 set_false_path -hold -to $narrow
-repair_timing -hold -hold_margin 0.18 -max_buffer_percent 2
+repair_timing -hold -hold_margin 0.18 -max_buffer_percent 5
 set_dont_use $dont_use
 global_route -start_incremental
 detailed_placement
