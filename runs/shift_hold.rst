@@ -32,7 +32,10 @@ function does not time (a synchronizer's first stage) or times with room
 is repaired in shift. A first pass repairs every endpoint to 0.08 ns as
 before. A second pass, with the scan inputs and the clock gate enables set
 aside, repairs the D pins to 0.18 ns, to cover the loss to the routed
-database (commit 9d29716).
+database (commit 9d29716). The second pass first ran with a cap of 2% of
+the cells and stopped on RSZ-0060 after 1,074 delay cells, which ended the
+first attempt at the run closure_second in the global-route stage. It now
+runs with a cap of 5% (commit 64e21c0).
 
 3. Trial
 ========
@@ -46,9 +49,9 @@ Figure                                 closure_first single pass   two passes
 =====================================  ============  ============  ============
 D pins left out of the repair          8,754         1,401         1,401
 Endpoints below the margin             163           2,540         360 + 1,283
-Delay cells                            163           2,241         341 + 1,076
+Delay cells                            163           2,241         341 + 1,116
 Cell area added (repair's figure)      +0.1%         +1.0%         +0.2% + 0.5%
-Worst shift hold after (slow, GRT)     +0.080 ns     +0.150 ns     +0.080 ns
+Worst shift hold after (GRT)           +0.080 ns     +0.150 ns     +0.080, +0.180
 =====================================  ============  ============  ============
 
 The D pins now in the repair have 1.5 ns or more of function setup slack
