@@ -22,6 +22,10 @@ drc_main        drc            -0.137    -0.935    +0.005     0         34     3
 signoff_second  sign-off       -0.032    -0.033    -0.235     0         34     3,538,619   signoff_second.rst
 fill_drc        drc            n/a       n/a       n/a        n/a       0      3,530,027   fill_drc.rst
 closure_first   sign-off       -0.428    -0.502    -0.055     0         0      3,546,283   closure_first.rst
+bus_slew_probe  6_final        n/a       n/a       n/a        n/a       n/a    3,546,283   bus_slew_probe.rst
+bus_fix         3_3_place_gp   -2.578    n/a       n/a        not run   n/a    n/a         bus_slew_probe.rst
+shift_hold      5_1_grt        +1.765    n/a       +0.080     n/a       n/a    n/a         shift_hold.rst
+eco_extracted   6_final        -0.017    -0.017    +0.022     0         0      n/a         eco_extracted.rst
 ==============  =============  ========  ========  =========  ========  =====  ==========  ===============
 
 The area is the placed standard cells and SRAMs. The first run used a
@@ -38,4 +42,10 @@ worst setup is the rdo_valid output, since every register path met setup,
 and the worst hold is in shift. fill_drc ran only the drc check on the
 signoff_first  database with the own fill. In closure_first the worst
 setup is a clock gate enable in function and the worst hold is in shift.
-Its flow figures at sign-off's maximum RC are listed in its record.
+Its flow figures at sign-off's maximum RC are listed in its record. The
+last four rows are trials on closure_first's databases. bus_slew_probe
+read the final database, bus_fix placed the new repeater plan (global
+placement only, setup from the placement estimate), shift_hold repaired
+shift hold on the global routes (setup and hold in shift), and
+eco_extracted ran the new ECO round on the routed database, with the
+flow's own figures after extraction.
