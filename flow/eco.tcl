@@ -21,8 +21,7 @@ set antenna_nets [check_antennas -report_file $reports/5_2_route.antenna.rpt]
 puts "flow: routed setup $setup_wns ns, hold $hold_wns ns, $slew_pins slew and $cap_pins capacitance pins, $antenna_nets antenna nets"
 
 if {$setup_wns >= 0.0 && $hold_wns >= 0.0 && $slew_pins == 0 && $cap_pins == 0 && $antenna_nets == 0} {
-    save_stage 6_final
-    write_def $build/6_final.def
+    save_stage 6_1_eco
     exit
 }
 
@@ -30,9 +29,7 @@ if {$setup_wns >= 0.0 && $hold_wns >= 0.0 && $slew_pins == 0 && $cap_pins == 0 &
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
 
-foreach inst [$block getInsts] {
-    set master_of([$inst getName]) [[$inst getMaster] getName]
-}
+set masters [record_masters]
 
 remove_fillers
 set_global_routing
@@ -47,8 +44,9 @@ detailed_placement
 # estimate, so a net that the router led round a macro keeps the slew that
 # extraction finds (closure_first: an o21ai_1 at 2.24 ns behind the worst
 # setup path, and 352 fF on three drivers). Such nets are read here, before
-# any edit, at slow with sign-off's maximum RC. A net over 0.25 pF gets a
-# buf_4 at each group of loads no wider than 250 um, a net whose slowest
+# any edit, at slow with sign-off's maximum RC. A net over 0.25 pF, or with
+# more than 0.5 ns of slew at an SRAM pin (whose limit is 0.6 ns), gets a
+# buf_4 at each group of loads no wider than 250 um. A net whose slowest
 # load sees more than 1.2 ns gets a buf_8 in place of a smaller buffer, or
 # a buf_4 at its driver.
 set scene [sta::find_scene slow]
@@ -73,11 +71,16 @@ foreach net [$block getNets] {
     }
     set capacitance [expr {[[get_nets [$net getName]] capacitance $scene max] * 1e12}]
     set slew 0.0
+    set macro_slew 0.0
     foreach iterm $loads {
-        set slew [expr {max($slew, [get_property [sta_pin $iterm] slew_max])}]
+        set load_slew [get_property [sta_pin $iterm] slew_max]
+        set slew [expr {max($slew, $load_slew)}]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set macro_slew [expr {max($macro_slew, $load_slew)}]
+        }
     }
-    if {$capacitance > 0.25 || $slew > 1.2} {
-        lappend slow_nets [list $net $driver $loads $capacitance $slew]
+    if {$capacitance > 0.25 || $slew > 1.2 || $macro_slew > 0.5} {
+        lappend slow_nets [list $net $driver $loads $capacitance $slew $macro_slew]
     }
 }
 
@@ -85,7 +88,7 @@ set split 0
 set upsized 0
 set isolated 0
 foreach entry $slow_nets {
-    lassign $entry net driver loads capacitance slew
+    lassign $entry net driver loads capacitance slew macro_slew
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     set origin [$inst getBBox]
@@ -93,7 +96,7 @@ foreach entry $slow_nets {
     set driver_y [expr {([$origin yMin] + [$origin yMax]) / 2}]
     puts [format "flow: slow net %-48s %-22s fanout %3d %.3f pF %.3f ns" \
         [$net getName] $master [llength $loads] $capacitance $slew]
-    if {$capacitance > 0.25} {
+    if {$capacitance > 0.25 || $macro_slew > 0.5} {
         set placed {}
         foreach iterm $loads {
             set box [expr {[[[$iterm getInst] getMaster] isBlock] ? [$iterm getBBox] : [[$iterm getInst] getBBox]}]
@@ -143,55 +146,5 @@ unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin 0.03
 set_dont_use $dont_use
 
-# Only new and resized cells may move.
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![info exists master_of($name)] || $master_of($name) ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-# Only the nets of new and resized cells are routed again. An earlier round
-# that also let setup repair remove buffers stopped on DRT-1231 at a pin of
-# an untouched cell; with sizing, buffers from repair_design and hold cells
-# alone, the incremental route found every pin (run closure_first, 105
-# nets).
-set touched {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-set rerouted 0
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
-}
-puts "flow: ECO changed [llength $changed] cells, $rerouted nets routed again"
-
-global_route -end_incremental
-
-# ----------------------------------------------------------------------------
-# Antennas, fill and detailed route
-# ----------------------------------------------------------------------------
-
-# The router's own antenna rounds mend the few routed nets over the ratio,
-# so no diodes go in ahead of it.
-route_with_diodes $reports/6_final.drc.rpt $reports/6_final.antenna.rpt
-
-save_stage 6_final
-write_def $build/6_final.def
+reroute_changed $masters 6_1_eco
+save_stage 6_1_eco

@@ -128,6 +128,110 @@ proc route_with_diodes {drc_report antenna_report} {
 }
 
 # ----------------------------------------------------------------------------
+# ECO rounds
+# ----------------------------------------------------------------------------
+
+proc record_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# New and resized cells are legalised with every other cell locked, and
+# only their nets are routed again. An earlier round that also let setup
+# repair remove buffers stopped on DRT-1231 at a pin of an untouched cell;
+# with sizing, buffers and hold cells alone the incremental route found
+# every pin (run closure_first, 105 nets). The caller has started an
+# incremental global route.
+proc reroute_changed {masters stage} {
+    global reports
+    set block [ord::get_db_block]
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    set touched {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    set rerouted 0
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "flow: $stage changed [llength $changed] cells, $rerouted nets routed again"
+    global_route -end_incremental
+
+    # The router's own antenna rounds mend the few routed nets over the
+    # ratio, so no diodes go in ahead of it.
+    route_with_diodes $reports/$stage.drc.rpt $reports/$stage.antenna.rpt
+}
+
+# D pins and macro inputs that shift hold repair leaves alone. In shift
+# every scan flip-flop takes SCD, and delay cells on functional paths,
+# placed for hold against the shift clock, cost function up to 1.3 ns of
+# setup on the merge paths. So a functional D pin keeps its shift hold
+# check only where function has room for the delay: the link capture
+# registers, which take the link data pads with the tester's 0 ns minimum
+# delay in shift and have about 5 ns of function setup slack, and every D
+# pin with 1.5 ns or more of function setup slack on the global routes, or
+# none timed in function, such as a synchronizer's first stage (route.tcl
+# lists the others).
+proc shift_hold_exceptions {} {
+    global build
+    foreach port [get_ports {link*_data[*] link*_frame}] {
+        foreach inst [port_registers [get_full_name $port]] {
+            set captured_pin([$inst getName]/D) 1
+        }
+    }
+    set channel [open $build/5_1_grt_func.tight_pins]
+    set pins {}
+    foreach name [read $channel] {
+        if {![info exists captured_pin($name/D)]} {
+            set pin [get_pins -quiet $name/D]
+            if {[llength $pin] != 1} {
+                error "shift_hold_exceptions: no D pin $name/D"
+            }
+            lappend pins $pin
+        }
+    }
+    close $channel
+    set tight [llength $pins]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend pins [sta_pin $iterm]
+                }
+            }
+        }
+    }
+    puts "flow: [array size captured_pin] link capture pins keep their shift hold check, $tight functional D pins with less than 1.5 ns of function setup slack are left out"
+    return $pins
+}
+
+# ----------------------------------------------------------------------------
 # Units and queries
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,41 @@
+# ============================================================================
+# eco_shift.tcl : shift-mode hold repair on the extracted routes
+# ============================================================================
+
+source flow/lib.tcl
+
+# The function ECO round resizes and buffers without the shift constraints,
+# and the global routes read shift hold higher than extraction, so shift
+# hold is repaired once more on the extracted routes. In closure_second a
+# scan input path read -0.120 ns at slow after a function repair had sized
+# its last hold cell up to a buf_16.
+set ::clock_tree_built 1
+read_db $build/6_1_eco.odb
+read_kit_libs
+read_constraints shift
+set_dont_use $dont_use
+
+read_spef -corner slow $build/6_1_eco.slow.spef
+read_spef -corner fast $build/6_1_eco.fast.spef
+set_false_path -hold -to [shift_hold_exceptions]
+
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts "flow: extracted shift hold $hold_wns ns, setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ns"
+report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/6_2_eco_shift.before.rpt
+
+if {$hold_wns < 0.03} {
+    set masters [record_masters]
+    remove_fillers
+    set_global_routing
+    global_route -start_incremental
+    detailed_placement
+
+    unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+    repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+    set_dont_use $dont_use
+
+    reroute_changed $masters 6_final
+}
+
+save_stage 6_final
+write_def $build/6_final.def
