@@ -159,7 +159,9 @@ puts "flow: readout port registers on rdo_port_clkbuf behind [[lindex $valid_cha
 # of the leaf that clocks the next stage (data_beat), so the port registers
 # sit one buffer below it like any leaf. Fed from the root of the link
 # tree, they came 0.77 to 0.93 ns ahead of the mean at slow (run
-# closure_first).
+# closure_first). Liberty allows a fanout of 8, so groups that do not fit
+# on that net go to the nearest net of the same tree level with room; in
+# closure_second six link 3 buffers on one net gave it a fanout of 10.
 proc next_stage_leaf {capture} {
     foreach iterm [[[$capture findITerm Q] getNet] getITerms] {
         set inst [$iterm getInst]
@@ -196,6 +198,18 @@ foreach link {0 1 2 3} {
     if {$source_net eq ""} {
         error "link $link: no leaf buffer found behind the capture registers"
     }
+    set level_nets [list $source_net]
+    set source_driver [clock_driver [lindex [$source_net getITerms] 0]]
+    if {$source_driver eq ""} {
+        error "link $link: the leaf's input net has no driver"
+    }
+    foreach iterm [[[[$source_driver getInst] findITerm A] getNet] getITerms] {
+        set sibling [$iterm getInst]
+        if {[$iterm isInputSignal] && $sibling ne [$source_driver getInst]
+                && [string match sg13g2_buf_* [[$sibling getMaster] getName]]} {
+            lappend level_nets [[$sibling findITerm X] getNet]
+        }
+    }
     set groups {}
     foreach group [load_groups $sinks [dbu 100]] {
         if {[llength $group] > 8} {
@@ -214,7 +228,21 @@ foreach link {0 1 2 3} {
         $buffer setPlacementStatus PLACED
         set net [odb::dbNet_create $block link${link}_port_clk_$link_buffers]
         $net setSigType CLOCK
-        [$buffer findITerm A] connect $source_net
+        set feed ""
+        set feed_distance 0
+        foreach candidate $level_nets {
+            set fanout [llength [lsearch -all -inline -not [lmap iterm [$candidate getITerms] {$iterm isInputSignal}] 0]]
+            set origin [[[clock_driver [lindex [$candidate getITerms] 0]] getInst] getBBox]
+            set distance [expr {abs([$origin xMin] - $x) + abs([$origin yMin] - $y)}]
+            if {$fanout < 8 && ($feed eq "" || $candidate eq $source_net || ($feed ne $source_net && $distance < $feed_distance))} {
+                set feed $candidate
+                set feed_distance $distance
+            }
+        }
+        if {$feed eq ""} {
+            error "link $link: no clock net of the leaf's level has room for a port buffer"
+        }
+        [$buffer findITerm A] connect $feed
         [$buffer findITerm X] connect $net
         foreach sink $group {
             set clock [lindex $sink 2]
