@@ -453,20 +453,20 @@ corner and with propagated clocks, so the clock trees count with their wires.
 The SRAM macros and the pads are left out of both figures. The project's idle
 power script gives the ratio.
 
-The figures of the run closure_first are listed below in mW. The standard
-cells draw 22.3% of their full-load power in idle, against the limit of
-15%. The clock network takes 4.729 mW of the idle figure, most of it in the
+The figures of the run closure_second are listed below in mW. The standard
+cells draw 22.5% of their full-load power in idle, against the limit of
+15%. The clock network takes 4.759 mW of the idle figure, most of it in the
 ungated trunks and leaves of the trees. The pads' full-load power is mostly
 the readout outputs driving the 10 pF board load.
 
 ================================  ==========  ==========
 Group                                   Idle   Full load
 ================================  ==========  ==========
-Standard cells                         8.084      36.211
-Clock network (standard cells)         4.729      14.871
+Standard cells                         8.244      36.587
+Clock network (standard cells)         4.759      14.900
 SRAM macros                            0.023       3.391
-Pads                                   0.213      18.939
-Total                                  8.320      58.541
+Pads                                   0.215      18.939
+Total                                  8.481      58.916
 ================================  ==========  ==========
 
 8. Protocol models

@@ -26,6 +26,7 @@ bus_slew_probe  6_final        n/a       n/a       n/a        n/a       n/a    3
 bus_fix         3_3_place_gp   -2.578    n/a       n/a        not run   n/a    n/a         bus_slew_probe.rst
 shift_hold      5_1_grt        +1.765    n/a       +0.080     n/a       n/a    n/a         shift_hold.rst
 eco_extracted   6_final        -0.017    -0.017    +0.022     0         0      n/a         eco_extracted.rst
+closure_second  sign-off       +0.152    0.000     -0.089     0         0      3,574,177   closure_second.rst
 ==============  =============  ========  ========  =========  ========  =====  ==========  ===============
 
 The area is the placed standard cells and SRAMs. The first run used a
@@ -48,4 +49,5 @@ read the final database, bus_fix placed the new repeater plan (global
 placement only, setup from the placement estimate), shift_hold repaired
 shift hold on the global routes (setup and hold in shift), and
 eco_extracted ran the new ECO round on the routed database, with the
-flow's own figures after extraction.
+flow's own figures after extraction. In closure_second setup passed in
+function, and the worst hold is again in shift.

@@ -10,7 +10,7 @@ clears the histogram one 32 KiB frame at a time over an 8-bit output port and
 configures the chip over a daisy-chained register ring. The chip is built
 flat in IHP SG13G2 at 100 MHz, with 12 SRAM macros and a 96-pad ring.
 
-![Final layout](runs/closure_first.png)
+![Final layout](runs/closure_second.png)
 
 ## Status
 
@@ -23,19 +23,20 @@ as fixed at freeze: a core of 2,606.40 x 2,608.20 um and a die of 3,329 x
 section 4.1).
 
 The design is not signed off. The latest `make signoff` from a clean
-checkout (run closure_first, commit ef12ef2 through the ECO round and
-51c69ad for the GDS and sign-off, whose flow files differ only in the bond
-pads) built the routed database, a sealed and filled GDS with 96 bond pads
-and the views, and ran the sign-off command in every mode and corner.
-It ended SIGNOFF FAIL with 25 checks passed, among them DRC with density (main and density decks, no marker on the GDS with the bond pads and the own fill), LVS 22 of 22, equivalence, crossings, routing, antenna, IR drop, bench, coverage and mutants; slack, clocks and gatesim failed and electrical stayed open. Gatesim failed only on two pending rows that the merge change had made stale. The misses, each with its figure and cause in
-signoff/pending and the run record, are function setup at one FIFO 1 clock
-gate enable (-0.428 ns), readout output setup (-0.026 ns on 4 outputs), shift
-hold at a synchronizer's first stage (-0.055 ns), the port skew of the four
-link clocks, clock slew at one link register, four slew and four
-capacitance pins, the idle power (22.3% against 15%) and the bus plan's
-routed slews. Fixes for the link port skew, the clock slew and the ECO
-reroute landed after that run (27782f4, e0f954a) and await the next clean
-run.
+checkout (run closure_second, commit 64e21c0, 12 threads) built the routed
+database, a sealed and filled GDS with 96 bond pads and the views, and ran
+the sign-off command in every mode and corner. It ended SIGNOFF FAIL with
+26 checks passed, among them DRC with density (no marker), LVS 22 of 22,
+equivalence, crossings, routing, antenna, IR drop, bench, coverage and
+mutants. Function setup (+0.152 ns at slow), the readout output window, the
+link port skew and the clock slew now pass. Three items still fail, each
+with its figure and cause in signoff/pending and the run record: shift hold
+on one scan input path (-0.089 ns), the slew at one SRAM address pin
+(0.620 against 0.595 ns) and the fanout of one link tree buffer (10 against
+8). Fixes for all three landed after that run (16043e7, d25d87a) and await
+the next clean run. Of the own checks, the idle power (22.5% against 15%),
+the utilization (52.58% against 52.5%) and the bus plan (link 3 and the
+gather) fail. Release 1.0 has not been declared.
 
 ## Targets and results
 
@@ -45,32 +46,33 @@ the run that made it and its commit.
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
 | Logic cells | about 31,000 (limit 62,000) | 34,872 | synthesis of 6c22d23 (merge_fix; closure_first) | 12% over the estimate, within the limit |
-| Core utilization | 52% | 52.17% | closure_first, 51c69ad | met |
-| Throughput | 1000 events per kcycle | 1000.00 | chip bench test=workload, 4f4b5b8; the bench passes in closure_first | met |
-| Update latency | at most 8 core cycles | 6 on every bank | scripts/update_latency.sh, closure_first, 51c69ad | met |
-| Idle power | at most 15% of full load | 22.3% (idle 8.084 mW, full load 36.211 mW, standard cells, final SPEF at typical, propagated clocks) | scripts/idle_power.sh, closure_first, 51c69ad | open: ungated clock trunks and leaves |
-| Setup, slow corner, OCV | no negative slack | -0.428 ns at one FIFO 1 clock gate enable; readout outputs -0.026 ns | closure_first, 51c69ad | open |
-| Hold, slow and fast | no negative slack | function met; shift -0.055 ns at a synchronizer's first stage | closure_first, 51c69ad | open |
-| Port skew and clock slew | 0.5 ns; 150 ps at typical | link clocks 0.77 to 0.94 ns; 155.5 ps at one pin | closure_first, 51c69ad | open: fixed in 27782f4, not yet run clean |
-| Static IR drop | at most 3% per rail | 0.64% (VDD), 0.20% (VSS) | closure_first, 51c69ad | met |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 12 of 12 runs; 100% and 99.3% (merge_fix), coverage passes in closure_first; 28 of 30, 17 of 20 | closure_first; merge_fix | met |
-| Equivalence, crossings, LVS | pass | equivalence 6 of 6, crossings 13 of 13, LVS 22 of 22 on the GDS with bond pads and fill | closure_first, 51c69ad | met |
-| DRC with density, bond pads | no marker | no marker in the main and density decks, with 96 bond pads and the own fill; the kit's extra rules not run | closure_first, 51c69ad | met |
-| Scan | eight chains shift | 8 of 8 chains, 8,790 flip-flops | scripts/scan_shift.sh, closure_first, 51c69ad | met |
-| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | no gap under 5 um in 55,954 lines | scripts/check_tm2_spacing.py, closure_first, 51c69ad | met |
-| Bus plan against the routed database | slew at most 0.6 ns on the long buses | links 0.27 to 1.63 ns, event 1.425 ns, gather 0.947 ns; 688 planned repeaters placed | scripts/check_bus_plan.tcl, closure_first, 51c69ad | open |
+| Core utilization | 52% | 52.58% | closure_second, 64e21c0 | open: second shift hold pass (dropped in 16043e7) |
+| Throughput | 1000 events per kcycle | 1000.00 | chip bench test=workload, 4f4b5b8; the bench passes in closure_second | met |
+| Update latency | at most 8 core cycles | 6 on every bank | scripts/update_latency.sh, closure_second, 64e21c0 | met |
+| Idle power | at most 15% of full load | 22.5% (idle 8.244 mW, full load 36.587 mW, standard cells, final SPEF at typical, propagated clocks) | scripts/idle_power.sh, closure_second, 64e21c0 | open: ungated clock trunks and leaves |
+| Setup, slow corner, OCV | no negative slack | +0.152 ns in function; readout outputs +0.193 ns | closure_second, 64e21c0 | met |
+| Hold, slow and fast | no negative slack | function +0.046 ns; shift -0.089 ns on one scan input path | closure_second, 64e21c0 | open: fixed in 16043e7, not yet run clean |
+| Port skew and clock slew | 0.5 ns; 150 ps at typical | link clocks 0.27 to 0.37 ns at slow; 127.4 ps | closure_second, 64e21c0 | met |
+| Electrical limits | Liberty and macro limits | one SRAM pin at 0.620 ns against 0.595 ns; one clock buffer with fanout 10 against 8 | closure_second, 64e21c0 | open: fixed in 16043e7 and d25d87a, not yet run clean |
+| Static IR drop | at most 3% per rail | 0.65% (VDD), 0.19% (VSS) | closure_second, 64e21c0 | met |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 12 of 12 runs; 100% and 99.3%; 28 of 30, 17 of 20 | closure_second, 64e21c0 | met |
+| Equivalence, crossings, LVS | pass | equivalence 6 of 6, crossings 13 of 13, LVS 22 of 22 on the GDS with bond pads and fill | closure_second, 64e21c0 | met |
+| DRC with density, bond pads | no marker | no marker in the main and density decks, with 96 bond pads and the own fill; the kit's extra rules not run | closure_second, 64e21c0 | met |
+| Scan | eight chains shift | 8 of 8 chains, 8,790 flip-flops | scripts/scan_shift.sh, closure_second, 64e21c0 | met |
+| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | no gap under 5 um in 55,954 lines | scripts/check_tm2_spacing.py, closure_second, 64e21c0 | met |
+| Bus plan against the routed database | slew at most 0.6 ns on every bus net | links 0 to 2 0.30 to 0.36 ns, event 0.386 ns, link 3 0.673 ns (1 net), gather 1.171 ns (6 nets); 930 planned repeaters | scripts/check_bus_plan.tcl, closure_second, 64e21c0 | open |
 
 The power of the final netlist at the typical corner with its extracted
 parasitics and propagated clocks, from the idle and workload testbench runs
-of closure_first, is listed below in mW.
+of closure_second, is listed below in mW.
 
 | Group | Idle | Full load |
 |---|---|---|
-| Standard cells | 8.084 | 36.211 |
-| Clock network (part of the standard cells) | 4.729 | 14.871 |
+| Standard cells | 8.244 | 36.587 |
+| Clock network (part of the standard cells) | 4.759 | 14.900 |
 | SRAM macros | 0.023 | 3.391 |
-| Pads | 0.213 | 18.939 |
-| Total | 8.320 | 58.541 |
+| Pads | 0.215 | 18.939 |
+| Total | 8.481 | 58.916 |
 
 ## Use
 
@@ -87,7 +89,7 @@ scan check. Other targets:
 |---|---|
 | `make synth` | synthesized netlist with clock gates |
 | `make place` | floorplan, pad ring, scan, macros, power grid, placement |
-| `make cts`, `make route`, `make eco` | clock trees with repair, global and detailed routing, extraction and the ECO round on the extracted routes |
+| `make cts`, `make route`, `make eco` | clock trees with repair, global and detailed routing, extraction, and the ECO rounds on the extracted routes (function, then shift hold) |
 | `make gds` | GDS with the kit's cells, seal ring, the kit's metal fill and the own Activ and metal fill |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make checks` | the project's own checks (scan shift, four-state reset, idle power, update latency, TopMetal2 spacing, utilization, bus plan) |
