@@ -109,6 +109,20 @@ nets), and IR drop was 0.65% on VDD and 0.19% on VSS. The bench (12 runs),
 coverage (100% lines, 99.3% branches), mutants (28 of 30, 17 of 20),
 equivalence, crossings, antenna, routing and goals passed.
 
+The flow's final figures and sign-off's, on the same database, are set
+side by side below. The flow reads setup 0.23 ns, or 2.3% of the period,
+worse than sign-off, and the shift hold 0.03 ns worse.
+
+==============================  ==============  ==============
+Figure (6_final)                Flow            Sign-off
+==============================  ==============  ==============
+Setup, function, slow           -0.079 ns       +0.152 ns
+Hold, function, fast            +0.032 ns       +0.046 ns
+Hold, shift, slow               -0.120 ns       -0.089 ns
+Slew pins over the limit        1 and pads      1
+Capacitance pins over           pads only       none
+==============================  ==============  ==============
+
 4. Own checks
 =============
 

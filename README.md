@@ -45,7 +45,7 @@ the run that made it and its commit.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Logic cells | about 31,000 (limit 62,000) | 34,872 | synthesis of 6c22d23 (merge_fix; closure_first) | 12% over the estimate, within the limit |
+| Logic cells | about 31,000 (limit 62,000) | 34,872 | synthesis of 6c22d23 (merge_fix; closure_second) | 12% over the estimate, within the limit |
 | Core utilization | 52% | 52.58% | closure_second, 64e21c0 | open: second shift hold pass (dropped in 16043e7) |
 | Throughput | 1000 events per kcycle | 1000.00 | chip bench test=workload, 4f4b5b8; the bench passes in closure_second | met |
 | Update latency | at most 8 core cycles | 6 on every bank | scripts/update_latency.sh, closure_second, 64e21c0 | met |
