@@ -150,8 +150,10 @@ Three fixes went in after this run and are not in a clean run yet:
   routes is dropped, which gives back its 1,171 cells (commit 16043e7).
 * The function ECO round buffers nets with more than 0.5 ns at an SRAM pin
   (commit 16043e7). On this run's routed database it read 126 slow nets
-  against 118. That round was not routed to the end, so its result on the
-  B_ADDR[3] net was not read.
+  against 118, and after its routing and extraction (6_1_eco, 4 threads)
+  no pin but the pads was over its slew or capacitance limit, with setup
+  at -0.073 ns and hold at +0.032 ns in the flow's figures. The shift round
+  was not run after it.
 * The tree stage spreads a link's port buffers over the nets of the same
   tree level with room, so no tree net carries more than 8 loads (commit
   d25d87a). On this run's placement no clock net was over 8 at 4_1_cts.
