@@ -229,12 +229,21 @@ foreach link {0 1 2 3} {
         set net [odb::dbNet_create $block link${link}_port_clk_$link_buffers]
         $net setSigType CLOCK
         set feed ""
-        set feed_distance 0
         foreach candidate $level_nets {
-            set fanout [llength [lsearch -all -inline -not [lmap iterm [$candidate getITerms] {$iterm isInputSignal}] 0]]
+            set fanout 0
+            foreach iterm [$candidate getITerms] {
+                incr fanout [$iterm isInputSignal]
+            }
+            if {$fanout >= 8} {
+                continue
+            }
+            if {$candidate eq $source_net} {
+                set feed $candidate
+                break
+            }
             set origin [[[clock_driver [lindex [$candidate getITerms] 0]] getInst] getBBox]
             set distance [expr {abs([$origin xMin] - $x) + abs([$origin yMin] - $y)}]
-            if {$fanout < 8 && ($feed eq "" || $candidate eq $source_net || ($feed ne $source_net && $distance < $feed_distance))} {
+            if {$feed eq "" || $distance < $feed_distance} {
                 set feed $candidate
                 set feed_distance $distance
             }
