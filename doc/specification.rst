@@ -8,7 +8,7 @@ time order, joins coincident hits on edge-adjacent anodes into events, and
 counts each event in a 64-pixel by 256-bin histogram held in eight SRAM
 banks. A host reads and clears the histogram one frame at a time and
 configures the chip over a register ring. The core runs at 100 MHz and holds
-about 31,000 standard cells and 12 SRAM macros.
+about 35,000 logic cells and 12 SRAM macros.
 
 What is seen at the ports and registers is given in the Leine-HSU interface
 specification, and the ports between units in the Leine-HSU unit ports
@@ -53,15 +53,20 @@ through the bank field and out at the north pads:
 ---------
 
 The units are listed below with the size that the plan gave them and the
-size that synthesis measured on the frozen RTL (commit 5570aae, unchanged in
-run signoff_second). Cells are logic cells mapped to the slow-corner library,
-flip-flops and clock gates included, with buffers, ties, pads and SRAMs left
-aside. The flow synthesizes the chip flat, which gives 34,717 cells and 8,790
-flip-flops. The units were measured with the same synthesis steps but with
-every unit kept as a module of its own (scripts/unit_sizes.tcl, run
+size that synthesis measured on the frozen RTL (commit 5570aae). Cells are
+logic cells mapped to the slow-corner library, flip-flops and clock gates
+included, with buffers, ties, pads and SRAMs left aside. The flow
+synthesizes the chip flat, which gives 34,717 cells and 8,790 flip-flops on
+the frozen RTL. The units were measured with the same synthesis steps but
+with every unit kept as a module of its own (scripts/unit_sizes.tcl, run
 unit_sizes). Their sum is 35,283 cells and 8,950 flip-flops, because no
 optimization crosses a unit boundary there. A wrapper is counted in the unit
 that holds it.
+
+The merge's join and arming rules were changed once after freeze (run
+merge_fix). That change adds 155 cells to the merge and no flip-flop, so the
+released RTL synthesizes to 34,872 cells flat. The table keeps the frozen
+figures, from which the outline was fixed.
 
 =====================  ===========  ======================================  ========  ======  ======  ==========
 Unit                   Domain       Function                                Memories  Plan    Cells   Flip-flops
@@ -113,6 +118,10 @@ hsu_bank x8            0.49      The forwarding match is decided at U2 into four
 hsu_event_bus          0.26      E1 is four 15-bit registers and their clock gates. The repeaters
                                  that the plan counted here are placed by the flow after synthesis.
 hsu_combiner           0.71      WINDOW_DEPTH is 6, not the planned 8 (run window_depth).
+hsu_binner             0.60      The sync reference and its age check sit in the combiner, which
+                                 hands each event its own reference. The binner holds only two
+                                 18-bit subtractions, the bin shifter and the 17 flip-flops of E0
+                                 and its count flags.
 wrappers and ties      0.06      The wrappers inside units are counted with their unit, and the
                                  SRAM BIST and mask ties fall under the ties that the count leaves
                                  aside. What remains is the reset synchronizers, clock
@@ -234,16 +243,42 @@ flip-flops are stitched into eight chains of about equal length, from
 ``scan_in[7:0]`` to ``rdo_data[7:0]`` behind a ``test_mode`` multiplexer.
 Shift runs at 25 MHz from the ``core_clk`` pad.
 
+3.5 Clock trees
+---------------
+
+The kit's Liberty allows a fanout of 8 on every net, clock nets included,
+so the trees are built with leaf clusters of at most 8 sinks and 60 um, a
+trunk buffer every 200 um, and a ``sg13g2_buf_8`` at the head of every tree
+net. Each clock gate heads the tree of its own registers and is not a sink
+of the tree above it. A leaf that spreads over more than 200 um and whose
+worst sink slew exceeds 130 ps at the slow corner is split into groups no
+wider than 100 um, each on a ``sg13g2_buf_8`` at its middle. This is done on
+the placement estimate and again on the global routes.
+
+The tree builder spreads the port registers of a clock over its tree, so
+the flow hangs them on buffers of their own. Sign-off holds every
+port register within 0.5 ns of the mean clock arrival of the registers of
+its clock. The nine capture registers of each link (eight data bits and the
+frame) are grouped by location into groups no wider than 100 um. Each group
+is driven by a ``sg13g2_buf_8`` at its middle, which is fed from the net
+ahead of the leaf that clocks the next stage of the receiver. The capture
+registers thus lie one buffer below that net, like any leaf. Where that net
+already has 8 loads, the buffer is fed from the nearest net of the same
+tree level with room. Fed from the root of the link tree instead, the
+capture registers came 0.77 to 0.93 ns ahead of the mean (run
+closure_first). The two readout port registers (``rdo_byte`` and
+``rdo_byte_valid``) are driven by one buffer of their own, fed from the
+first buffer after the readout clock gate.
+
 4. Floorplan
 ============
 
 4.1 Die and core
 ----------------
 
-The core area is derived from the macro area, an estimate of the standard
-cell area and the 52% utilization target. The figures below are estimates
-until RTL freeze, when the core is fixed from the measured cell area. The
-macro sizes are read from the kit's LEF files.
+The core area follows from the macro area, the standard-cell area and the
+52% utilization target. Before RTL freeze the core was sized from the
+estimate below. The macro sizes are read from the kit's LEF files.
 
 ==================================================  ===============
 Item                                                Area or size
@@ -288,37 +323,48 @@ Die side, 2,606.4 + 2 x (40 + 180 + 70 + 70)        3,329 um (rounded up)
 The flow sets this core and die as fixed figures. It still measures the
 synthesized area and stops if the core is under the macro stack or the bank
 width, and reports a core under the area figure, but a later change of
-synthesis or repair does not move the outline. The utilization check reads
-the final database.
+synthesis or repair does not move the outline. The released RTL asks for a
+core side of 2,607.5 um by the same rule, 1.1 um over the frozen core.
 
-Each side holds 24 pads of 80 um between two 180 um corner cells. The pad
-row starts 140 um inside the die edge, so 3,220 - 2 x 140 - 2 x 180 =
-2,580 um lie between the corners for 1,920 um of pads. The remaining 660 um
-on each side is I/O filler. The pad order is given in the integration notes,
-section 6.
+Utilization is the area of the standard cells (fill cells left out) and the
+SRAMs over the core area, read on the final database. The 52% target is met
+when the figure rounds to 52%, from 51.5% up to but not including 52.5%.
+
+Each side holds 24 pads of 80 um at a pitch of 110 um between two 180 um
+corner cells. The pad row starts 140 um inside the die edge, so
+3,329 - 2 x 140 - 2 x 180 = 2,689 um lie between the corners for 1,920 um of
+pads. The remaining 769 um on each side is I/O filler. The pad order is
+given in the integration notes, section 5.1.
 
 4.2 Regions
 -----------
 
 The data flow sets the placement. The regions are given below in core
-coordinates with the origin at the south-west corner and C = 2,500 um. The
-east regions mirror the west ones.
+coordinates with the origin at the south-west corner of the 2,606.40 x
+2,608.20 um core, as the macro placement sets them. The east regions mirror
+the west ones about the core's centre line.
 
-==================================  ============================  =====================================================
-Region                              Place (um)                    Contents
-==================================  ============================  =====================================================
-FIFO corner, west                   x 0 to 703, y 0 to 414        FIFO0 (MX) and FIFO1 (R0) facing a 140 um channel,
-                                                                  write and read sides, link merge nodes
-Receiver strip, west                x 0 to 100, y 470 to 2330     link 0 and 1 receivers beside their pads
-South centre                        x 703 to C - 703, y 0 to 550  final merge node, SYNC lane, combiner, binner, ring,
-                                                                  status, reset synchronizers, clock root
-Bank column, west                   x 100 to 785, y 470 to 2330   banks 0 to 3 as two pairs, each pair facing a
-                                                                  140 um pin channel that holds both bank pipelines
-Spine                               x 785 to C - 785              event bus trunk and E1, readout request bus,
-                                                                  readout gather trunk, readout engine at the top
-North strip                         y 2330 to C                   readout output registers, rdo_clk gate, scan
-                                                                  output multiplexers
-==================================  ============================  =====================================================
+==================================  ==================================  =====================================================
+Region                              Place (um)                          Contents
+==================================  ==================================  =====================================================
+FIFO corner, west                   x 0 to 703, y 0 to 417              FIFO0 (MX) and FIFO1 (R0) facing a 143 um channel,
+                                                                        write and read sides, link merge nodes
+FIFO corner, east                   x 1,903 to 2,606, y 0 to 417        FIFO2 (MX) and FIFO3 (R0), as in the west
+Receiver strip, west                x 0 to 100, y 476 to 2,340          link 0 and 1 receivers beside their pads
+South centre                        x 703 to 1,903, y 0 to 476          final merge node, SYNC lane, combiner, binner, ring,
+                                                                        status, reset synchronizers, clock root
+Bank column, west                   x 100 to 785, y 476 to 2,340        banks 0 to 3 as two pairs, each pair facing a
+                                                                        140 um pin channel that holds both bank pipelines
+Bank column, east                   x 1,821 to 2,507, y 476 to 2,340    banks 4 to 7, as in the west
+Spine                               x 785 to 1,821                      event bus trunk and E1, readout request bus,
+                                                                        readout gather trunk, readout engine at the top
+North strip                         y 2,340 to 2,608                    readout output registers, rdo_clk gate, scan
+                                                                        output multiplexers
+==================================  ==================================  =====================================================
+
+Only the SRAMs and the pads are fixed. The logic settles into these regions
+in global placement, drawn by its pads and macros, and no region constraint
+holds it there.
 
 The SRAM pins lie on one long edge on Metal2, so the macros are placed at R0
 or MX with their pins facing a channel. Four banks with two 140 um channels
@@ -341,6 +387,13 @@ is wider than 5 um and they run side by side for more than 50 um. The straps
 and the ring are spaced for it, and the project measures it on the final
 layout. The static IR drop must stay within 3% of 1.2 V (36 mV) on each rail,
 fed at the pads, at the typical corner.
+
+The core ring taps the supply rail of the pad ring only beside the VDD and
+VSS pads of the west and east sides. The other core supply pads, four pairs
+on the south side and two on the north, reach the core along the pad ring
+rail. The IR drop is therefore measured with two feed points on each rail,
+the outer ends of those taps, and the drop along the pad ring rail is not
+part of the figure.
 
 6. Timing budget
 ================
@@ -396,7 +449,10 @@ capture flip-flop's hold is -0.04 to 0.0 ns (sg13g2_stdcell_fast_1p32V_m40C),
 and the hold uncertainty is 0.05 ns. About 0.9 ns is therefore left for the
 link clock insertion at the capture flip-flops, and the receivers are placed
 at their pads. Setup has room: 4.0 ns of input delay, about 0.4 ns of pad
-delay at the slow corner and 0.3 ns of uncertainty leave over 4 ns.
+delay at the slow corner and 0.3 ns of uncertainty leave over 4 ns. The
+capture flip-flops sit near the mean arrival of their link tree (section
+3.5), so where the insertion exceeds 0.9 ns, hold repair adds the delay on
+the data side out of that setup room.
 
 6.4 Readout outputs
 -------------------
@@ -409,8 +465,10 @@ input slew). A falling data bit thus reaches the pin 0.37 ns before the
 rising clock that launched it.
 
 The board samples ``rdo_data`` and ``rdo_valid`` on the rising edge of
-``rdo_clk`` with 4.5 ns of setup, and the SDC holds them to a minimum output
-delay of -0.7 ns. With 0.3 ns of setup and 0.05 ns of hold uncertainty, each
+``rdo_clk`` with 4.5 ns of setup. The interface budget asks for no hold
+time at the host (minimum output delay 0.0 ns), but the SDC holds the
+outputs to a minimum of -0.7 ns, which leaves 0.7 ns for the host's hold
+time and the skew of the board traces. With 0.3 ns of setup and 0.05 ns of hold uncertainty, each
 output must therefore change at its pin between 0.75 ns and 5.2 ns after the
 ``rdo_clk`` edge at its pin, a window of 4.45 ns. The 5% OCV derates and the
 spread of the pads and registers between the slow and the fast corner take
@@ -427,14 +485,19 @@ builds each chain at the clock tree stage from the placement estimate, on
 which the routed database reads the outputs 0.17 ns later at fast and
 0.29 ns later at slow (run signoff_second), so the chain is sized for equal
 routed margins. The same rule applies to the eight data bits and
-``rdo_valid``. In the run signoff_second, whole ``sd3_1`` cells were added
-until hold passed, which left 0.39 to 0.45 ns of hold slack and -0.03 to
-0.19 ns of setup slack. In the run closure_first the chains were sized with
-a ratio of 2.3 and left 0.38 to 0.48 ns of hold slack and -0.03 to 0.13 ns
-of setup slack, against about 0.45 ns of each expected. Hold landed where
-expected, so the chains' delay at slow on the routed database is about 2.6
-times their fast delay, and the flow sizes the chains with that ratio since
-then. With it, the same outputs would keep about 0.27 ns of each.
+``rdo_valid``. Each chain takes the largest cell that fits the remaining
+gap first.
+
+The ratio was found as follows. In the run signoff_second, whole ``sd3_1``
+cells were added until hold passed, which left 0.39 to 0.45 ns of hold slack
+and -0.03 to 0.19 ns of setup slack. In the run closure_first the chains
+were sized with a ratio of 2.3 and left 0.38 to 0.48 ns of hold slack and
+-0.03 to 0.13 ns of setup slack, against about 0.45 ns of each expected.
+Hold landed where expected, so the chains' delay at slow on the routed
+database is about 2.6 times their fast delay. In the run closure_second,
+sized with 2.6, the tree stage expected 0.30 to 0.37 ns of routed hold and
+0.30 to 0.48 ns of routed setup, and sign-off read a worst output hold of
++0.297 ns at fast and a worst output setup of +0.193 ns at slow.
 
 The output pads' Liberty capacitance limit (2.63 pF at the slow corner) lies
 below the 10 pF board load, although their delay tables reach 30 pF. The
@@ -457,7 +520,9 @@ The figures of the run closure_second are listed below in mW. The standard
 cells draw 22.5% of their full-load power in idle, against the limit of
 15%. The clock network takes 4.759 mW of the idle figure, most of it in the
 ungated trunks and leaves of the trees. The pads' full-load power is mostly
-the readout outputs driving the 10 pF board load.
+the readout outputs driving the 10 pF board load. The SRAM figures rest on
+the kit's abstract power model and are estimates. The activity comes from a
+zero-delay simulation, so glitch power is not counted.
 
 ================================  ==========  ==========
 Group                                   Idle   Full load
