@@ -36,7 +36,7 @@ ring_clk           in      (clock)     20 MHz register ring clock
 ring_in            in      ring_clk    ring serial input
 ring_load          in      ring_clk    holds the segment and executes its command
 ring_out           out     ring_clk    ring serial output
-scan_en            in      core_clk    scan shift enable, low in function
+scan_en            in      static      scan shift enable, low in function
 test_mode          in      static      scan mode, low in function
 scan_in[7:0]       in      core_clk    scan chain inputs, unused in function
 =================  ======  ==========  ===========================================
@@ -47,7 +47,7 @@ In function, ``test_mode`` and ``scan_en`` are held low.
 ----------------
 
 Each input is sampled on the rising edge of its clock and each output changes
-after the rising edge of its clock. The budgets at the pins are:
+after the rising edge of its clock. The budgets at the pins are listed below.
 
 ===============================  ==========  ==========  ====================
 Signals                          Min (ns)    Max (ns)    Reference
@@ -56,11 +56,19 @@ linkN_data, linkN_frame (input)  1.0         4.0         rising linkN_clk
 rdo_data, rdo_valid (output)     0.0         4.5         next rising rdo_clk
 ring_in, ring_load (input)       0.0         25.0        rising ring_clk
 ring_out (output)                0.0         25.0        next rising ring_clk
-all ports, shift mode            0.0         10.0        rising core_clk
+tester inputs, shift mode        0.0         10.0        rising core_clk
+all outputs, shift mode          0.0         10.0        next rising core_clk
 ===============================  ==========  ==========  ====================
 
+The readout outputs are timed against a minimum output delay of -0.7 ns, so
+``rdo_data`` and ``rdo_valid`` change no earlier than 0.7 ns after the
+``rdo_clk`` edge at the pins. That margin covers the host's hold time and
+the skew of the board traces. The tester inputs of shift mode are
+``scan_in``, ``ring_clk``, ``ring_in``, ``ring_load`` and every link pin.
+
 Board loads are up to 10 pF. ``rst_n``, ``frame_strobe`` and ``irq`` are
-asynchronous. ``frame_strobe`` must stay high and low for at least 30 ns each.
+asynchronous in both modes. ``frame_strobe`` must stay high and low for at
+least 30 ns each.
 
 2. Link words
 =============
