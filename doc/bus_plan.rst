@@ -134,6 +134,15 @@ on a gather register whose only loads were marked repeaters (RSZ-3009). The
 bus paths keep several ns of setup slack, so setup repair has no cause to
 remove them, and the bus plan check counts them on the final database.
 
+Two kinds of bus net arise after placement and are not covered by the plan.
+Hold repair in the tree stage can put a delay cell after the last repeater
+of a gather chain, and that cell then drives the rest of the run to
+station 1 alone. The tree stage can also move a clock gate whose enable is a
+bus net away from its driver. The ECO round on the extracted routes buffers
+only nets over 1.2 ns of slew (0.5 ns at an SRAM pin) or 0.25 pF, so such a
+net can stay between 0.6 and 1.2 ns, and the bus plan check then fails on
+it.
+
 3. Routed figures
 =================
 
