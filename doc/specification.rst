@@ -255,20 +255,19 @@ worst sink slew exceeds 130 ps at the slow corner is split into groups no
 wider than 100 um, each on a ``sg13g2_buf_8`` at its middle. This is done on
 the placement estimate and again on the global routes.
 
-The tree builder spreads the port registers of a clock over its tree, so
-the flow hangs them on buffers of their own. Sign-off holds every
-port register within 0.5 ns of the mean clock arrival of the registers of
-its clock. The nine capture registers of each link (eight data bits and the
-frame) are grouped by location into groups no wider than 100 um. Each group
-is driven by a ``sg13g2_buf_8`` at its middle, which is fed from the net
-ahead of the leaf that clocks the next stage of the receiver. The capture
-registers thus lie one buffer below that net, like any leaf. Where that net
-already has 8 loads, the buffer is fed from the nearest net of the same
-tree level with room. Fed from the root of the link tree instead, the
-capture registers came 0.77 to 0.93 ns ahead of the mean (run
-closure_first). The two readout port registers (``rdo_byte`` and
-``rdo_byte_valid``) are driven by one buffer of their own, fed from the
-first buffer after the readout clock gate.
+The tree builder spreads the port registers of a clock over its tree, so the
+flow hangs them on buffers of their own. Sign-off holds every port register
+within 0.5 ns of the mean clock arrival of the registers of its clock. The
+nine capture registers of each link (eight data bits and the frame) are
+grouped by location into groups no wider than 100 um. Each group is driven
+by a ``sg13g2_buf_8`` at its middle, which is fed from the net ahead of the
+leaf that clocks the next stage of the receiver. The capture registers thus
+lie one buffer below that net, like any leaf. Where that net already has 8
+loads, the buffer is fed from the nearest net of the same tree level with
+room. Fed from the root of the link tree instead, the capture registers came
+0.77 to 0.93 ns ahead of the mean (run closure_first). The two readout port
+registers (``rdo_byte`` and ``rdo_byte_valid``) are driven by one buffer of
+their own, fed from the first buffer after the readout clock gate.
 
 4. Floorplan
 ============
@@ -465,15 +464,15 @@ input slew). A falling data bit thus reaches the pin 0.37 ns before the
 rising clock that launched it.
 
 The board samples ``rdo_data`` and ``rdo_valid`` on the rising edge of
-``rdo_clk`` with 4.5 ns of setup. The interface budget asks for no hold
-time at the host (minimum output delay 0.0 ns), but the SDC holds the
-outputs to a minimum of -0.7 ns, which leaves 0.7 ns for the host's hold
-time and the skew of the board traces. With 0.3 ns of setup and 0.05 ns of hold uncertainty, each
-output must therefore change at its pin between 0.75 ns and 5.2 ns after the
-``rdo_clk`` edge at its pin, a window of 4.45 ns. The 5% OCV derates and the
-spread of the pads and registers between the slow and the fast corner take
-about 1 ns of it. The rest is split between the two checks by a chain of
-delay cells in front of each output pad.
+``rdo_clk`` with 4.5 ns of setup. The interface budget asks for no hold time
+at the host (minimum output delay 0.0 ns), but the SDC holds the outputs to
+a minimum of -0.7 ns, which leaves 0.7 ns for the host's hold time and the
+skew of the board traces. With 0.3 ns of setup and 0.05 ns of hold
+uncertainty, each output must therefore change at its pin between 0.75 ns
+and 5.2 ns after the ``rdo_clk`` edge at its pin, a window of 4.45 ns. The
+5% OCV derates and the spread of the pads and registers between the slow and
+the fast corner take about 1 ns of it. The rest is split between the two
+checks by a chain of delay cells in front of each output pad.
 
 A chain's delay at the slow corner is about 2.3 times its delay at the fast
 corner in the Liberty tables (``sg13g2_dlygate4sd1_1`` to ``sd3_1``, light
