@@ -134,8 +134,10 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(STAMPS)/gds.sha
 # ----------------------------------------------------------------------------
 
 $(BUILD)/views/$(DESIGN).slow.lib: $(BUILD)/6_final.gds $(STAMPS)/views.sha
-	for corner in typ fast slow; do \
-	    CORNER=$$corner $(OPENROAD) flow/views.tcl -log $(LOGS)/7_views_$$corner.log > /dev/null || exit 1; \
+	for mode in func shift; do \
+	    for corner in typ fast slow; do \
+	        MODE=$$mode CORNER=$$corner $(OPENROAD) flow/views.tcl -log $(LOGS)/7_views_$${mode}_$$corner.log > /dev/null || exit 1; \
+	    done; \
 	done
 
 # The pad list in the integration notes is generated from the final
