@@ -117,7 +117,7 @@ is fixed in the design.
    * - 2
      - A late hit of a link returning from set-aside reads as a far-future hit and blocks its link.
      - serious
-     - A hit whose offset from R exceeds its own link mark's offset is dropped; a set-aside link's hits wait, and it returns only once its mark reaches R.
+     - A hit whose offset from R exceeds its own link mark's offset is dropped; a set-aside link's hits wait, and it joins again only on a mark that has advanced and lies strictly after R and less than 2^17 LSB after it.
      - test=links: late hits of a link returning from set-aside, DROPS checked.
    * - 3
      - Eight SYNC entries cover less than the allowed backlog, and the overflow is not seen in time order.
