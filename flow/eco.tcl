@@ -46,7 +46,8 @@ detailed_placement
 # setup path, and 352 fF on three drivers). Such nets are read here, before
 # any edit, at slow with sign-off's maximum RC. A net over 0.25 pF, or with
 # more than 0.5 ns of slew at an SRAM pin (whose limit is 0.6 ns), gets a
-# buf_4 at each group of loads no wider than 250 um. A net whose slowest
+# buf_4 at each group of loads no wider than 250 um, or a buf_8 at the
+# driver for a group more than 250 um away. A net whose slowest
 # load sees more than 1.2 ns gets a buf_8 in place of a smaller buffer, or
 # a buf_4 at its driver.
 set scene [sta::find_scene slow]
@@ -105,10 +106,22 @@ foreach entry $slow_nets {
         foreach group [load_groups $placed [dbu 250]] {
             set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
-            if {abs($x - $driver_x) + abs($y - $driver_y) <= [dbu 50]} {
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance <= [dbu 50]} {
                 continue
             }
-            insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+
+            # A buffer at a far group leaves the whole run on the driver
+            # (closure_third: 315.7 fF on a sdfrbpq_1 whose one group lay
+            # 990 um away), so such a group is fed from a buf_8 beside the
+            # driver.
+            set cell sg13g2_buf_4
+            if {$distance > [dbu 250]} {
+                set cell sg13g2_buf_8
+                set x $driver_x
+                set y [$origin yMin]
+            }
+            insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
                 -load_pins [lmap load $group {sta_pin [lindex $load 2]}] \
                 -buffer_name eco_split_$split -net_name eco_split_net_$split
             set buffer [[clock_driver [lindex $group 0 2]] getInst]
