@@ -27,6 +27,7 @@ bus_fix         3_3_place_gp   -2.578    n/a       n/a        not run   n/a    n
 shift_hold      5_1_grt        +1.765    n/a       +0.080     n/a       n/a    n/a         shift_hold.rst
 eco_extracted   6_final        -0.017    -0.017    +0.022     0         0      n/a         eco_extracted.rst
 closure_second  sign-off       +0.152    0.000     -0.089     0         0      3,574,177   closure_second.rst
+closure_third   sign-off       +0.158    0.000     +0.050     0         0      3,554,732   closure_third.rst
 ==============  =============  ========  ========  =========  ========  =====  ==========  ===============
 
 The area is the placed standard cells and SRAMs. The first run used a
@@ -50,4 +51,6 @@ placement only, setup from the placement estimate), shift_hold repaired
 shift hold on the global routes (setup and hold in shift), and
 eco_extracted ran the new ECO round on the routed database, with the
 flow's own figures after extraction. In closure_second setup passed in
-function, and the worst hold is again in shift.
+function, and the worst hold is again in shift. In closure_third every
+slack item passed at sign-off, in function and shift, and one capacitance
+pin failed.
