@@ -155,24 +155,24 @@ inverters that drive a bus net, the planned ones of section 2 and those of
 the flow's repair. Slack is the worst setup slack at the slow corner with
 5% OCV over the paths of each station register, taken one register at a
 time, and slew the worst transition on any pin of a bus net there. The
-figures below come from the run signoff_second, before the repeater plan of
-section 2, so its routed slews exceed the target.
+figures below come from the run closure_third, with the 930 planned
+repeaters of section 2.
 
 ==========  ============  ================  ========  =========  ==========  =========
 Bus         Length (um)   Layers            Stations  Repeaters  Slack (ns)  Slew (ns)
 ==========  ============  ================  ========  =========  ==========  =========
-Link 0      1,003         Metal1-Metal5     1         24         6.099       1.078
-Link 1      971           Metal1-TopMetal1  1         11         4.793       1.651
-Link 2      1,125         Metal1-Metal5     1         26         7.212       1.263
-Link 3      1,186         Metal1-TopMetal1  1         14         6.181       1.623
-Event       2,077         Metal1-TopMetal1  1         44         4.229       2.760
-Gather      2,283         Metal1-TopMetal1  2         0          6.856       1.362
+Link 0      1,590         Metal1-TopMetal1  1         354        6.986       0.311
+Link 1      1,253         Metal1-TopMetal1  1         102        7.338       0.335
+Link 2      1,284         Metal1-TopMetal1  1         91         7.463       0.331
+Link 3      1,216         Metal1-TopMetal1  1         98         7.432       0.797
+Event       2,179         Metal1-TopMetal1  1         167        6.883       0.355
+Gather      2,312         Metal1-TopMetal1  2         352        7.220       1.180
 ==========  ============  ================  ========  =========  ==========  =========
 
-Every bus has its planned stations and meets setup with more than 4 ns to
-spare, in the run signoff_second on the frozen RTL. The links run 971 to
-1,186 um against the planned 300 and 1,300 um. The routed length sums both
-segments, from the receiver registers to the word register and from there
-to the write port. The event bus runs 2,077 um against 1,900 um and carries
-the worst slew, 2.760 ns, over the 2.51 ns limit of the slow Liberty, so it
-is the first candidate for the repeater plan of section 2.
+Every bus has its planned stations and meets setup with more than 6.8 ns to
+spare. Links 0 to 2 and the event bus stay under the 0.6 ns target on every
+bus net. Link 3 misses it on two nets, the worst the enable of a FIFO 3
+clock gate (0.797 ns) that the tree stage moved away from its driver, and
+the gather on seven, where hold delay cells placed after the last planned
+repeater drive the run to station 1 alone (1.180 ns). Section 2.3 describes
+both kinds of net.
