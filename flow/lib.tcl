@@ -355,18 +355,19 @@ proc clock_driver {iterm} {
     return ""
 }
 
-proc load_groups {loads limit} {
+proc load_groups {loads limit {most 0}} {
     set xs [lsort -integer [lmap load $loads {lindex $load 0}]]
     set ys [lsort -integer [lmap load $loads {lindex $load 1}]]
     set span_x [expr {[lindex $xs end] - [lindex $xs 0]}]
     set span_y [expr {[lindex $ys end] - [lindex $ys 0]}]
-    if {[llength $loads] < 2 || max($span_x, $span_y) <= $limit} {
+    if {[llength $loads] < 2
+        || (max($span_x, $span_y) <= $limit && ($most == 0 || [llength $loads] <= $most))} {
         return [list $loads]
     }
     set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 0 : 1}] $loads]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                   [load_groups [lrange $sorted $half end] $limit]]
+    return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $most] \
+                   [load_groups [lrange $sorted $half end] $limit $most]]
 }
 
 # Leaf nets whose loads spread over more than 200 um and whose worst sink
