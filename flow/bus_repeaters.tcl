@@ -6,6 +6,7 @@
 # slow and fast views and the function constraints loaded.
 
 set block [ord::get_db_block]
+source flow/bus_nets.tcl
 
 # ----------------------------------------------------------------------------
 # Plan
@@ -20,9 +21,8 @@ set bus_cell(link3)   sg13g2_buf_4 ; set bus_spacing(link3)   600
 set bus_cell(event)   sg13g2_buf_8 ; set bus_spacing(event)   800
 set bus_cell(gather)  sg13g2_buf_4 ; set bus_spacing(gather)  600
 
-# A register keeps the loads within this reach on its own output. Farther
-# loads are gathered in groups of this radius, one repeater chain a group.
-set bus_reach   100
+# Loads beyond the reach are gathered in groups of this radius, one
+# repeater chain a group.
 set bus_radius  150
 
 # More than this many loads within the reach (mux selects, mostly) take a
@@ -30,96 +30,8 @@ set bus_radius  150
 set bus_local_loads 4
 
 # ----------------------------------------------------------------------------
-# Stations and pins
-# ----------------------------------------------------------------------------
-
-# Scan registers by a pattern on the instance name without its escapes
-proc bus_registers {pattern} {
-    set found {}
-    foreach inst [$::block getInsts] {
-        set name [string map {\\ {}} [$inst getName]]
-        if {[regexp $pattern $name] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-            lappend found [sta::find_instance [$inst getName]]
-        }
-    }
-    return $found
-}
-
-proc bus_data_pins {instances} {
-    set found {}
-    foreach inst $instances {
-        foreach pin [get_pins -of_objects $inst] {
-            if {[get_property $pin lib_pin_name] eq "D"} {
-                lappend found $pin
-            }
-        }
-    }
-    return $found
-}
-
-# Write-port inputs of the FIFO SRAM of one link
-proc bus_fifo_pins {link} {
-    set found {}
-    foreach inst [$::block getInsts] {
-        set name [string map {\\ {}} [$inst getName]]
-        if {![regexp "^u_core\\.g_front\\\[$link\\\]\\..*u_macro\$" $name]} {
-            continue
-        }
-        foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]]] {
-            if {[regexp {^A_(DIN|ADDR|MEN|WEN)} [get_property $pin lib_pin_name]]} {
-                lappend found $pin
-            }
-        }
-    }
-    return $found
-}
-
-# Registers that start the worst path to each of the given pins
-proc bus_drivers_of {pins} {
-    set found {}
-    foreach path_end [find_timing_paths -to $pins -path_delay max \
-            -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        set start [get_property [lindex [get_property $path_end points] 0] pin]
-        lappend found [get_cells -of_objects $start]
-    }
-    return [lsort -unique $found]
-}
-
-# Each bus is a list of segments {from-registers to-pins}, station to station.
-# The segments are the same as those that the bus plan check measures.
-for {set link 0} {$link < 4} {incr link} {
-    set words [bus_drivers_of [bus_fifo_pins $link]]
-    set bus_segments(link$link) [list \
-        [list [bus_registers "^u_core\\.g_front\\\[$link\\\]\\.u_link_rx\\."] [bus_data_pins $words]] \
-        [list $words [bus_fifo_pins $link]]]
-}
-set bus_segments(event) [list \
-    [list [bus_registers {^u_core\.e0_}] [bus_data_pins [bus_registers {^u_core\.e1_}]]] \
-    [list [bus_registers {^u_core\.e1_}] [bus_data_pins [bus_registers {^u_core\.g_bank\[[0-7]\]\.u_bank\.u0_}]]]]
-set bus_segments(gather) [list \
-    [list [bus_registers {^u_core\.g_bank\[[0-7]\]\.u_bank\.rsp_data}] [bus_data_pins [bus_registers {^u_core\.u_readout\.station1_}]]] \
-    [list [bus_registers {^u_core\.u_readout\.station1_}] [bus_data_pins [bus_registers {^u_core\.u_readout\.station2_}]]] \
-    [list [bus_registers {^u_core\.u_readout\.station2_}] [bus_data_pins [bus_registers {^u_core\.u_readout\.buffer_}]]]]
-
-set bus_names {link0 link1 link2 link3 event gather}
-
-# ----------------------------------------------------------------------------
 # Geometry
 # ----------------------------------------------------------------------------
-
-proc bus_location {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    return [list $x $y]
-}
-
-proc bus_distance {a b} {
-    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
 
 # SRAM outlines with their halo, where no repeater can be placed
 set bus_macros {}
@@ -192,135 +104,6 @@ proc bus_site {from corner to distance} {
 # ----------------------------------------------------------------------------
 # Bus nets
 # ----------------------------------------------------------------------------
-
-# Registers, clock gates, macros and pads end a path.
-set bus_path_ends {}
-foreach cell [all_registers -cells] {
-    dict set bus_path_ends [sta::sta_to_db_inst $cell] 1
-}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isPad] || [string match sg13g2_*lgcp_* [$master getName]]} {
-        dict set bus_path_ends $inst 1
-    }
-}
-
-proc bus_signal_nets {iterms} {
-    set nets {}
-    foreach iterm $iterms {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            lappend nets $net
-        }
-    }
-    return $nets
-}
-
-# Output nets of the registers, followed through buffers and inverters
-proc bus_output_nets {registers} {
-    set queue {}
-    foreach register $registers {
-        foreach iterm [[sta::sta_to_db_inst $register] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lappend queue {*}[bus_signal_nets [list $iterm]]
-            }
-        }
-    }
-    set found {}
-    for {set k 0} {$k < [llength $queue]} {incr k} {
-        set net [lindex $queue $k]
-        if {[dict exists $found $net]} {
-            continue
-        }
-        dict set found $net 1
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
-                continue
-            }
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal]} {
-                    lappend queue {*}[bus_signal_nets [list $output]]
-                }
-            }
-        }
-    }
-    return [dict keys $found]
-}
-
-# Nets from which one of the pins can be reached through logic
-proc bus_fan_in {pins} {
-    set queue [bus_signal_nets [lmap pin $pins {sta::sta_to_db_pin $pin}]]
-    set cone {}
-    for {set k 0} {$k < [llength $queue]} {incr k} {
-        set net [lindex $queue $k]
-        if {[dict exists $cone $net]} {
-            continue
-        }
-        dict set cone $net 1
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isOutputSignal] || [dict exists $::bus_path_ends $inst]} {
-                continue
-            }
-            foreach input [$inst getITerms] {
-                if {[$input isInputSignal]} {
-                    lappend queue {*}[bus_signal_nets [list $input]]
-                }
-            }
-        }
-    }
-    return $cone
-}
-
-# Every net on a path from a station register to the next station, and
-# every net that a station register drives directly or through buffers.
-# The paths are traced through the netlist, because the timer's worst path
-# per endpoint leaves out the other inputs of the logic, such as the E1 bin
-# bits on the data inputs of the U0 multiplexers.
-proc bus_nets_of {segments} {
-    set nets {}
-    foreach segment $segments {
-        lassign $segment from to
-        if {![llength $from] || ![llength $to]} {
-            error "bus_repeaters: a station has no registers or pins in the database"
-        }
-        set cone [bus_fan_in $to]
-        set queue [bus_output_nets $from]
-        set found {}
-        for {set k 0} {$k < [llength $queue]} {incr k} {
-            set net [lindex $queue $k]
-            if {![dict exists $cone $net] || [dict exists $found $net]} {
-                continue
-            }
-            dict set found $net 1
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {[$iterm isInputSignal] && ![dict exists $::bus_path_ends $inst]} {
-                    foreach output [$inst getITerms] {
-                        if {[$output isOutputSignal]} {
-                            lappend queue {*}[bus_signal_nets [list $output]]
-                        }
-                    }
-                }
-            }
-        }
-        if {![dict size $found]} {
-            error "bus_repeaters: no net leads from a station to the next"
-        }
-        lappend nets {*}[dict keys $found] {*}[bus_output_nets $from]
-    }
-    return [lsort -unique $nets]
-}
-
-proc bus_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
 
 # Longest Manhattan span from driver to a load of the given nets, in um
 proc bus_longest {nets} {
