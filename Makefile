@@ -39,7 +39,7 @@ SOURCES_pdn       = flow/pdn.tcl
 SOURCES_place     = flow/place.tcl flow/scan_stitch.tcl flow/bus_repeaters.tcl flow/bus_nets.tcl
 SOURCES_cts       = flow/cts.tcl flow/cts_outputs.tcl flow/cts_shift.tcl
 SOURCES_route     = flow/route.tcl flow/route_shift.tcl flow/droute.tcl
-SOURCES_eco       = flow/eco.tcl flow/eco_shift.tcl flow/extract.tcl
+SOURCES_eco       = flow/eco.tcl flow/eco_shift.tcl flow/extract.tcl flow/bus_nets.tcl
 SOURCES_gds       = flow/gds.py flow/fill.py
 SOURCES_views     = flow/views.tcl
 

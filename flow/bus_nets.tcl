@@ -7,6 +7,11 @@
 # A driver keeps the loads within this reach on its own output
 set bus_reach   100
 
+# The ECO rounds buffer a bus net whose slowest load is over this slew at
+# slow. The target is 0.6 ns, and the margin covers the sizing, hold cells
+# and reroutes that follow in the same round.
+set bus_eco_slew 0.5
+
 # ----------------------------------------------------------------------------
 # Stations and pins
 # ----------------------------------------------------------------------------
@@ -230,4 +235,67 @@ proc bus_driver {net} {
         }
     }
     return ""
+}
+
+# ----------------------------------------------------------------------------
+# ECO rule
+# ----------------------------------------------------------------------------
+
+# Bus nets whose slowest load is over the limit, each with its bus, driver
+# and that slew. The caller has read the extracted parasitics.
+proc bus_slow_nets {limit} {
+    set found {}
+    foreach bus $::bus_names {
+        foreach net [bus_nets_of $::bus_segments($bus)] {
+            set driver [bus_driver $net]
+            if {$driver eq "" || [dict exists $found $net]} {
+                continue
+            }
+            set slew 0.0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set slew [expr {max($slew, [get_property [sta_pin $iterm] slew_max])}]
+                }
+            }
+            if {$slew > $limit} {
+                dict set found $net [list $bus $driver $slew]
+            }
+        }
+    }
+    return $found
+}
+
+# The loads beyond the reach move to one buf_8 at the driver pin, which
+# keeps a routed run of up to 1.2 mm near 0.4 ns. A smaller buffer that
+# drives the net is upsized instead, but never a planned repeater, whose
+# cell the bus plan check holds.
+proc repair_bus_nets {slow_nets prefix} {
+    set reach [dbu $::bus_reach]
+    set buffered 0
+    set upsized 0
+    dict for {net entry} $slow_nets {
+        lassign $entry bus driver slew
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set origin [bus_location $driver]
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [bus_distance $origin [bus_location $iterm]] > $reach} {
+                lappend far [sta_pin $iterm]
+            }
+        }
+        puts [format "flow: slow bus net %-7s %-52s %-22s %3d far loads %.3f ns" \
+            $bus [$net getName] $master [llength $far] $slew]
+        if {$master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} && ![string match bus_repeater_* [$inst getName]]} {
+            $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+            incr upsized
+        } elseif {[llength $far]} {
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $far \
+                -location [list [microns [lindex $origin 0]] [microns [lindex $origin 1]]] \
+                -buffer_name ${prefix}_ -net_name ${prefix}_net_]
+            [$::block findInst [get_full_name $buffer]] setPlacementStatus PLACED
+            incr buffered
+        }
+    }
+    puts "flow: [dict size $slow_nets] slow bus nets: $buffered buffered at the driver, $upsized drivers upsized"
 }

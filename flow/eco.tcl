@@ -20,7 +20,12 @@ set cap_pins     [sta::max_capacitance_violation_count]
 set antenna_nets [check_antennas -report_file $reports/5_2_route.antenna.rpt]
 puts "flow: routed setup $setup_wns ns, hold $hold_wns ns, $slew_pins slew and $cap_pins capacitance pins, $antenna_nets antenna nets"
 
-if {$setup_wns >= 0.0 && $hold_wns >= 0.0 && $slew_pins == 0 && $cap_pins == 0 && $antenna_nets == 0} {
+# Bus nets slow on the extracted routes
+source flow/bus_nets.tcl
+set bus_slow [bus_slow_nets $bus_eco_slew]
+
+if {$setup_wns >= 0.0 && $hold_wns >= 0.0 && $slew_pins == 0 && $cap_pins == 0 && $antenna_nets == 0
+    && [dict size $bus_slow] == 0} {
     save_stage 6_1_eco
     exit
 }
@@ -48,7 +53,8 @@ detailed_placement
 # more than 0.5 ns of slew at an SRAM pin (whose limit is 0.6 ns), gets a
 # buf_4 at each group of loads no wider than 250 um. A net whose slowest
 # load sees more than 1.2 ns gets a buf_8 in place of a smaller buffer, or
-# a buf_4 at its driver.
+# a buf_4 at its driver. Bus nets read as slow above are left to the bus
+# rule.
 set scene [sta::find_scene slow]
 set slow_nets {}
 foreach net [$block getNets] {
@@ -64,7 +70,7 @@ foreach net [$block getNets] {
             lappend loads $iterm
         }
     }
-    if {$driver eq "" || [llength $loads] == 0 || [llength [$net getBTerms]]
+    if {$driver eq "" || [llength $loads] == 0 || [llength [$net getBTerms]] || [dict exists $bus_slow $net]
         || [[[$driver getInst] getMaster] isBlock] || [[[$driver getInst] getMaster] isPad]
         || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
         continue
@@ -132,6 +138,8 @@ foreach entry $slow_nets {
     }
 }
 puts "flow: [llength $slow_nets] slow nets on the extracted routes: $split load groups buffered, $upsized buffers upsized, $isolated drivers buffered"
+
+repair_bus_nets $bus_slow eco_bus
 
 # Setup is repaired by sizing and pin swaps alone, so that every net keeps
 # its extracted parasitics. Buffer removal left nets of fanout 30, and the

@@ -23,12 +23,22 @@ set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts "flow: extracted shift hold $hold_wns ns, setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ns"
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/6_2_eco_shift.before.rpt
 
-if {$hold_wns < 0.03} {
+# Hold cells that the function round placed after its own read can drive a
+# bus net alone, and only this extraction shows them, so the bus nets are
+# read again here. The shift constraints give them the same slews as
+# function (the same 9 nets on closure_second's final database).
+set block [ord::get_db_block]
+source flow/bus_nets.tcl
+set bus_slow [bus_slow_nets $bus_eco_slew]
+
+if {$hold_wns < 0.03 || [dict size $bus_slow]} {
     set masters [record_masters]
     remove_fillers
     set_global_routing
     global_route -start_incremental
     detailed_placement
+
+    repair_bus_nets $bus_slow shift_bus
 
     unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
     repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
