@@ -134,6 +134,43 @@ on a gather register whose only loads were marked repeaters (RSZ-3009). The
 bus paths keep several ns of setup slack, so setup repair has no cause to
 remove them, and the bus plan check counts them on the final database.
 
+2.4 Repairs on the routed database
+----------------------------------
+
+Steps after placement can leave a bus net on a weak driver over a long
+run. In the run closure_second, hold repair in the tree stage put
+sg13g2_dlygate4sd3_1 cells after the last planned repeater of eight gather
+nets, and each cell then drove 365 to 481 um to station 1 alone (0.516 to
+1.171 ns at slow). The tree stage also moved a load of the link 3
+check_mark register 312 um away from it (0.673 ns).
+
+Both ECO rounds therefore read every bus net of section 2.3 on the
+extracted routes at the slow corner before they change anything. A net
+whose slowest load is over 0.5 ns has its loads beyond 100 um moved to one
+sg13g2_buf_8 placed at the driver pin, and the nearer loads stay on the
+driver. A buffer smaller than sg13g2_buf_8 that drives such a net is
+upsized instead, unless it is a planned repeater, whose cell the bus plan
+check holds. The new buffers are named eco_bus_N in the function round and
+shift_bus_N in the shift round, so the repeater counts of section 2.3
+still hold.
+
+The read is made on extracted routes, so the detours and the estimate
+error that the 0.2 ns margin of section 2.1 covers at placement are already
+in it. The margin of 0.1 ns under the target covers what follows the read
+in the same round: sizing, hold cells and the new routes of changed nets
+beside a bus net. The buffer is sg13g2_buf_8 because it keeps a routed run
+within 0.4 ns up to 1,230 um, against 790 um for sg13g2_buf_4 (section
+2.2), and the receiver flag runs reached 1.0 to 1.3 mm before their
+repeater chains. The gather runs of closure_second carried 0.08 to
+0.19 pF.
+
+The function round places its hold cells after its read, so a cell that
+lands on a bus net shows only in the next extraction. The shift round reads
+the bus nets again on that extraction and applies the same rule before its
+shift hold repair. The delay cells of the shift round itself are not read
+again before the final extraction, and the bus plan check on the final
+database covers them.
+
 3. Routed figures
 =================
 

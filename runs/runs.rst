@@ -27,6 +27,7 @@ bus_fix         3_3_place_gp   -2.578    n/a       n/a        not run   n/a    n
 shift_hold      5_1_grt        +1.765    n/a       +0.080     n/a       n/a    n/a         shift_hold.rst
 eco_extracted   6_final        -0.017    -0.017    +0.022     0         0      n/a         eco_extracted.rst
 closure_second  sign-off       +0.152    0.000     -0.089     0         0      3,574,177   closure_second.rst
+bus_eco         6_final        -0.068    -0.150    +0.028     n/a       0      3,555,006   bus_eco.rst
 ==============  =============  ========  ========  =========  ========  =====  ==========  ===============
 
 The area is the placed standard cells and SRAMs. The first run used a
@@ -50,4 +51,7 @@ placement only, setup from the placement estimate), shift_hold repaired
 shift hold on the global routes (setup and hold in shift), and
 eco_extracted ran the new ECO round on the routed database, with the
 flow's own figures after extraction. In closure_second setup passed in
-function, and the worst hold is again in shift.
+function, and the worst hold is again in shift. bus_eco ran both ECO
+rounds with the bus net rule on the routed database of the clean run
+closure_third (commit 0aedff4), with the flow's own figures after
+extraction.
