@@ -36,10 +36,10 @@ SOURCES_floorplan = flow/floorplan.tcl flow/pad_ring.tcl $(FLOW_COMMON) $(SDC_FI
 SOURCES_scan      = flow/scan_replace.tcl
 SOURCES_macro     = flow/macro_place.tcl
 SOURCES_pdn       = flow/pdn.tcl
-SOURCES_place     = flow/place.tcl flow/scan_stitch.tcl flow/bus_repeaters.tcl
+SOURCES_place     = flow/place.tcl flow/scan_stitch.tcl flow/bus_repeaters.tcl flow/bus_nets.tcl
 SOURCES_cts       = flow/cts.tcl flow/cts_outputs.tcl flow/cts_shift.tcl
 SOURCES_route     = flow/route.tcl flow/route_shift.tcl flow/droute.tcl
-SOURCES_eco       = flow/eco.tcl flow/eco_shift.tcl flow/extract.tcl
+SOURCES_eco       = flow/eco.tcl flow/eco_shift.tcl flow/extract.tcl flow/bus_nets.tcl
 SOURCES_gds       = flow/gds.py flow/fill.py
 SOURCES_views     = flow/views.tcl
 
