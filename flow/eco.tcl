@@ -110,7 +110,6 @@ foreach entry $slow_nets {
             lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
         }
         # Liberty allows 8 loads on any output, the new buffer's too
-        # (closure_fourth: a buf_8 at the driver fed a group of 12).
         foreach group [load_groups $placed [dbu 250] 8] {
             set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
