@@ -76,7 +76,7 @@ the run that made it and its commit.
 | DRC with density, bond pads | no marker | no marker in the main and density decks, with 96 bond pads and the own fill; the kit's extra rules not run | closure_third, 0aedff4 | met |
 | Scan | eight chains shift | 8 of 8 chains, 8,790 flip-flops | scripts/scan_shift.sh, closure_third, 0aedff4 | met |
 | TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | no gap under 5 um in 55,954 lines | scripts/check_tm2_spacing.py, closure_third, 0aedff4 | met |
-| Bus plan against the routed database | slew at most 0.6 ns on every bus net | links 0 to 2 0.31 to 0.34 ns, event 0.355 ns, link 3 0.797 ns (2 nets), gather 1.180 ns (7 nets); 930 planned repeaters | scripts/check_bus_plan.tcl, closure_third, 0aedff4 | open: hold delay cells and a moved clock gate after placement |
+| Bus plan against the routed database | slew at most 0.6 ns on every bus net | links 0 to 2 0.31 to 0.34 ns, event 0.355 ns, link 3 0.797 ns (2 nets), gather 1.180 ns (7 nets); 930 planned repeaters | scripts/check_bus_plan.tcl, closure_third, 0aedff4 | open: hold delay cells and a moved clock gate after placement; the bus net rule of 6c2cc00 left no bus net over 0.6 ns in trial bus_eco, not yet in a clean run |
 
 The power of the final netlist at the typical corner with its extracted
 parasitics and propagated clocks, from the idle and workload testbench runs
