@@ -515,9 +515,9 @@ corner and with propagated clocks, so the clock trees count with their wires.
 The SRAM macros and the pads are left out of both figures. The project's idle
 power script gives the ratio.
 
-The figures of the run closure_third are listed below in mW. The standard
+The figures of the run closure_fourth are listed below in mW. The standard
 cells draw 22.5% of their full-load power in idle, against the limit of
-15%. The clock network takes 4.776 mW of the idle figure, most of it in the
+15%. The clock network takes 4.777 mW of the idle figure, most of it in the
 ungated trunks and leaves of the trees. The pads' full-load power is mostly
 the readout outputs driving the 10 pF board load. The SRAM figures rest on
 the kit's abstract power model and are estimates. The activity comes from a
@@ -526,11 +526,11 @@ zero-delay simulation, so glitch power is not counted.
 ================================  ==========  ==========
 Group                                   Idle   Full load
 ================================  ==========  ==========
-Standard cells                         8.183      36.393
-Clock network (standard cells)         4.776      14.939
+Standard cells                         8.189      36.445
+Clock network (standard cells)         4.777      14.933
 SRAM macros                            0.023       3.391
-Pads                                   0.212      18.936
-Total                                  8.417      58.719
+Pads                                   0.218      18.942
+Total                                  8.429      58.777
 ================================  ==========  ==========
 
 8. Protocol models

@@ -29,6 +29,7 @@ eco_extracted   6_final        -0.017    -0.017    +0.022     0         0      n
 closure_second  sign-off       +0.152    0.000     -0.089     0         0      3,574,177   closure_second.rst
 closure_third   sign-off       +0.158    0.000     +0.050     0         0      3,554,732   closure_third.rst
 bus_eco         6_final        -0.068    -0.150    +0.028     n/a       0      3,555,006   bus_eco.rst
+closure_fourth  sign-off       +0.066    0.000     +0.032     0         0      3,556,641   closure_fourth.rst
 ==============  =============  ========  ========  =========  ========  =====  ==========  ===============
 
 The area is the placed standard cells and SRAMs. The first run used a
@@ -55,4 +56,5 @@ flow's own figures after extraction. In closure_second setup passed in
 function, and the worst hold is again in shift. In closure_third every
 slack item passed at sign-off, in function and shift, and one capacitance
 pin failed. bus_eco ran both ECO rounds with the bus net rule on the routed
-database of closure_third, with the flow's own figures after extraction.
+database of closure_third, with the flow's own figures after extraction. closure_fourth
+ended SIGNOFF PASS, with every item of the sign-off command passed.

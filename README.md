@@ -10,7 +10,7 @@ clears the histogram one 32 KiB frame at a time over an 8-bit output port and
 configures the chip over a daisy-chained register ring. The chip is built
 flat in IHP SG13G2 at 100 MHz, with 12 SRAM macros and a 96-pad ring.
 
-![Final layout](runs/closure_third.png)
+![Final layout](runs/closure_fourth.png)
 
 ## Status
 
@@ -22,21 +22,27 @@ as fixed at freeze: a core of 2,606.40 x 2,608.20 um and a die of 3,329 x
 3,329 um, which the flow sets rather than derives (design specification,
 section 4.1).
 
-The design is not signed off. The latest `make signoff` from a clean
-checkout (run closure_third, commit 0aedff4, 12 threads) built the routed
-database, a sealed and filled GDS with 96 bond pads and the views, and ran
-the sign-off command in every mode and corner. It ended SIGNOFF FAIL with
-28 checks passed and one failed. Every slack item passed in function and
-shift, among them function setup (+0.158 ns at slow) and hold (+0.050 ns
-at fast), and so did the clock, DRC with density (no marker), LVS (22 of
-22), equivalence, crossings, routing, antenna, IR drop, bench, coverage and
-mutants checks. The one miss is a capacitance pin at slow: a bank 7
-flip-flop drives 314.4 fF against its 300 fF limit, because the ECO round
-buffered its one far load group at the group and not at the driver.
-Commit 214d178 fixes that rule, and the clean run closure_fourth from that
-commit has not finished. Of the own checks, the idle power (22.5% against
-15%) and the bus plan (link 3 and the gather) fail, and the utilization
-now passes (52.29%). Release 1.0 has not been declared.
+The design is signed off at commit 214d178. One `make signoff` from a
+clean checkout of that commit (run closure_fourth, 12 threads) built the
+routed database, a sealed and filled GDS with 96 bond pads and the views of
+both modes, and ran the sign-off command in every mode and corner:
+`SIGNOFF PASS leine_hsu: 29 passed`. Function setup is +0.066 ns at slow,
+hold +0.032 ns at fast in function and shift, and DRC with density (no
+marker), LVS (22 of 22), equivalence, crossings, routing, antenna, IR drop,
+clocks, electrical limits, bench, coverage and mutants pass.
+
+Release 1.0 has not been declared yet. The sign-off command with the
+release bars, run beside the recorded run, failed only on its record check,
+since it read the commit's runs/signoff.csv of closure_second before the
+recorded run wrote closure_fourth's. It runs again after the recorded run,
+as the release procedure wants.
+
+Two of the project's own checks fail on the same database, each with its
+figure and cause in signoff/pending: the idle power (22.5% against 15%) and
+the bus plan (link 3 and the gather over the 0.6 ns slew target on 6
+nets). The bus net rule of commit 6c2cc00, which came after 214d178, left
+no bus net over the target in a trial (run bus_eco) and has not been
+through a clean run.
 
 ## Known limits
 
@@ -47,7 +53,7 @@ is written down in the record or document named.
 |---|---|
 | Set-aside link's waiting hits | A probe with link 3 returning behind R showed the RTL dropping 68 of 70 of the link's waiting hits while it was still set aside, where the reference model counts 4 drops until the join. The interface specification, section 3.1, says that a set-aside link's hits wait, and also drops hits more than 3 x 2^16 LSB behind their own link's mark, so it does not settle which is right. No directed test covers it (run record weakness_tests, section 4). |
 | Merge model | The Murphi merge model leaves out links 2 and 3, arming, the link reset and the lane buffers (design specification, section 8.4). |
-| Equivalence | Proved with scan_en and test_mode at 0; 22 of 30,369 compare points of the RTL check rest on 20,000 random cycles (closure_third). |
+| Equivalence | Proved with scan_en and test_mode at 0; 22 of 30,369 compare points of the RTL check rest on 20,000 random cycles (closure_third, closure_fourth). |
 | DRC | The kit's extra rules are not run, as the sign-off command leaves them out above 10,000 cells. |
 | IR drop | Fed at the west and east core supply pads alone; the north and south pads feed the core only along the pad ring rail. |
 | Pad list | Not checked against a package bonding diagram, since the project has none. |
@@ -62,35 +68,35 @@ the run that made it and its commit.
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
 | Logic cells | about 31,000 (limit 62,000) | 34,872 | synthesis of 6c22d23 (merge_fix; closure_second) | 12% over the estimate, within the limit |
-| Core utilization | 52% (51.5% to 52.5%) | 52.29% | closure_third, 0aedff4 | met |
-| Throughput | 1000 events per kcycle | 1000.00 | chip bench test=workload, 4f4b5b8; the bench passes in closure_third | met |
-| Update latency | at most 8 core cycles | 6 on every bank | scripts/update_latency.sh, closure_third, 0aedff4 | met |
-| Idle power | at most 15% of full load | 22.5% (idle 8.183 mW, full load 36.393 mW, standard cells, final SPEF at typical, propagated clocks) | scripts/idle_power.sh, closure_third, 0aedff4 | open: ungated clock trunks and leaves |
-| Setup, slow corner, OCV | no negative slack | +0.158 ns in function; readout outputs +0.206 ns | closure_third, 0aedff4 | met |
-| Hold, slow and fast | no negative slack | +0.050 ns in function and in shift (fast); readout outputs +0.290 ns | closure_third, 0aedff4 | met |
-| Port skew and clock slew | 0.5 ns; 150 ps at typical (sign-off limits) | link clocks 0.25 to 0.35 ns at slow; 127.1 ps | closure_third, 0aedff4 | met |
-| Electrical limits | Liberty and macro limits | one flip-flop output at 314.4 fF against 300 fF; no slew or fanout pin over | closure_third, 0aedff4 | open: fixed in 214d178, in the clean run closure_fourth |
-| Static IR drop | at most 3% per rail | 0.65% (VDD), 0.20% (VSS), fed at the west and east supply pads alone | closure_third, 0aedff4 | met |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 12 of 12 runs; 100% and 99.3%; 28 of 30, 17 of 20 | closure_third, 0aedff4 | met |
-| Equivalence, crossings, LVS | pass | equivalence 6 of 6, crossings 13 of 13, LVS 22 of 22 on the GDS with bond pads and fill | closure_third, 0aedff4 | met |
-| DRC with density, bond pads | no marker | no marker in the main and density decks, with 96 bond pads and the own fill; the kit's extra rules not run | closure_third, 0aedff4 | met |
-| Scan | eight chains shift | 8 of 8 chains, 8,790 flip-flops | scripts/scan_shift.sh, closure_third, 0aedff4 | met |
-| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | no gap under 5 um in 55,954 lines | scripts/check_tm2_spacing.py, closure_third, 0aedff4 | met |
-| Bus plan against the routed database | slew at most 0.6 ns on every bus net | links 0 to 2 0.31 to 0.34 ns, event 0.355 ns, link 3 0.797 ns (2 nets), gather 1.180 ns (7 nets); 930 planned repeaters | scripts/check_bus_plan.tcl, closure_third, 0aedff4 | open: hold delay cells and a moved clock gate after placement; the bus net rule of 6c2cc00 left no bus net over 0.6 ns in trial bus_eco, not yet in a clean run |
+| Core utilization | 52% (51.5% to 52.5%) | 52.32% | closure_fourth, 214d178 | met |
+| Throughput | 1000 events per kcycle | 1000.00 | chip bench test=workload, 4f4b5b8; the bench passes in closure_fourth | met |
+| Update latency | at most 8 core cycles | 6 on every bank | scripts/update_latency.sh, closure_fourth, 214d178 | met |
+| Idle power | at most 15% of full load | 22.5% (idle 8.189 mW, full load 36.445 mW, standard cells, final SPEF at typical, propagated clocks) | scripts/idle_power.sh, closure_fourth, 214d178 | open: ungated clock trunks and leaves |
+| Setup, slow corner, OCV | no negative slack | +0.066 ns in function; readout outputs +0.318 ns | closure_fourth, 214d178 | met |
+| Hold, slow and fast | no negative slack | +0.032 ns in function and in shift (fast); readout outputs +0.242 ns | closure_fourth, 214d178 | met |
+| Port skew and clock slew | 0.5 ns; 150 ps at typical (sign-off limits) | link clocks 0.23 to 0.36 ns at slow; 126.7 ps | closure_fourth, 214d178 | met |
+| Electrical limits | Liberty and macro limits | no slew, capacitance or fanout pin over its limit | closure_fourth, 214d178 | met |
+| Static IR drop | at most 3% per rail | 0.64% (VDD), 0.20% (VSS), fed at the west and east supply pads alone | closure_fourth, 214d178 | met |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 12 of 12 runs; 100% and 99.3%; 28 of 30, 17 of 20 | closure_fourth, 214d178 | met |
+| Equivalence, crossings, LVS | pass | equivalence 6 of 6, crossings 13 of 13, LVS 22 of 22 on the GDS with bond pads and fill | closure_fourth, 214d178 | met |
+| DRC with density, bond pads | no marker | no marker in the main and density decks, with 96 bond pads and the own fill; the kit's extra rules not run | closure_fourth, 214d178 | met |
+| Scan | eight chains shift | 8 of 8 chains, 8,790 flip-flops | scripts/scan_shift.sh, closure_fourth, 214d178 | met |
+| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | no gap under 5 um in 55,954 lines | scripts/check_tm2_spacing.py, closure_fourth, 214d178 | met |
+| Bus plan against the routed database | slew at most 0.6 ns on every bus net | links 0 to 2 0.29 to 0.42 ns, event 0.365 ns, link 3 0.647 ns (1 net), gather 0.971 ns (5 nets); 930 planned repeaters | scripts/check_bus_plan.tcl, closure_fourth, 214d178 | open: hold delay cells and a moved clock gate after placement; the bus net rule of 6c2cc00 left no bus net over 0.6 ns in trial bus_eco, not yet in a clean run |
 
 The power of the final netlist at the typical corner with its extracted
 parasitics and propagated clocks, from the idle and workload testbench runs
-of closure_third, is listed below in mW. The SRAM figures come from the
+of closure_fourth, is listed below in mW. The SRAM figures come from the
 macros' abstract power model, and the activity from a simulation without
 cell delays, so glitch power is left out.
 
 | Group | Idle | Full load |
 |---|---|---|
-| Standard cells | 8.183 | 36.393 |
-| Clock network (part of the standard cells) | 4.776 | 14.939 |
+| Standard cells | 8.189 | 36.445 |
+| Clock network (part of the standard cells) | 4.777 | 14.933 |
 | SRAM macros | 0.023 | 3.391 |
-| Pads | 0.212 | 18.936 |
-| Total | 8.417 | 58.719 |
+| Pads | 0.218 | 18.942 |
+| Total | 8.429 | 58.777 |
 
 ## Use
 
