@@ -153,7 +153,8 @@ build/signoff_release``). It passed every check but the record::
 It had read runs/signoff.csv of the commit, which holds closure_second's
 figures, before the run of make wrote this run's record there. The release
 run must follow the recorded run, so it was started again in the same
-checkout after make had ended, with the new runs/signoff.csv in place.
+checkout after make had ended, with the new runs/signoff.csv in place. It
+ended ``SIGNOFF PASS leine_hsu: 30 passed`` (run record release_1_0).
 
 6. Not run
 ==========

@@ -57,4 +57,5 @@ function, and the worst hold is again in shift. In closure_third every
 slack item passed at sign-off, in function and shift, and one capacitance
 pin failed. bus_eco ran both ECO rounds with the bus net rule on the routed
 database of closure_third, with the flow's own figures after extraction. closure_fourth
-ended SIGNOFF PASS, with every item of the sign-off command passed.
+ended SIGNOFF PASS, with every item of the sign-off command passed, and
+its checkout passed the release bars (release 1.0, commit 214d178).

@@ -22,7 +22,7 @@ as fixed at freeze: a core of 2,606.40 x 2,608.20 um and a die of 3,329 x
 3,329 um, which the flow sets rather than derives (design specification,
 section 4.1).
 
-The design is signed off at commit 214d178. One `make signoff` from a
+The design is signed off at commit 214d178, which is release 1.0. One `make signoff` from a
 clean checkout of that commit (run closure_fourth, 12 threads) built the
 routed database, a sealed and filled GDS with 96 bond pads and the views of
 both modes, and ran the sign-off command in every mode and corner:
@@ -31,11 +31,10 @@ hold +0.032 ns at fast in function and shift, and DRC with density (no
 marker), LVS (22 of 22), equivalence, crossings, routing, antenna, IR drop,
 clocks, electrical limits, bench, coverage and mutants pass.
 
-Release 1.0 has not been declared yet. The sign-off command with the
-release bars, run beside the recorded run, failed only on its record check,
-since it read the commit's runs/signoff.csv of closure_second before the
-recorded run wrote closure_fourth's. It runs again after the recorded run,
-as the release procedure wants.
+Release 1.0 is commit 214d178. In the same checkout, after the recorded
+run, the sign-off command with the release bars gave `SIGNOFF PASS leine_hsu: 30 passed; not applicable: frozen, rebuilt, levels, faults`
+(run record release_1_0). The commits after it have not been through a
+clean run.
 
 Two of the project's own checks fail on the same database, each with its
 figure and cause in signoff/pending: the idle power (22.5% against 15%) and
