@@ -39,7 +39,7 @@ SOURCES_pdn       = flow/pdn.tcl
 SOURCES_place     = flow/place.tcl flow/scan_stitch.tcl flow/bus_repeaters.tcl flow/bus_nets.tcl
 SOURCES_cts       = flow/cts.tcl flow/cts_outputs.tcl flow/cts_shift.tcl flow/cts_check.tcl
 SOURCES_route     = flow/route.tcl flow/route_shift.tcl flow/droute.tcl
-SOURCES_eco       = flow/eco.tcl flow/eco_shift.tcl flow/extract.tcl flow/bus_nets.tcl
+SOURCES_eco       = flow/eco.tcl flow/eco_drive.tcl flow/eco_shift.tcl flow/extract.tcl flow/bus_nets.tcl
 SOURCES_gds       = flow/gds.py flow/fill.py
 SOURCES_views     = flow/views.tcl
 
@@ -97,15 +97,18 @@ $(BUILD)/5_2_route.odb: $(BUILD)/4_4_cts_shift.odb $(STAMPS)/route.sha
 	$(OPENROAD) flow/droute.tcl -log $(LOGS)/5_2_route.log > /dev/null
 
 # The routed database is extracted in a session of its own, and each ECO
-# session repairs on the SPEFs before it: function first, then shift hold.
-# When the shift round repairs nothing, the last extraction copies the
-# SPEFs of 6_1_eco.
+# session repairs on the SPEFs before it: function, then weak buffers on
+# the function round's failing paths, then shift hold. A round that
+# changes nothing leaves a marker, and the extraction after it copies the
+# SPEFs of the stage before.
 $(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb $(STAMPS)/eco.sha
 	STAGE=5_2_route $(OPENROAD) flow/extract.tcl -log $(LOGS)/6_1_extract.log > /dev/null
 	$(OPENROAD) flow/eco.tcl -log $(LOGS)/6_2_eco.log > /dev/null
 	STAGE=6_1_eco $(OPENROAD) flow/extract.tcl -log $(LOGS)/6_3_extract.log > /dev/null
-	$(OPENROAD) flow/eco_shift.tcl -log $(LOGS)/6_4_eco_shift.log > /dev/null
-	STAGE=6_final $(OPENROAD) flow/extract.tcl -log $(LOGS)/6_5_extract.log > /dev/null
+	$(OPENROAD) flow/eco_drive.tcl -log $(LOGS)/6_4_eco_drive.log > /dev/null
+	STAGE=6_1_drive $(OPENROAD) flow/extract.tcl -log $(LOGS)/6_5_extract.log > /dev/null
+	$(OPENROAD) flow/eco_shift.tcl -log $(LOGS)/6_6_eco_shift.log > /dev/null
+	STAGE=6_final $(OPENROAD) flow/extract.tcl -log $(LOGS)/6_7_extract.log > /dev/null
 
 # ----------------------------------------------------------------------------
 # GDS: kit layouts, seal ring, fill

@@ -10,7 +10,7 @@ source flow/lib.tcl
 # scan input path read -0.120 ns at slow after a function repair had sized
 # its last hold cell up to a buf_16.
 file delete $build/6_final.unchanged
-load_extracted_stage 6_1_eco shift
+load_extracted_stage 6_1_drive shift
 set_false_path -hold -to [shift_hold_exceptions]
 
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -41,11 +41,11 @@ if {$repair} {
 save_stage 6_final
 write_def $build/6_final.def
 
-# Without a repair 6_final holds the routes of 6_1_eco, so the marker lets
-# the extraction take over the parasitics of 6_1_eco.
+# Without a repair 6_final holds the routes of 6_1_drive, so the marker
+# lets the extraction take over the parasitics of 6_1_drive.
 if {!$repair} {
     set channel [open $build/6_final.unchanged w]
-    puts $channel 6_1_eco
+    puts $channel 6_1_drive
     close $channel
-    puts "flow: 6_final unchanged from 6_1_eco"
+    puts "flow: 6_final unchanged from 6_1_drive"
 }

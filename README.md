@@ -135,7 +135,7 @@ scan check. Other targets:
 |---|---|
 | `make synth` | synthesized netlist with clock gates |
 | `make place` | floorplan, pad ring, scan, macros, power grid, placement |
-| `make cts`, `make route`, `make eco` | clock trees with repair and a clock fanout check, global and detailed routing, extraction, and the ECO rounds on the extracted routes (function, then shift hold) |
+| `make cts`, `make route`, `make eco` | clock trees with repair and a clock fanout check, global and detailed routing, extraction, and the ECO rounds on the extracted routes (function, weak buffers on the failing setup paths, then shift hold) |
 | `make gds` | GDS with the kit's cells, seal ring, the kit's metal fill and the own Activ and metal fill |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner and mode, netlist, SPEF, SDC |
 | `make checks` | the project's own checks (scan shift, four-state reset, idle power, update latency, TopMetal2 spacing, utilization, bus plan) |
