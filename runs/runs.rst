@@ -36,6 +36,7 @@ root_cluster    5_1_grt        +0.013    0.000     +0.049     0         n/a    3
 idle_marks      1_synth        n/a       n/a       n/a        n/a       n/a    n/a         idle_marks.rst
 repeatability   views          n/a       n/a       n/a        0         0      3,556,347   repeatability.rst
 closure_fifth   sign-off       -0.253    -2.351    +0.054     0         0      3,556,347   closure_fifth.rst
+eco_drive       timing         +0.091    0.000     +0.054     n/a       n/a    3,556,460   eco_drive.rst
 ==============  =============  ========  ========  =========  ========  =====  ==========  ===============
 
 The area is the placed standard cells and SRAMs. The first run used a
@@ -85,3 +86,6 @@ repeatability traced why two builds of one commit differed and built
 commit b1453c0 twice side by side, which gave byte-identical databases.
 closure_fifth is the first of those two builds, with the sign-off command.
 It failed function setup at slow and passed every other item.
+eco_drive ran the new drive round, the shift round and the timing group of
+the sign-off command on closure_fifth's 6_1_eco. Setup and hold are
+sign-off's, and the area adds the 7 resized buffers.
