@@ -143,10 +143,11 @@ The release 1.1 plan for idle clock power (design specification, the
 subsections headed release 1.1) was reviewed before design work by a
 reviewer who had no part in it and read only the requirements, the plan and
 the kit's Liberty and layer data. Its cases are listed below. Each held for
-the plan as first written and is fixed in the plan. Release 1.1 is not yet
-built. Of the runs in the last column only the split of closure_fourth's
-final and global-route databases has been made (run idle_split, which
-reads 22.55% at global route against 22.47% final).
+the plan as first written and is fixed in the plan. The plan was not built
+in release 1.1 and stays the planned design (design specification, the
+subsections headed planned). Of the runs in the last column only the split
+of closure_fourth's final and global-route databases has been made (run
+idle_split, which reads 22.55% at global route against 22.47% final).
 
 .. list-table::
    :header-rows: 1
@@ -186,8 +187,10 @@ release 1.1) was reviewed once by a reviewer who had no part in the design
 and read only the requirements, the design specification, the interface
 specification and the kit's Liberty and LEF data. Its cases are listed
 below with the fix taken in the specification or the reason for none.
-Release 1.1 is not yet built. Of the runs in the last column only the
-split of closure_fourth by section (run idle_split) has been made.
+The design was not built in release 1.1 and stays the planned design
+(design specification, the subsections headed planned). Of the runs in the
+last column only the split of closure_fourth by section (run idle_split)
+has been made.
 
 .. list-table::
    :header-rows: 1

@@ -15,10 +15,26 @@ specification, and the ports between units in the Leine-HSU unit ports
 document. This document covers the internal structure, the floorplan, the
 clocks, the budgets and the results of the protocol models.
 
-Release 1.0 (commit 214d178, run closure_fourth) is built as this document
-describes, except in the subsections headed release 1.1. Those give the
-design of release 1.1, which brings the idle power within its limit
-(section 7). Release 1.1 has not yet been built or measured.
+Releases 1.0 (commit 214d178, run closure_fourth) and 1.1 are built as this
+document describes, except in the subsections headed planned. Release 1.1
+keeps the RTL and the clock structure of release 1.0 and differs from it
+only in the flow:
+
+* An ECO rule for the bus nets and a limit of 8 loads on each ECO load group
+  meet the bus plan, with every bus under the 0.6 ns slew target (run
+  closure_fifth).
+* The bus net trace is sorted by name, so two builds of one commit are
+  identical byte for byte (run repeatability).
+* The delay cells are listed once, fanout is counted on real loads, both ECO
+  rounds share one incremental start, a shift round that repairs nothing is
+  not extracted again, and a clock fanout check ends the tree stage (run
+  flow_cleanup).
+* An ECO drive round gives every weak ``sg13g2_buf_1`` and
+  ``sg13g2_buf_2`` on a failing setup path a ``sg13g2_buf_8``, judged on
+  the extracted routes (run eco_drive).
+
+The planned subsections give the design that is to bring the idle power
+within its limit (section 7). It has not been built or measured.
 
 1. Block diagram
 ================
@@ -238,8 +254,8 @@ run signoff_second, 36 load-enable gates on ``core_clk`` and 117 on the link
 and ring clocks hung on the ungated root trees beside the unit gates (run
 idle_clock_power).
 
-3.2.1 Root gate cluster (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+3.2.1 Root gate cluster (planned)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every gate that heads a unit's tree on ``core_clk`` outside the bank field
 is placed by the flow in one cluster within about 100 um of the point where
@@ -290,12 +306,12 @@ its basis. The readout's gate is open whenever a frame is being sent.
 
 The ``core_clk`` branch to the four link clock muxes and the ring clock mux
 is used only in shift mode, but in release 1.0 it toggles in function mode
-as well. In release 1.1 the gate that heads it opens on ``test_mode``, so
-the branch is still in function mode. It is timed in shift mode with the
-rest of the shift trees.
+as well. In the planned design the gate that heads it opens on
+``test_mode``, so the branch is still in function mode. It is timed in shift
+mode with the rest of the shift trees.
 
-3.2.2 Enables across the die (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+3.2.2 Enables across the die (planned)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A gate in the cluster samples its enable on a clock edge that reaches it
 earlier than the registers of its unit by the insertion of the unit's
@@ -343,14 +359,14 @@ so every enable of a unit that it clears must include it, as the release 1.0
 enables of the FIFO read side and the merge do. The gating setup and hold of
 every gate are sign-off timing items in both modes.
 
-3.2.3 Load-enable gates and crossings (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+3.2.3 Load-enable gates and crossings (planned)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The load-enable gates that hang on the ungated root trees move in release
-1.1. On ``core_clk`` each goes below the gate of the unit that holds its
-registers, whose enable then also covers that load enable, or into the
-cluster where no unit gate can cover it. The link and ring clocks have no
-unit gates, so their load-enable gates form a cluster of their own beside
+The load-enable gates that hang on the ungated root trees move in the
+planned design. On ``core_clk`` each goes below the gate of the unit that
+holds its registers, whose enable then also covers that load enable, or into
+the cluster where no unit gate can cover it. The link and ring clocks have
+no unit gates, so their load-enable gates form a cluster of their own beside
 the clock mux that roots each tree.
 
 The snapshot crossing of each link moves as well. Its core side is placed
@@ -371,7 +387,7 @@ of run closure_fourth), so each link tree runs to its FIFO corner whether or
 not a word is written. The sinks that move are listed below.
 
 ==========================================  ==========================  ==============================
-Sinks                                       Release 1.0                 Release 1.1
+Sinks                                       Release 1.0                 Planned design
 ==========================================  ==========================  ==============================
 Unit gates on ``core_clk``                  middle of their units       root cluster, or below the
                                                                         bank-field gate
@@ -457,8 +473,8 @@ clock muxes, and the stage fails when a driver on these nets has more than
 8 loads or when a clock pin lies on none of them. Antenna diodes are not
 counted as loads, as in sign-off.
 
-3.5.1 Gated subtrees (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+3.5.1 Gated subtrees (planned)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each gate heads a subtree that the tree builder makes by the rules above. A
 ``sg13g2_buf_8`` every 200 um drives about 66 fF and takes 0.16 ns at the
@@ -480,11 +496,12 @@ at slow. These units therefore hang below the bank-field gate (section
 
 A path between two subtrees is balanced when its slack in release 1.0 is
 less than the derate loss on its separate clock paths plus 0.05 ns, both
-taken on the release 1.1 tree, for setup at slow and for hold at fast. Its
+taken on the planned tree, for setup at slow and for hold at fast. Its
 launching and capturing registers then get mean clock arrivals within 50 ps
 of each other at the slow and at the fast corner. The classes of path are
 listed below. The first four had less than 0.2 ns of slack in release 1.0,
-and release 1.1 creates or lengthens the others (sections 3.2.3 and 3.5.2).
+and the planned design creates or lengthens the others (sections 3.2.3 and
+3.5.2).
 
 ==========================================  ============================  ============================
 Path                                        Launch                        Capture
@@ -510,32 +527,33 @@ The readout subtree runs as one trunk from the readout's gate to a
 ``sg13g2_buf_8`` in the north strip, which feeds both the ``rdo_clk`` gate
 and the buffer of the two readout port registers. The rule of section 3.5,
 which feeds that buffer from the first buffer after the readout clock gate,
-would put it far below the north strip in release 1.1. A single
+would put it far below the north strip in the planned design. A single
 ``sg13g2_buf_8`` on 2,240 um of wire (650 fF) gives 0.53 ns of transition at
 slow, well over the 150 ps clock slew, and a repeated branch of its own would
 share nothing with ``rdo_clk`` beyond the gate. The
 offsets of 0.17 and 0.29 ns that size the output chains (section 6.4) were
-measured on the release 1.0 tree and are measured again on the release 1.1
-database before the chains are sized.
+measured on the release 1.0 tree and are measured again on the database of
+the planned design before the chains are sized.
 
-3.5.2 Ungated trees (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+3.5.2 Ungated trees (planned)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ungated sinks of each clock are the synchronizers, the watchdogs, the
-low bits of the cycle counter, each link's beat capture and, in release 1.1,
-the look-ahead registers of section 3.2.2. On the final database of run
-signoff_second there were 87 on ``core_clk`` and about 31 on each link
+low bits of the cycle counter, each link's beat capture and, in the planned
+design, the look-ahead registers of section 3.2.2. On the final database of
+run signoff_second there were 87 on ``core_clk`` and about 31 on each link
 clock, 211 in all (run idle_clock_power). The tree builder gave the 87
 ``core_clk`` registers a balanced tree of 32 ``sg13g2_buf_8`` over 1.0 x
 1.1 mm, and each link's registers a tree of the same kind.
 
-Release 1.1 builds these trees for power instead of balance. The sinks are
-grouped by location, at most 8 on one buffer, and every level, leaves and
-joins alike, is driven by the smallest buffer that meets the clock slew of
-150 ps at the slow corner, where the requirements ask the trees to meet it.
-The output transition at 60 fF and the load at which each buffer reaches
-150 ps are given below, read from sg13g2_stdcell_typ_1p20V_25C and
-sg13g2_stdcell_slow_1p08V_125C at 0.1 ns input slew.
+The planned design builds these trees for power instead of balance. The
+sinks are grouped by location, at most 8 on one buffer, and every level,
+leaves and joins alike, is driven by the smallest buffer that meets the
+clock slew of 150 ps at the slow corner, where the requirements ask the
+trees to meet it. The output transition at 60 fF and the load at which each
+buffer reaches 150 ps are given below, read from
+sg13g2_stdcell_typ_1p20V_25C and sg13g2_stdcell_slow_1p08V_125C at 0.1 ns
+input slew.
 
 =============  ============  ============  ======================  ======================
 Cell           Typical (ns)  Slow (ns)     Load at 150 ps,         Load at 150 ps,
@@ -670,12 +688,12 @@ and 40 um between back-to-back pairs take 4 x 385.37 + 2 x 140 + 40 =
 1,861 um of height. The bus plan gives the lengths, layers and stations of
 the long buses.
 
-4.3 Area budget (release 1.1)
------------------------------
+4.3 Area budget (planned)
+-------------------------
 
-Release 1.1 must keep the utilization below 52.5%. The final database of
-run closure_fourth reads 52.32%, which leaves 0.18% of the 6,798,012 um2
-core, or 12,236 um2, for every cell that release 1.1 adds, hold and
+The planned design must keep the utilization below 52.5%. The final database
+of run closure_fourth reads 52.32%, which leaves 0.18% of the 6,798,012 um2
+core, or 12,236 um2, for every cell that the planned design adds, hold and
 balancing cells included. The main additions of the design as written are
 listed below with the kit's LEF sizes.
 
@@ -871,16 +889,16 @@ held 0.406 mW of the 0.943 mW of trunk and the link and ring clocks the
 rest. The registers and logic of the idle figure (3.4 mW in closure_fourth)
 have not been broken down.
 
-7.2 Budget (release 1.1)
-------------------------
+7.2 Budget (planned)
+--------------------
 
-Release 1.1 meets the 15% on the same basis, with the same testbench and
-the same idle power script. Each change is credited by the power that it
-removes in each run, an idle saving X_i and a full-load saving X_f. A gate
-that shuts a tree in idle saves mostly in idle, and a tree that no longer
-exists saves the same in both runs. With the idle figure I = 8.189 mW and
-the full-load figure F = 36.445 mW of closure_fourth, a ratio r is met when
-the following holds::
+The planned design must meet the 15% on the same basis, with the same
+testbench and the same idle power script. Each change is credited by the
+power that it removes in each run, an idle saving X_i and a full-load saving
+X_f. A gate that shuts a tree in idle saves mostly in idle, and a tree that
+no longer exists saves the same in both runs. With the idle figure
+I = 8.189 mW and the full-load figure F = 36.445 mW of closure_fourth, a
+ratio r is met when the following holds::
 
     (I - X_i) / (F - X_f) <= r
     X_i - r X_f >= I - r F
@@ -895,16 +913,17 @@ Ratio r           I - r F (mW)    Condition
 ================  ==============  ==================================
 
 A saving under load counts against the credit, because it also lowers the
-full-load figure. The release run is planned to 13.5%, about 0.5 mW of idle
+full-load figure. The planned design aims at 13.5%, about 0.5 mW of idle
 power below the limit at about 35 mW of full load. That margin covers the
 spread from run to run and the error of the estimate before routing
 (section 7.4).
 
 Release 1.1 must keep every figure that release 1.0 signed off. They are
-listed below with the release 1.0 figures.
+listed below with the release 1.0 figures and the targets of the planned
+design.
 
 =============================  ==============================  ==========================
-Item                           Release 1.0 (closure_fourth)    Release 1.1
+Item                           Release 1.0 (closure_fourth)    Planned design (target)
 =============================  ==============================  ==========================
 Sign-off                       SIGNOFF PASS                    SIGNOFF PASS
 Setup, slow corner             +0.066 ns                       no negative slack
@@ -917,34 +936,34 @@ Frame time                     32,768 cycles of ``rdo_valid``  unchanged
 Idle over full load            22.5%                           at most 15%
 =============================  ==============================  ==========================
 
-7.3 Sources of the saving (release 1.1)
----------------------------------------
+7.3 Sources of the saving (planned)
+-----------------------------------
 
-Before design work on release 1.1 starts, the idle and workload figures of
-the final database of closure_fourth are split by unit and by section: the
-trunk of each clock to its gates, the gates, the gated and the ungated
-leaves, the registers, the logic and the bus repeaters. A change is credited
-in each run only for sinks that do not clock, and nets that do not switch,
-in that run. That split has not been made yet.
+Before design work starts, the idle and workload figures of the final
+database of closure_fourth are split by unit and by section: the trunk of
+each clock to its gates, the gates, the gated and the ungated leaves, the
+registers, the logic and the bus repeaters. A change is credited in each
+run only for sinks that do not clock, and nets that do not switch, in that
+run. That split has not been made yet.
 
 In the idle run each link sends an IDLE word every four link cycles. The
 receiver checks it, loads its word register and moves the link's mark.
 Release 1.0 already sends the snapshot of a link whose words have all been
 popped at most once in 16 link cycles, which is the bound of the interface
 specification, section 3.1. The idle activity of closure_fourth shows 625
-handshakes per link in its window of 10,000 cycles, one in 16. Release 1.1
-keeps that rate, so pacing the marks saves nothing beyond the release 1.0
-figure. Each handshake opens the merge's gate, four times in 16 cycles with
-four links, and the merge holds the largest group of registers clocked in
-idle (393, 0.456 mW without wires in run idle_clock_power).
+handshakes per link in its window of 10,000 cycles, one in 16. The planned
+design keeps that rate, so pacing the marks saves nothing beyond the
+release 1.0 figure. Each handshake opens the merge's gate, four times in 16
+cycles with four links, and the merge holds the largest group of registers
+clocked in idle (393, 0.456 mW without wires in run idle_clock_power).
 
-What release 1.1 adds to the idle activity is that an IDLE word, which
-carries only time, leaves the word bus still. The word bus to the FIFO and
-the SYNC lane data to the south centre are driven from a register of their
-own that loads only a queued word, so their repeaters switch only for HIT
-and SYNC words. In the idle activity of closure_fourth the timestamp bits of
-each link's word bus toggle about once in two cycles in all (bit 10 with
-every word, 2,500 times in the window), so this saving is small.
+What the planned design adds to the idle activity is that an IDLE word,
+which carries only time, leaves the word bus still. The word bus to the FIFO
+and the SYNC lane data to the south centre are driven from a register of
+their own that loads only a queued word, so their repeaters switch only for
+HIT and SYNC words. In the idle activity of closure_fourth the timestamp
+bits of each link's word bus toggle about once in two cycles in all (bit 10
+with every word, 2,500 times in the window), so this saving is small.
 
 The changes are listed below with the most that each can remove in each
 run. The figures are scaled from the sections of signoff_second, whose
@@ -953,7 +972,8 @@ clock network takes 4.777 mW, so the split replaces them. Only the trunk
 between the clusters and the units is credited. The nets that feed the
 clusters still switch in every cycle, and with a ``sg13g2_buf_8`` for every
 8 gates they take about 0.05 mW on ``core_clk`` and 0.06 mW on each link
-clock before wires. The last two rows are idle power that release 1.1 adds.
+clock before wires. The last two rows are idle power that the planned
+design adds.
 
 ================================  =======  ========  =========  ==========================================
 Change                            Section  X_i (mW)  X_f (mW)   Basis
@@ -981,12 +1001,12 @@ With these figures the idle ratio is (8.189 - 2.97) / (36.445 - 2.01) =
 15.2%. The credit X_i - r X_f is 2.67 mW against 2.72 mW at 15%, and
 2.70 mW against 3.27 mW at 13.5%. The plan as written therefore does not
 reach 13.5%, nor 15%. About 0.57 mW of idle power must still come from the
-registers and logic to reach 13.5%, and the idle target of release 1.1 stays
-open until a design that closes it has been measured. The figures count
-none of the root cluster's saving under load, which lowers the credit
-further. They take the shift branch at 0.2 mW, although the kit's figures
-put it nearer 0.48 mW, and whether it lies inside the 1.88 mW of trunk, in
-which case it is counted twice, is not known.
+registers and logic to reach 13.5%, and the idle target, open in
+release 1.1, stays open until a design that closes it has been measured.
+The figures count none of the root cluster's saving under load, which
+lowers the credit further. They take the shift branch at 0.2 mW, although
+the kit's figures put it nearer 0.48 mW, and whether it lies inside the
+1.88 mW of trunk, in which case it is counted twice, is not known.
 
 The registers and logic of the idle figure (3.4 mW in closure_fourth) stay
 as in release 1.0 under the changes above. They include the merge's
@@ -1011,8 +1031,8 @@ FIFO read side, or the link merge nodes' mark compares      compares (section 3.
 move with it
 ==========================================================  ==========================================
 
-7.4 Estimate before routing (release 1.1)
------------------------------------------
+7.4 Estimate before routing (planned)
+-------------------------------------
 
 The power of each tree section, the registers and the logic is computed at
 global route, with the idle and workload activity of the same build, at the
@@ -1020,13 +1040,13 @@ typical corner, with propagated clocks and the parasitics that global
 routing estimates. On release 1.0 the ratio of the final power to the
 global-route power is first measured for each section and each run, between
 the global-route database (5_1_grt) and the final database with its typical
-SPEF of closure_fourth. The global-route figures of release 1.1 are
+SPEF of closure_fourth. The global-route figures of the planned design are
 corrected section by section with those ratios. One offset in points would
-not carry over, because release 1.1 changes the share of wire-heavy clock
-power in each run. With the clock network 10% low at global route in both
-runs, for example, release 1.0 reads 0.41 points low and release 1.1 at
-full bounds 0.16 points high, so the offset of release 1.0 would leave
-release 1.1 0.57 points off. Routing of release 1.1
+not carry over, because the planned design changes the share of wire-heavy
+clock power in each run. With the clock network 10% low at global route in
+both runs, for example, release 1.0 reads 0.41 points low and the planned
+design at full bounds 0.16 points high, so the offset of release 1.0 would
+leave the planned design 0.57 points off. Routing of the planned design
 starts only when the corrected estimate reads at most 13.5%. The ratios
 have not yet been measured.
 
