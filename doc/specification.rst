@@ -944,7 +944,7 @@ database of closure_fourth are split by unit and by section: the trunk of
 each clock to its gates, the gates, the gated and the ungated leaves, the
 registers, the logic and the bus repeaters. A change is credited in each
 run only for sinks that do not clock, and nets that do not switch, in that
-run. That split has not been made yet.
+run. The split is run record idle_split.
 
 In the idle run each link sends an IDLE word every four link cycles. The
 receiver checks it, loads its word register and moves the link's mark.
@@ -1047,8 +1047,10 @@ clock power in each run. With the clock network 10% low at global route in
 both runs, for example, release 1.0 reads 0.41 points low and the planned
 design at full bounds 0.16 points high, so the offset of release 1.0 would
 leave the planned design 0.57 points off. Routing of the planned design
-starts only when the corrected estimate reads at most 13.5%. The ratios
-have not yet been measured.
+starts only when the corrected estimate reads at most 13.5%. On
+closure_fourth the global-route figures read 0.8% to 2.8% above the final
+ones in each section of the idle run, and the ratio 0.09 points high (run
+record idle_split, section 5).
 
 8. Protocol models
 ==================
