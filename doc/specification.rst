@@ -1048,7 +1048,7 @@ both runs, for example, release 1.0 reads 0.41 points low and the planned
 design at full bounds 0.16 points high, so the offset of release 1.0 would
 leave the planned design 0.57 points off. Routing of the planned design
 starts only when the corrected estimate reads at most 13.5%. On
-closure_fourth the global-route figures read 0.8% to 2.8% above the final
+closure_fourth the global-route figures read -0.2% to +2.8% against the final
 ones in each section of the idle run, and the ratio 0.09 points high (run
 record idle_split, section 5).
 
