@@ -5,7 +5,7 @@ idle_marks: paced marks and a still word bus
 1. Cause
 ========
 
-The release 1.1 plan counts a mark crossing for every IDLE word of an idle
+The planned idle design counts a mark crossing for every IDLE word of an idle
 link. On release 1.0's RTL (commit 214d178) the snapshot of a link with
 nothing queued was already paced to once in 16 link cycles (run idle_power).
 In the idle window of the chip testbench each link ran 625 handshakes in

@@ -208,7 +208,7 @@ whether it is applied as a factor or as a difference, which is below the
 ==============
 
 The offset rests on one pair of databases. Its sections range from -0.2%
-to +2.8%, and the trunks, which release 1.1 rebuilds, read highest, so a
+to +2.8%, and the trunks, which the planned design rebuilds, read highest, so a
 rebuilt tree may carry a different offset. The estimate read the guides
 saved in 5_1_grt.odb and did not route again, and its typical values are
 the flow's slow values divided by 1.12, because the flow fits only the

@@ -15,7 +15,7 @@ unchanged. It is not part of the project's flow, since it misses the
 estimate at which routing may start (section 6). It is kept as
 runs/root_cluster.patch, a diff against commit cf97854 written by
 ``git diff``, and ``git apply runs/root_cluster.patch`` on that commit
-gives the scripts of the last run. The design specification's release 1.1
+gives the scripts of the last run. The design specification's planned
 clock gating (section 3.2.1) differs from this run, since it places the
 bank, event bus copy and readout gates below one bank-field gate.
 
