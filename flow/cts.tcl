@@ -258,6 +258,254 @@ foreach link {0 1 2 3} {
 }
 puts "flow: $link_buffers buffers carry the link port registers"
 
+# ----------------------------------------------------------------------------
+# Ungated trees
+# ----------------------------------------------------------------------------
+
+# The builder gives the ungated sinks of each clock (synchronizers,
+# watchdogs, beat capture, the clock gates, the SRAM write clocks and the
+# clock mux test inputs) a balanced tree of buf_8, which toggles in every
+# cycle of both power runs. That part is taken out, from the pad or the
+# clock mux down to the first cell that is not a tree buffer, and built
+# again for power: leaves of at most 8 sinks by location, joins of at most
+# 8, no balancing, and the smallest buffer that keeps the slew at its loads
+# under the limit. Setup and hold repair below take up the skew against the
+# gated subtrees. The link port buffers are kept as sinks, so the capture
+# registers stay one buffer below the tree.
+set leaf_star     [dbu 300]
+set join_star     [dbu 700]
+set hop_limit     [dbu 400]
+set ungated_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+# The flow judges clock leaves at 130 ps at slow, on the placement estimate
+# and again on the global routes. These trees are sized 10 ps below that,
+# so that the longer global routes do not split their leaves onto buf_8.
+set ungated_slew  0.12
+
+proc ungated_cells {net} {
+    set buffers {}
+    set sinks {}
+    foreach iterm [real_loads $net] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match link*_port_clkbuf_* [$inst getName]]} {
+            lappend buffers $inst
+            lassign [ungated_cells [[$inst findITerm X] getNet]] below_buffers below_sinks
+            lappend buffers {*}$below_buffers
+            lappend sinks {*}$below_sinks
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return [list $buffers $sinks]
+}
+
+proc pin_centre {iterm} {
+    set master [[$iterm getInst] getMaster]
+    set box [expr {[$master isBlock] || [$master isPad] ? [$iterm getBBox] : [[$iterm getInst] getBBox]}]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Loads split by location into groups of at most 8 whose wire, taken as
+# the sum of the distances from their middle, stays within star. Each cut
+# falls on a multiple of 8, so the groups come out full.
+proc sink_groups {loads star} {
+    set count [llength $loads]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / double($count)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double($count)}]
+    set length 0.0
+    foreach load $loads {
+        set length [expr {$length + abs([lindex $load 0] - $x) + abs([lindex $load 1] - $y)}]
+    }
+    if {$count < 2 || ($count <= 8 && $length <= $star)} {
+        return [list $loads]
+    }
+    set xs [lsort -integer [lmap load $loads {lindex $load 0}]]
+    set ys [lsort -integer [lmap load $loads {lindex $load 1}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $loads]
+    set needed [expr {($count + 7) / 8}]
+    set cut [expr {$needed > 1 ? (($needed + 1) / 2) * 8 : $count / 2}]
+    return [concat [sink_groups [lrange $sorted 0 [expr {$cut - 1}]] $star] \
+                   [sink_groups [lrange $sorted $cut end] $star]]
+}
+
+# Points on an SRAM move just past its nearest edge, and points outside
+# the core onto it, so that the detailed placer finds a site close by.
+set core_box [$block getCoreArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+proc free_spot {x y} {
+    global core_box macro_boxes
+    set margin [dbu 10]
+    set x [expr {min(max($x, [$core_box xMin] + $margin), [$core_box xMax] - $margin)}]
+    set y [expr {min(max($y, [$core_box yMin] + $margin), [$core_box yMax] - $margin)}]
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+            continue
+        }
+        set moves [list [list [expr {$x - $x0}] [expr {$x0 - $margin}] $y] \
+                        [list [expr {$x1 - $x}] [expr {$x1 + $margin}] $y] \
+                        [list [expr {$y - $y0}] $x [expr {$y0 - $margin}]] \
+                        [list [expr {$y1 - $y}] $x [expr {$y1 + $margin}]]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+    return [list $x $y]
+}
+
+proc place_tree_buffer {name x y} {
+    global block ungated_sizes
+    lassign [free_spot $x $y] x y
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $ungated_sizes 0]] $name]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    return $inst
+}
+
+set ungated_buffers {}
+set removed 0
+foreach port {core_clk link0_clk link1_clk link2_clk link3_clk ring_clk} {
+    set root_driver [[pad_of $port] findITerm p2c]
+    foreach iterm [real_loads [$root_driver getNet]] {
+        if {[[$iterm getMTerm] getName] eq "A0" && [string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
+            set root_driver [[$iterm getInst] findITerm X]
+        }
+    }
+    set root [$root_driver getNet]
+    lassign [ungated_cells $root] buffers sinks
+    foreach sink $sinks {
+        $sink disconnect
+    }
+    foreach buffer $buffers {
+        set output [[$buffer findITerm X] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+    incr removed [llength $buffers]
+
+    # A load left alone in its group is passed up to the next level, and a
+    # level that joins nothing doubles the wire allowed to the next.
+    set first [llength $ungated_buffers]
+    set loads [lmap sink $sinks {concat [pin_centre $sink] [list $sink]}]
+    set star $leaf_star
+    set levels 0
+    while {[llength $loads] > 1} {
+        set groups [sink_groups $loads $star]
+        if {[llength $groups] == [llength $loads]} {
+            set star [expr {2 * $star}]
+            continue
+        }
+        set next {}
+        foreach group $groups {
+            if {[llength $group] == 1} {
+                lappend next [lindex $group 0]
+                continue
+            }
+            set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+            set buffer [place_tree_buffer clkbuf_ungated_[llength $ungated_buffers] $x $y]
+            lappend ungated_buffers $buffer
+            foreach load $group {
+                [lindex $load 2] connect [[$buffer findITerm X] getNet]
+            }
+            lappend next [concat [pin_centre [$buffer findITerm A]] [list [$buffer findITerm A]]]
+        }
+        set loads $next
+        set star $join_star
+        incr levels
+    }
+
+    # Root buffer beside the pad or mux, whose own drive is weak
+    lassign [pin_centre $root_driver] x y
+    set buffer [place_tree_buffer clkbuf_ungated_[llength $ungated_buffers] $x $y]
+    lappend ungated_buffers $buffer
+    [lindex $loads 0 2] connect [[$buffer findITerm X] getNet]
+    [$buffer findITerm A] connect $root
+    puts "flow: $port ungated tree of [llength $sinks] sinks on [expr {$levels + 1}] levels, [llength $buffers] buffers before"
+
+    # Long hops
+
+    # A hop longer than 600 um, more than a buf_8 drives within the slew
+    # limit, gets a repeater halfway along it, again until none is left.
+    set repeated 0
+    set changed 1
+    for {set round 0} {$changed && $round < 8} {incr round} {
+        set changed 0
+        foreach buffer [lrange $ungated_buffers $first end] {
+            set driver [$buffer findITerm X]
+            lassign [pin_centre $driver] driver_x driver_y
+            foreach iterm [real_loads [$driver getNet]] {
+                lassign [pin_centre $iterm] x y
+                set hop [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+                if {$hop <= $hop_limit} {
+                    continue
+                }
+
+                # A halfway point on an SRAM moves to its edge, which may
+                # shorten neither leg, and then no repeater goes in.
+                lassign [free_spot [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] middle_x middle_y
+                if {abs($middle_x - $driver_x) + abs($middle_y - $driver_y) >= $hop
+                    || abs($middle_x - $x) + abs($middle_y - $y) >= $hop} {
+                    continue
+                }
+                set repeater [place_tree_buffer clkbuf_ungated_[llength $ungated_buffers] $middle_x $middle_y]
+                lappend ungated_buffers $repeater
+                $iterm disconnect
+                $iterm connect [[$repeater findITerm X] getNet]
+                [$repeater findITerm A] connect [$driver getNet]
+                incr repeated
+                set changed 1
+            }
+        }
+    }
+    puts "flow: $port ungated tree has $repeated repeaters on long hops"
+}
+
+# Sizes
+
+# Every buffer starts at the smallest size and steps up while the worst
+# slew at its loads, at slow, is over the limit. A larger buffer loads the
+# level above, so the passes repeat until nothing changes.
+set_propagated_clock [all_clocks]
+for {set pass 0} {$pass < 8} {incr pass} {
+    estimate_parasitics -placement
+    set oversized {}
+    foreach buffer $ungated_buffers {
+        set worst 0.0
+        foreach iterm [real_loads [[$buffer findITerm X] getNet]] {
+            set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+        }
+        set size [lsearch $ungated_sizes [[$buffer getMaster] getName]]
+        if {$worst > $ungated_slew && $size < [llength $ungated_sizes] - 1} {
+            lappend oversized [list $buffer [lindex $ungated_sizes [expr {$size + 1}]]]
+        }
+    }
+
+    # A resized cell drops the parasitics of its input net, so every slew
+    # is read before any cell changes.
+    foreach entry $oversized {
+        replace_cell [[lindex $entry 0] getName] [lindex $entry 1]
+    }
+    set resized [llength $oversized]
+    if {!$resized} {
+        break
+    }
+}
+set sizes {}
+foreach buffer $ungated_buffers {
+    dict incr sizes [[$buffer getMaster] getName]
+}
+puts "flow: ungated trees of [llength $ungated_buffers] buffers ($sizes) replace $removed, sized in $pass passes"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -setup -digits 3 > $reports/4_1_cts.skew.rpt
