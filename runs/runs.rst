@@ -36,6 +36,7 @@ root_cluster    5_1_grt        +0.013    0.000     +0.049     0         n/a    3
 idle_marks      1_synth        n/a       n/a       n/a        n/a       n/a    n/a         idle_marks.rst
 repeatability   views          n/a       n/a       n/a        0         0      3,556,347   repeatability.rst
 closure_fifth   sign-off       -0.253    -2.351    +0.054     0         0      3,556,347   closure_fifth.rst
+power_tree      5_1_grt        -0.060    -0.376    +0.050     0         n/a    3,543,287   power_tree.rst
 ==============  =============  ========  ========  =========  ========  =====  ==========  ===============
 
 The area is the placed standard cells and SRAMs. The first run used a
@@ -85,3 +86,9 @@ repeatability traced why two builds of one commit differed and built
 commit b1453c0 twice side by side, which gave byte-identical databases.
 closure_fifth is the first of those two builds, with the sign-off command.
 It failed function setup at slow and passed every other item.
+power_tree rebuilt the ungated part of every clock tree for power and ran
+to global route on 3 threads from closure_fifth's placement, with a flow
+change kept beside its record and not in the project's flow. A baseline of
+closure_fifth's tree stage, routed on 3 threads, read -0.298 ns, -1.457 ns
+and +0.050 ns at 5_1_grt_func, as closure_fifth did. The idle power check
+on the global routes read 20.8% against the baseline's 22.5%.

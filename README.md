@@ -54,10 +54,11 @@ records, documents, pending rows and scripts that no stage runs.
 
 The project's own idle power check fails (22.5% against 15%). The idle
 figure of release 1.0 is split by section and unit in run record
-idle_split. Two structures were tried for it and kept beside their records,
-not in the flow or RTL: a root gate cluster at the core_clk pad (run
-root_cluster, 20.0% at global route) and paced link marks with a still
-word bus (run idle_marks, 14.82% to 14.10% without wires). The release 1.1
+idle_split. Three structures were tried for it and kept beside their
+records, not in the flow or RTL: a root gate cluster at the core_clk pad
+(run root_cluster, 20.0% at global route), paced link marks with a still
+word bus (run idle_marks, 14.82% to 14.10% without wires) and ungated
+clock trees built for power (run power_tree, 20.8% at global route). The release 1.1
 design in the design specification was reviewed once, and that review
 shows it reaching about 15.2%, not the 13.5% planned.
 
