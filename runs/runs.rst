@@ -37,6 +37,7 @@ idle_marks      1_synth        n/a       n/a       n/a        n/a       n/a    n
 repeatability   views          n/a       n/a       n/a        0         0      3,556,347   repeatability.rst
 closure_fifth   sign-off       -0.253    -2.351    +0.054     0         0      3,556,347   closure_fifth.rst
 eco_drive       timing         +0.091    0.000     +0.054     n/a       n/a    3,556,460   eco_drive.rst
+power_tree      5_1_grt        -0.060    -0.376    +0.050     0         n/a    3,543,287   power_tree.rst
 ==============  =============  ========  ========  =========  ========  =====  ==========  ===============
 
 The area is the placed standard cells and SRAMs. The first run used a
@@ -89,3 +90,9 @@ It failed function setup at slow and passed every other item.
 eco_drive ran the new drive round, the shift round and the timing group of
 the sign-off command on closure_fifth's 6_1_eco. Setup and hold are
 sign-off's, and the area adds the 7 resized buffers.
+power_tree rebuilt the ungated part of every clock tree for power and ran
+to global route on 3 threads from closure_fifth's placement, with a flow
+change kept beside its record and not in the project's flow. A baseline of
+closure_fifth's tree stage, routed on 3 threads, read -0.298 ns, -1.457 ns
+and +0.050 ns at 5_1_grt_func, as closure_fifth did. The idle power check
+on the global routes read 20.8% against the baseline's 22.5%.
