@@ -112,8 +112,10 @@ RTL change:
    grouped again, at most 8 on a buf_8 within 600 um, then within twice
    that, up to one buffer on the root net.
 3. Hops longer than 400 um get a buf_8 halfway, until no hop is longer.
-The prototype is flow/cts_gates.tcl, which does steps 1 to 3 on the tree
-stage that flow/cts.tcl saves and writes 4_1_cts_gates. In flow/cts.tcl,
+The prototype is flow/cts_gates.tcl (in the tree up to commit aac422a,
+removed since, because run power_tree took the rebuild into the tree stage
+as a patch), which does steps 1 to 3 on the tree stage that flow/cts.tcl
+saves and writes 4_1_cts_gates. In flow/cts.tcl,
 its sections "Ungated part of each tree" and "Trunks" go after the readout
 port registers and before the skew report and ``save_stage 4_1_cts``. By
 then the long-leaf repair has run, and the buffers that it placed on
