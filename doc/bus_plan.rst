@@ -185,6 +185,8 @@ the flow's repair. Slack is the worst setup slack at the slow corner with
 time, and slew the worst transition on any pin of a bus net there. The
 figures below come from the run closure_fifth (commit b1453c0), with the
 930 planned repeaters of section 2 and the ECO bus net rule of section 2.4.
+The release run release_1_1 read the same figures on every bus, and the
+check passed there.
 
 ==========  ============  ================  ========  =========  ==========  =========
 Bus         Length (um)   Layers            Stations  Repeaters  Slack (ns)  Slew (ns)

@@ -860,34 +860,37 @@ corner and with propagated clocks, so the clock trees count with their wires.
 The SRAM macros and the pads are left out of both figures. The project's idle
 power script gives the ratio.
 
-7.1 Release 1.0
----------------
+7.1 Releases 1.0 and 1.1
+------------------------
 
-The figures of the run closure_fourth are listed below in mW. The standard
-cells draw 22.5% of their full-load power in idle, against the limit of
-15%. The clock network takes 4.777 mW of the idle figure, most of it in the
-ungated trunks and leaves of the trees. The pads' full-load power is mostly
-the readout outputs driving the 10 pF board load. The SRAM figures rest on
-the kit's abstract power model and are estimates. The activity comes from a
-zero-delay simulation, so glitch power is not counted.
+The figures of the runs closure_fourth (release 1.0) and release_1_1
+(release 1.1) are listed below in mW. In both releases the standard cells
+draw 22.5% of their full-load power in idle, against the limit of 15%, since
+release 1.1 changes no clock gate or tree. The clock network takes about
+4.8 mW of the idle figure, most of it in the ungated trunks and leaves of the
+trees. The pads' full-load power is mostly the readout outputs driving the
+10 pF board load. The SRAM figures rest on the kit's abstract power model
+and are estimates. The activity comes from a zero-delay simulation, so
+glitch power is not counted.
 
-================================  ==========  ==========
-Group                                   Idle   Full load
-================================  ==========  ==========
-Standard cells                         8.189      36.445
-Clock network (standard cells)         4.777      14.933
-SRAM macros                            0.023       3.391
-Pads                                   0.218      18.942
-Total                                  8.429      58.777
-================================  ==========  ==========
+================================  ==========  ==========  ==========  ==========
+Group                             1.0 idle    1.0 full    1.1 idle    1.1 full
+================================  ==========  ==========  ==========  ==========
+Standard cells                         8.189      36.445       8.191      36.434
+Clock network (standard cells)         4.777      14.933       4.787      14.951
+SRAM macros                            0.023       3.391       0.023       3.391
+Pads                                   0.218      18.942       0.229      18.954
+Total                                  8.429      58.777       8.443      58.779
+================================  ==========  ==========  ==========  ==========
 
-The clock trees have been split into sections only on the final database of
-run signoff_second (run idle_clock_power). With its SPEF, the trunks from
-the clock pads to the gates took 1.88 mW and the leaf buffers of the ungated
-registers 1.55 mW of the 4.50 mW of the trees. Without wires, ``core_clk``
-held 0.406 mW of the 0.943 mW of trunk and the link and ring clocks the
-rest. The registers and logic of the idle figure (3.4 mW in closure_fourth)
-have not been broken down.
+The idle figure of release 1.0 is split by unit and by clock tree section
+in run record idle_split. The trunks, the ungated leaf buffers and the
+ungated registers take 4.903 mW of it and toggle in every cycle of both
+runs, and the link domains take 5.162 mW. Three structures were judged
+against the limit and missed it: a root gate cluster (20.0% at global
+route, run root_cluster), paced link marks with a still word bus (14.82%
+to 14.10% on the netlist without wires, run idle_marks) and ungated trees
+built for power (20.8% at global route, run power_tree).
 
 7.2 Budget (planned)
 --------------------
