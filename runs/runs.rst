@@ -38,6 +38,7 @@ repeatability   views          n/a       n/a       n/a        0         0      3
 closure_fifth   sign-off       -0.253    -2.351    +0.054     0         0      3,556,347   closure_fifth.rst
 eco_drive       timing         +0.091    0.000     +0.054     n/a       n/a    3,556,460   eco_drive.rst
 power_tree      5_1_grt        -0.060    -0.376    +0.050     0         n/a    3,543,287   power_tree.rst
+release_1_1     sign-off       +0.091    0.000     +0.054     0         0      3,556,460   release_1_1.rst
 ==============  =============  ========  ========  =========  ========  =====  ==========  ===============
 
 The area is the placed standard cells and SRAMs. The first run used a
@@ -96,3 +97,5 @@ change kept beside its record and not in the project's flow. A baseline of
 closure_fifth's tree stage, routed on 3 threads, read -0.298 ns, -1.457 ns
 and +0.050 ns at 5_1_grt_func, as closure_fifth did. The idle power check
 on the global routes read 20.8% against the baseline's 22.5%.
+release_1_1 is the clean release run of release 1.1, with a second clone
+built beside it that gave byte-identical databases and the same verdict.

@@ -10,7 +10,7 @@ clears the histogram one 32 KiB frame at a time over an 8-bit output port and
 configures the chip over a daisy-chained register ring. The chip is built
 flat in IHP SG13G2 at 100 MHz, with 12 SRAM macros and a 96-pad ring.
 
-![Final layout](runs/closure_fifth.png)
+![Final layout](runs/release_1_1.png)
 
 ## Status
 
@@ -22,45 +22,45 @@ as fixed at freeze: a core of 2,606.40 x 2,608.20 um and a die of 3,329 x
 3,329 um, which the flow sets rather than derives (design specification,
 section 4.1).
 
-The design is signed off at commit 214d178, which is release 1.0. One `make signoff` from a
-clean checkout of that commit (run closure_fourth, 12 threads) built the
+Release 1.1 is commit 63341c6, and the design is signed off there. Its clean
+run release_1_1 (`make signoff THREADS=12 SIGNOFF_ARGS=--record`) built the
 routed database, a sealed and filled GDS with 96 bond pads and the views of
 both modes, and ran the sign-off command in every mode and corner:
-`SIGNOFF PASS leine_hsu: 29 passed`. Function setup is +0.066 ns at slow,
-hold +0.032 ns at fast in function and shift, and DRC with density (no
-marker), LVS (22 of 22), equivalence, crossings, routing, antenna, IR drop,
-clocks, electrical limits, bench, coverage and mutants pass.
+`SIGNOFF PASS leine_hsu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`. In the same checkout the sign-off command with the release bars
+gave `SIGNOFF PASS leine_hsu: 30 passed; not applicable: frozen, rebuilt, levels, faults`. A second clone of the same sources, built from an empty folder
+on 12 threads, wrote byte-identical databases, netlists and DEF at every
+stage (GDS and SPEF apart from their dates), and its sign-off command on the
+release commit, without `--record`, gave `SIGNOFF PASS leine_hsu: 30 passed; not applicable: frozen, rebuilt, levels, faults` with the record check
+passing (run record release_1_1). Function setup is +0.091 ns at slow, hold
++0.054 ns at fast in function and shift, and DRC with density (no marker),
+LVS (22 of 22), equivalence, crossings, routing, antenna, IR drop, clocks,
+electrical limits, bench, coverage and mutants pass.
 
-Release 1.0 is commit 214d178. In the same checkout, after the recorded
-run, the sign-off command with the release bars gave `SIGNOFF PASS leine_hsu: 30 passed; not applicable: frozen, rebuilt, levels, faults`
-(run record release_1_0).
+Release 1.1 keeps the RTL and clock structure of release 1.0 and changes
+the flow. The ECO bus net rule and its 8-load groups bring every bus under
+the 0.6 ns slew target, and the bus plan check passes against the routed
+table. The bus net trace is sorted by name, so a clean build repeats
+(run record repeatability). A drive round between the ECO rounds gives the
+weak buffers on failing setup paths a buf_8 on the extracted routes (run
+record eco_drive), which mended the setup miss of closure_fifth.
 
-Two clean builds of release 1.0's sources did not repeat, because the bus
-net trace of the placement sorted object handles, which hold memory
-addresses. Commit 5236875 sorts the trace by name. The latest clean run,
-closure_fifth, is `make signoff` of commit b1453c0 on 12 threads, which
-also holds the ECO bus net rule and the flow clean-ups. A second clone of
-that commit, built beside it on 12 threads, wrote byte-identical databases
-at every stage (run record repeatability), so a clean build of b1453c0
-repeats the recorded figures in runs/signoff.csv. That run ended
-`SIGNOFF FAIL leine_hsu (not signed off): 28 passed; failed: slack`, on
-function setup at slow (-0.253 ns on 29 endpoints). The function ECO round
-had put a sg13g2_buf_1 on a net of 8 loads and judged it on estimated
-wires. Upsizing the weak drivers on the failing paths read -0.143 ns in the
-flow on the same wires (trial, not in the flow). The row stands in
-signoff/pending with its cause. Every other item passed, and the bus plan
-passes on that run with its routed table renewed. Later commits touch
-records, documents, pending rows and scripts that no stage runs.
+Release 1.0 is commit 214d178 (run closure_fourth, run record release_1_0),
+signed off with `SIGNOFF PASS leine_hsu: 29 passed` and buildable from that
+commit.
 
-The project's own idle power check fails (22.5% against 15%). The idle
-figure of release 1.0 is split by section and unit in run record
-idle_split. Three structures were tried for it and kept beside their
+The project's own idle power check fails in both releases (22.5% against
+15%). The idle figure is split by section and unit in run record
+idle_split. Three structures were judged for it and kept beside their
 records, not in the flow or RTL: a root gate cluster at the core_clk pad
-(run root_cluster, 20.0% at global route), paced link marks with a still
-word bus (run idle_marks, 14.82% to 14.10% without wires) and ungated
-clock trees built for power (run power_tree, 20.8% at global route). The release 1.1
-design in the design specification was reviewed once, and that review
-shows it reaching about 15.2%, not the 13.5% planned.
+(run root_cluster, 20.0% at global route against 22.6%, the largest step
+on the check's own basis), paced link
+marks with a still word bus (run idle_marks, 14.82% to 14.10% on the
+netlist without wires) and ungated trees rebuilt for power (run
+power_tree, 20.8% at global route). What limits them is the wire to the
+ungated sinks across the die, which toggles in both runs, and the link
+domains, which take 5.162 mW of the idle figure. The planned idle design in
+the design specification was reviewed once at about 15.2%, not the 13.5%
+planned, and is not built.
 
 ## Known limits
 
@@ -77,8 +77,7 @@ is written down in the record or document named.
 | Pad list | Not checked against a package bonding diagram, since the project has none. |
 | Test | Eight scan chains shift; no ATPG pattern set is part of the project. |
 | Power | The SRAM figures rest on the kit's abstract model, and glitch power is left out. |
-| Function setup at slow | -0.253 ns on 29 endpoints in closure_fifth, behind a sg13g2_buf_1 that the function ECO round placed and judged on estimated wires; the upsizing rule tried on its final database (-0.143 ns in the flow) is not in the flow (run record closure_fifth, section 4). |
-| Flow against sign-off | The flow reads setup 0.21 to 0.24 ns worse than sign-off (closure_fourth, closure_fifth), and its ECO setup repair judges changed nets before they are routed. |
+| Flow against sign-off | The flow reads setup 0.21 to 0.24 ns worse than sign-off (closure_fourth, closure_fifth, release_1_1), and its ECO setup repair judges changed nets before they are routed; the drive round mends only weak buffers on the paths that still fail after extraction. |
 | Scan enable tree | The flow's fanout count finds fanout22934/X on the scan_en tree with 10 real loads, which neither OpenSTA nor sign-off reports, since scan_en is held by case analysis in both modes (run record flow_cleanup). |
 | Liberty views | OpenROAD's timing model writer lists the setup arcs of rst_n in another order in each session, so two builds give the same arcs in another order (run record repeatability). |
 | Idle power replay | The locked idle power script's replay log prints a second line, `REPLAY FAIL pin record ends`, after its `REPLAY PASS`; the script reads only the first (run record idle_split). |
@@ -91,35 +90,35 @@ the run that made it and its commit.
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
 | Logic cells | about 31,000 (limit 62,000) | 34,872 | synthesis of 6c22d23 (merge_fix; closure_second) | 12% over the estimate, within the limit |
-| Core utilization | 52% (51.5% to 52.5%) | 52.31% | closure_fifth, b1453c0 | met |
-| Throughput | 1000 events per kcycle | 1000.00 | chip bench test=workload, 4f4b5b8; the bench passes in closure_fifth | met |
-| Update latency | at most 8 core cycles | 6 on every bank | scripts/update_latency.sh, closure_fifth, b1453c0 | met |
-| Idle power | at most 15% of full load | 22.5% (idle 8.191 mW, full load 36.431 mW, standard cells, final SPEF at typical, propagated clocks) | scripts/idle_power.sh, closure_fifth, b1453c0 | open: ungated clock trunks and leaves and the link domains (run idle_split); no structure tried so far reaches the target |
-| Setup, slow corner, OCV | no negative slack | -0.253 ns in function on 29 endpoints (release 1.0: +0.066 ns); readout outputs +0.250 ns | closure_fifth, b1453c0 | open: weak ECO fanout buffer, row in signoff/pending |
-| Hold, slow and fast | no negative slack | +0.054 ns in function and in shift (fast); readout outputs +0.265 ns | closure_fifth, b1453c0 | met |
-| Port skew and clock slew | 0.5 ns; 150 ps at typical (sign-off limits) | link clocks 0.235 to 0.370 ns at slow; 125.9 ps | closure_fifth, b1453c0 | met |
-| Electrical limits | Liberty and macro limits | no slew, capacitance or fanout pin over its limit | closure_fifth, b1453c0 | met |
-| Static IR drop | at most 3% per rail | 0.63% (VDD), 0.20% (VSS), fed at the west and east supply pads alone | closure_fifth, b1453c0 | met |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 20 of 20 items; 100% and 99.3%; 28 of 30, 17 of 20 | closure_fifth, b1453c0 | met |
-| Equivalence, crossings, LVS | pass | equivalence 6 of 6, crossings 13 of 13, LVS 22 of 22 on the GDS with bond pads and fill | closure_fifth, b1453c0 | met |
-| DRC with density, bond pads | no marker | no marker in the main and density decks, with 96 bond pads and the own fill; the kit's extra rules not run | closure_fifth, b1453c0 | met |
-| Scan | eight chains shift | 8 of 8 chains, 8,790 flip-flops | scripts/scan_shift.sh, closure_fifth, b1453c0 | met |
-| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | no gap under 5 um in 55,954 lines | scripts/check_tm2_spacing.py, closure_fifth, b1453c0 | met |
-| Bus plan against the routed database | slew at most 0.6 ns on every bus net | links 0 to 3 0.314 to 0.342 ns, event 0.370 ns, gather 0.485 ns; 930 planned repeaters and 10 of the ECO bus net rule | scripts/check_bus_plan.tcl, closure_fifth, b1453c0, with the routed table of 59af97d | met |
+| Core utilization | 52% (51.5% to 52.5%) | 52.32% | release_1_1, 63341c6 | met |
+| Throughput | 1000 events per kcycle | 1000.00 | chip bench test=workload, 4f4b5b8; the bench passes in release_1_1 | met |
+| Update latency | at most 8 core cycles | 6 on every bank | scripts/update_latency.sh, release_1_1, 63341c6 | met |
+| Idle power | at most 15% of full load | 22.5% (idle 8.191 mW, full load 36.434 mW, standard cells, final SPEF at typical, propagated clocks) | scripts/idle_power.sh, release_1_1, 63341c6 | open: three structures judged and kept beside their records, best 20.0% at global route (root_cluster); the ungated trunks and leaves and the link domains hold the idle power (run idle_split) |
+| Setup, slow corner, OCV | no negative slack | +0.091 ns in function; readout outputs +0.250 ns | release_1_1, 63341c6 | met |
+| Hold, slow and fast | no negative slack | +0.054 ns in function and in shift (fast); readout outputs +0.265 ns | release_1_1, 63341c6 | met |
+| Port skew and clock slew | 0.5 ns; 150 ps at typical (sign-off limits) | link clocks 0.235 to 0.370 ns at slow; 125.9 ps | release_1_1, 63341c6 | met |
+| Electrical limits | Liberty and macro limits | no slew, capacitance or fanout pin over its limit | release_1_1, 63341c6 | met |
+| Static IR drop | at most 3% per rail | 0.63% (VDD), 0.20% (VSS), fed at the west and east supply pads alone | release_1_1, 63341c6 | met |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 20 of 20 items; 100% and 99.3%; 28 of 30, 17 of 20 | release_1_1, 63341c6 | met |
+| Equivalence, crossings, LVS | pass | equivalence 6 of 6, crossings 13 of 13, LVS 22 of 22 on the GDS with bond pads and fill | release_1_1, 63341c6 | met |
+| DRC with density, bond pads | no marker | no marker in the main and density decks, with 96 bond pads and the own fill; the kit's extra rules not run | release_1_1, 63341c6 | met |
+| Scan | eight chains shift | 8 of 8 chains, 8,790 flip-flops | scripts/scan_shift.sh, release_1_1, 63341c6 | met |
+| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | no gap under 5 um in 55,954 lines | scripts/check_tm2_spacing.py, release_1_1, 63341c6 | met |
+| Bus plan against the routed database | slew at most 0.6 ns on every bus net | links 0 to 3 0.314 to 0.342 ns, event 0.370 ns, gather 0.485 ns; 930 planned repeaters and 10 of the ECO bus net rule | scripts/check_bus_plan.tcl, release_1_1, 63341c6, with the routed table of 59af97d, read unchanged | met |
 
 The power of the final netlist at the typical corner with its extracted
 parasitics and propagated clocks, from the idle and workload testbench runs
-of closure_fifth, is listed below in mW. The SRAM figures come from the
+of release_1_1, is listed below in mW. The SRAM figures come from the
 macros' abstract power model, and the activity from a simulation without
 cell delays, so glitch power is left out.
 
 | Group | Idle | Full load |
 |---|---|---|
-| Standard cells | 8.191 | 36.431 |
+| Standard cells | 8.191 | 36.434 |
 | Clock network (part of the standard cells) | 4.787 | 14.951 |
 | SRAM macros | 0.023 | 3.391 |
 | Pads | 0.229 | 18.954 |
-| Total | 8.443 | 58.776 |
+| Total | 8.443 | 58.779 |
 
 ## Use
 
