@@ -100,7 +100,6 @@ module hsu_core (
     wire        arm;
     wire        arm_start;
     wire [3:0]  link_enable;
-    wire [3:0]  link_clear;
     wire [5:0]  window;
     wire [17:0] bin_offset;
     wire [3:0]  bin_shift;
@@ -180,13 +179,17 @@ module hsu_core (
         .arm_start        (arm_start),
         .link_enable      (link_enable),
         .link_reset       (link_reset),
-        .link_clear       (link_clear),
         .window           (window),
         .bin_offset       (bin_offset),
         .bin_shift        (bin_shift),
         .frame_command    (frame_command),
         .irq              (irq)
     );
+
+    // The core side of a link clears on the same CONTROL bit that resets its
+    // link side, so it takes no snapshot from the first core edge of the
+    // reset and leaves the reset at once when the bit is cleared.
+    wire [3:0] link_clear = link_reset;
 
     // ------------------------------------------------------------------------
     // Front end, one receiver and queue set per link

@@ -60,6 +60,7 @@ module hsu_merge (
     wire [3:0] changed;
     wire [3:0] join_hold;
     wire [3:0] late_at_r;
+    wire [3:0] late_all;
     wire [3:0] timeout;
     wire [3:0] lane_valid;
     wire       sync_lane_valid;
@@ -97,22 +98,7 @@ module hsu_merge (
     // Link watchdogs on the free-running clock
     // ------------------------------------------------------------------------
 
-    wire [3:0]  mark_after;
-    wire [3:0]  purge;
     wire [3:0]  joining;
-
-    // R of the previous cycle serves the watchdogs and keeps load off R.
-    // It is loaded only when R has moved, so its clock stays shut while R
-    // stands still.
-    reg  [17:0] merge_last;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            merge_last <= 18'd0;
-        end else if (merge_last != merge_now) begin
-            merge_last <= merge_now;
-        end
-    end
 
     wire [3:0] caught_up;
     wire       sync_caught_up;
@@ -129,19 +115,17 @@ module hsu_merge (
                 .mark_valid  (mark_valid[n]),
                 .mark_time   (mark_time[18*n +: 18]),
                 .mark_update (mark_update[n]),
-                .mark_after  (mark_after[n]),
                 .merge_valid (merge_valid),
-                .merge_time  (merge_last),
                 .force_join  (force_join[n]),
                 .caught_up   (watch_caught_up[n]),
                 .live        (live[n]),
                 .frozen      (frozen[n]),
                 .usable      (usable[n]),
                 .aside       (set_aside[n]),
-                .purge       (purge[n]),
                 .joining     (joining[n]),
                 .join_hold   (join_hold[n]),
                 .late_at_r   (late_at_r[n]),
+                .late_all    (late_all[n]),
                 .timeout     (timeout[n]),
                 .changed     (changed[n])
             );
@@ -171,8 +155,8 @@ module hsu_merge (
                 .clear        (link_clear[n]),
                 .live         (live[n]),
                 .frozen       (frozen[n]),
-                .purge        (purge[n]),
                 .late_at_r    (late_at_r[n]),
+                .late_all     (late_all[n]),
                 .hold         (hold),
                 .sample       (scan_start),
                 .q_valid      (q_valid[4*n +: 4]),
@@ -191,7 +175,6 @@ module hsu_merge (
                 .held_time    (held_time[18*n +: 18]),
                 .active       (active[n]),
                 .lane_behind  (lane_behind[n]),
-                .mark_after   (mark_after[n]),
                 .caught_up    (caught_up[n]),
                 .dropped      (dropped[n])
             );
@@ -225,6 +208,7 @@ module hsu_merge (
         .frozen          (frozen[0]),
         .out             (link0_out),
         .late_at_r       (late_at_r[0]),
+        .late_all        (late_all[0]),
         .hold            (hold),
         .s_valid         (s_valid),
         .s_time          (s_time),

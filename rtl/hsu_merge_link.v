@@ -8,8 +8,8 @@ module hsu_merge_link (
     input  wire        clear,
     input  wire        live,
     input  wire        frozen,
-    input  wire        purge,
     input  wire        late_at_r,
+    input  wire        late_all,
     input  wire        hold,
     input  wire        sample,
     input  wire [3:0]  q_valid,
@@ -28,7 +28,6 @@ module hsu_merge_link (
     output wire [17:0] held_time,
     output wire        active,
     output wire        lane_behind,
-    output wire        mark_after,
     output wire        caught_up,
     output reg         dropped
 );
@@ -47,10 +46,14 @@ module hsu_merge_link (
     wire [17:0] time2 = q_time[53:36];
     wire [17:0] time3 = q_time[71:54];
 
-    // Strictly after R and less than half a wrap after it
+    // A link that joins on a mark behind R holds only words before R, which
+    // ages from the mark can't show, since R then lies ahead of it. After a
+    // long absence every word is late until the queues first run empty.
     wire [17:0] mark_offset = mark_time - merge_time;
+    wire        mark_behind = mark_offset[17];
+    wire        all_late    = mark_behind | late_all;
 
-    assign mark_after = (mark_offset != 18'd0) & !mark_offset[17];
+    wire        mark_after  = (mark_offset != 18'd0) & !mark_offset[17];
 
     wire wrap0 = time0 > mark_time;
     wire wrap1 = time1 > mark_time;
@@ -64,10 +67,10 @@ module hsu_merge_link (
 
     wire [3:0] late;
 
-    assign late[0] = (wrap0 == wrap_merge) ? (time0 < merge_time | late_at_r & (time0 == merge_time)) : wrap0;
-    assign late[1] = (wrap1 == wrap_merge) ? (time1 < merge_time | late_at_r & (time1 == merge_time)) : wrap1;
-    assign late[2] = (wrap2 == wrap_merge) ? (time2 < merge_time | late_at_r & (time2 == merge_time)) : wrap2;
-    assign late[3] = (wrap3 == wrap_merge) ? (time3 < merge_time | late_at_r & (time3 == merge_time)) : wrap3;
+    assign late[0] = all_late | ((wrap0 == wrap_merge) ? (time0 < merge_time | late_at_r & (time0 == merge_time)) : wrap0);
+    assign late[1] = all_late | ((wrap1 == wrap_merge) ? (time1 < merge_time | late_at_r & (time1 == merge_time)) : wrap1);
+    assign late[2] = all_late | ((wrap2 == wrap_merge) ? (time2 < merge_time | late_at_r & (time2 == merge_time)) : wrap2);
+    assign late[3] = all_late | ((wrap3 == wrap_merge) ? (time3 < merge_time | late_at_r & (time3 == merge_time)) : wrap3);
 
     // Stale: older than mark - 3 x 2^16
     wire [17:0] stale_limit = {mark_time[17:16] + 2'd1, mark_time[15:0]};
@@ -82,7 +85,7 @@ module hsu_merge_link (
 
     // Lane head against R, for a link back from set-aside
     wire lane_wrap = lane_time > mark_time;
-    wire lane_late = (lane_wrap == wrap_merge) ? (lane_time < merge_time | late_at_r & (lane_time == merge_time)) : lane_wrap;
+    wire lane_late = all_late | ((lane_wrap == wrap_merge) ? (lane_time < merge_time | late_at_r & (lane_time == merge_time)) : lane_wrap);
 
     wire [3:1] before_mark;
 
@@ -127,16 +130,17 @@ module hsu_merge_link (
     assign ready[2] = (q_valid[0] | q_drained[0] & pass2) & (q_valid[1] | q_drained[1] & pass2) & settled[3];
     assign ready[3] = (q_valid[0] | q_drained[0] & pass3) & (q_valid[1] | q_drained[1] & pass3) & (q_valid[2] | q_drained[2] & pass3);
 
+    // A set-aside link's hits wait, so only a live link drops them as late.
     wire any_head  = |q_valid;
-    wire head_drop = |(first & (late | stale));
+    wire head_drop = |(first & (late & {4{live}} | stale));
     wire head_go   = |(first & ready);
 
     reg  [1:0] count;
     wire       space = count != 2'd2;
     wire       feed  = (live | frozen) & !clear & !hold;
 
-    wire push = feed & any_head & !head_drop & head_go & space & !purge;
-    wire drop = (feed & head_drop | purge & !clear & !hold) & any_head;
+    wire push = feed & any_head & !head_drop & head_go & space;
+    wire drop = feed & head_drop & any_head;
 
     assign q_pop = (push | drop) ? first : 4'd0;
 
@@ -165,11 +169,11 @@ module hsu_merge_link (
     reg [27:0] entry0;
     reg [27:0] entry1;
 
-    // A set-aside link's lane waits outside the final node. Once its mark
-    // is back after R, entries that R has passed leave as late, one per
+    // A set-aside link's lane waits outside the final node. Once the link
+    // is live again, entries that R has passed leave as late, one per
     // cycle and never beside a queue pop, so each is counted alone.
-    wire head_moves = any_head & (feed & (head_drop | head_go & space) | purge);
-    wire lane_drop  = (count != 2'd0) & lane_late & !head_moves & !hold & !clear;
+    wire head_moves = any_head & feed & (head_drop | head_go & space);
+    wire lane_drop  = live & (count != 2'd0) & lane_late & !head_moves & !hold & !clear;
     wire lane_out   = lane_pop | lane_drop;
 
     always @(posedge clk or negedge rst_n) begin
@@ -248,7 +252,7 @@ module hsu_merge_link (
     assign held_time   = bound_hold;
     assign active      = live;
     assign lane_behind = lane_valid & lane_late;
-    assign caught_up   = lane_valid ? !lane_late : bound_known;
+    assign caught_up   = lane_valid ? !lane_late : bound_known & (any_head | mark_after);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

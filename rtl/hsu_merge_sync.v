@@ -11,6 +11,7 @@ module hsu_merge_sync (
     input  wire        frozen,
     input  wire        out,
     input  wire        late_at_r,
+    input  wire        late_all,
     input  wire        hold,
     input  wire        s_valid,
     input  wire [17:0] s_time,
@@ -41,11 +42,13 @@ module hsu_merge_sync (
     wire [17:0] merge_age = mark_time - merge_time;
     wire [17:0] head_age  = mark_time - s_time;
 
-    // Before R, or at R just after the link joined
-    wire late = {head_age, late_at_r} > {merge_age, 1'b0};
+    // Before R, or at R just after the link joined. A live link with its
+    // mark behind R has joined there and holds only SYNC words before R.
+    wire mark_behind = merge_age[17];
+    wire late        = {head_age, late_at_r} > {merge_age, 1'b0} | live & mark_behind | late_all;
 
-    // A link that is out joins only on a mark strictly after R, so its
-    // SYNC at or before R can never be placed in order.
+    // A SYNC at or before R of a link that is out can never be placed in
+    // order, wherever its mark lies.
     wire mark_after = (merge_age != 18'd0) & !merge_age[17];
     wire passed     = (head_age >= merge_age) | !mark_after;
     wire drop_out   = out & !clear & !hold & !flush & passed;

@@ -10,19 +10,17 @@ module hsu_merge_watch (
     input  wire        mark_valid,
     input  wire [17:0] mark_time,
     input  wire        mark_update,
-    input  wire        mark_after,
     input  wire        merge_valid,
-    input  wire [17:0] merge_time,
     input  wire        force_join,
     input  wire        caught_up,
     output wire        live,
     output wire        frozen,
     output wire        usable,
     output reg         aside,
-    output reg         purge,
     output wire        joining,
     output reg         join_hold,
     output reg         late_at_r,
+    output reg         late_all,
     output wire        timeout,
     output reg         changed
 );
@@ -35,7 +33,7 @@ module hsu_merge_watch (
     reg        seen_valid;
     reg [17:0] seen_mark;
     reg [9:0]  idle_cycles;
-    reg        idle_wrapped;
+    reg        away;
 
     assign usable = mark_valid & enable & !clear;
     assign live   = usable & joined;
@@ -64,21 +62,22 @@ module hsu_merge_watch (
     // Join
     // ------------------------------------------------------------------------
 
-    // A link joins on a mark that moved within the last 64 cycles and lies
-    // strictly after R, so a mark aliased from a long absence can't pass.
-    // The request holds the final node for one cycle and is checked again
-    // against the R that then stands, so R can't pass the mark on the edge
-    // at which the link joins.
+    // A link joins on a mark that moved on time within the last 64 cycles,
+    // wherever it lies against R. A mark behind R holds R, and the link's
+    // words up to R are dropped as late until its bound passes R. The
+    // request holds the final node for one cycle, so R stands still from
+    // the request until the link has caught up.
     wire recent  = trusted | moved & (idle_cycles[9:6] == 4'd0);
-    wire request = usable & !joined & recent & mark_after & merge_valid;
+    wire request = usable & !joined & recent & merge_valid;
     wire rejoin  = request & join_hold;
 
     assign joining = usable & !joined & ((force_join & !aside) | rejoin);
 
     // With R not started, as after an arming that found no link in the
-    // merge, a set-aside link that moves is no longer set aside, so the
-    // arming scan takes it at once and starts R at its mark or lane head.
-    wire freed = aside & advance & !merge_valid;
+    // merge, a set-aside link whose mark moves on time is no longer set
+    // aside, so the arming scan takes it at once and starts R at its mark
+    // or lane head. A word held through a clock stop does not free it.
+    wire freed = aside & trusted & !merge_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -90,12 +89,35 @@ module hsu_merge_watch (
 
     // After the join, its words at R are late too, since a hit of another
     // link at R may already have left. The final node waits until no such
-    // word is left, so R stands still while this flag is set.
+    // word is left and the link's bound lies after R, so R stands still
+    // while this flag is set.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             late_at_r <= 1'b0;
         end else begin
             late_at_r <= rejoin | late_at_r & live & !caught_up;
+        end
+    end
+
+    // A link out for half a wrap or more since its last trusted mark may
+    // hold words from a wrap before, whose times then look current. When it
+    // joins, every word that it holds is late until its queues first run
+    // empty, which takes its words from before R with it.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            away <= 1'b0;
+        end else if (!usable | joined) begin
+            away <= 1'b0;
+        end else if (idle_cycles[9]) begin
+            away <= 1'b1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            late_all <= 1'b0;
+        end else begin
+            late_all <= rejoin & away | late_all & live & !caught_up;
         end
     end
 
@@ -143,32 +165,10 @@ module hsu_merge_watch (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             idle_cycles[9:4] <= 6'd0;
-            idle_wrapped     <= 1'b0;
         end else if (restart) begin
             idle_cycles[9:4] <= 6'd0;
-            idle_wrapped     <= 1'b0;
         end else if (carry) begin
             idle_cycles[9:4] <= idle_cycles[9:4] + 6'd1;
-            idle_wrapped     <= idle_wrapped | (&idle_cycles);
-        end
-    end
-
-    // Within one wrap of the last trusted mark, last_mark + 256 n is the
-    // current time. A set-aside link whose mark is not on time and lies
-    // before R on that scale holds only words before R, and they are
-    // dropped as late. Offsets from the link's own mark cannot show this
-    // once the link has been away for most of a wrap.
-    wire [17:0] now_time    = last_mark + {idle_cycles, 8'd0};
-    wire [17:0] mark_age    = now_time - mark_time;
-    wire [17:0] merge_age   = now_time - merge_time;
-    wire        mark_behind = mark_age > merge_age;
-    wire        stale_mark  = usable & aside & !joined & last_valid & !idle_wrapped & !on_time;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            purge <= 1'b0;
-        end else begin
-            purge <= stale_mark & mark_behind & merge_valid;
         end
     end
 

@@ -40,7 +40,6 @@ module hsu_status (
     output reg         arm_start,
     output reg  [3:0]  link_enable,
     output reg  [3:0]  link_reset,
-    output reg  [3:0]  link_clear,
     output reg  [5:0]  window,
     output reg  [17:0] bin_offset,
     output reg  [3:0]  bin_shift,
@@ -225,7 +224,6 @@ module hsu_status (
     wire follower_active = (arm_next ^ arm)
                          | arm_start
                          | frame_command
-                         | (|(link_clear ^ link_reset))
                          | (|(set_aside ^ set_aside_previous))
                          | (irq_next ^ irq);
 
@@ -458,16 +456,6 @@ module hsu_status (
         end else begin
             arm       <= arm_next;
             arm_start <= arm_next & ~arm;
-        end
-    end
-
-    // link_reset feeds the link reset synchronizers. The core side gets its own
-    // copy so that no flip-flop drives both a reset and functional logic.
-    always @(posedge gated_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            link_clear <= 4'd0;
-        end else begin
-            link_clear <= link_reset;
         end
     end
 
