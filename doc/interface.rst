@@ -111,8 +111,11 @@ at least 320 ns (8192 LSB) apart.
 --------------------------
 
 Each link keeps a time mark, the timestamp of its last accepted word. A link
-has no valid mark after a reset or while it is disabled. A word is checked
-and then handled as follows.
+has no valid mark after a reset. CONTROL.link_enable reaches the receiver on
+``linkN_clk`` edges, so a disable clears the mark only once ``linkN_clk`` has
+run three rising edges with the bit low. The mark of a link whose clock is
+stopped is cleared with CONTROL.link_reset, which acts at once. A word is
+checked and then handled as follows.
 
 ==========================================  ================================
 Condition                                   Outcome
@@ -128,6 +131,10 @@ HIT                                         mark = t, queued
 SYNC, SYNC lane has room                    mark = t, queued in the lane
 SYNC, SYNC lane full                        mark = t, dropped, SYNC_LOST
 ==========================================  ================================
+
+Hits queued on a link when it is disabled stay queued. When the link joins
+the merge again, those at or before R are dropped as late and counted in
+DROPSn (section 3.1).
 
 Every link has four queues of 64 hits, one for each channel. Link 0 also has
 a SYNC lane of 32 entries. Beyond the queues, the merge holds up to two hits
@@ -160,26 +167,41 @@ A link is live when its mark is valid, it is enabled and it is not set aside.
 A link whose mark has not advanced for 64 core cycles is set aside: STATE and
 IRQ_STATUS show it, and it no longer holds back R. Its hits wait, also those
 already in the merge's lane buffer, so a link that never returns keeps them
-until its link reset. A link joins the merge, when it first sends after a
-reset or enable and when it returns from set-aside, only on a mark that has
-advanced and lies strictly after R and less than 2^17 LSB after it. When it
-joins, its waiting hits at or before R are dropped as late, because a hit of
-another link at R may already have left. When no link is live, R stands still,
-so a link whose mark has moved 2^17 LSB or more past R (after every link has
-been out for over 5.12 us) can't join: the host sees every link set aside in
-STATE and IRQ_STATUS, and writes CONTROL.arm low and high again, after which
-the first link to advance restarts R (section 6). The 64-cycle watch and the
-set-aside bits of STATE cover only links that have joined.
+until its link reset. Only the stale rule below drops them meanwhile.
 
-A link that returns from a clock stop may first send words that its TDC held
-through the stop. When the stop lasts nearly a whole number of wraps, their
-timestamps lie just after R modulo 2^18 although they are a wrap or more old.
-A returning link's time is expected to have moved on by 256 LSB for every core
-cycle since its last accepted mark, and a mark that lies more than 32 core
-cycles (8192 LSB) ahead of that time does not let the link join. Such held
+A link joins the merge, when it first sends after a reset or enable and when
+it returns from set-aside, on a mark that has advanced on time (below) within
+the last 64 core cycles, wherever that mark lies against R. When it joins, its
+waiting hits at or before R are dropped as late, because a hit of another link
+at R may already have left. A link that joins on a mark at or before R, as one
+whose TDC reports later than the others does, holds R: R stands still until
+the link's bound lies after R, and the link's words at or before R are dropped
+as late meanwhile. The 64-cycle watch and the set-aside bits of STATE cover
+only links that have joined.
+
+A link that joins 512 core cycles (5.12 us) or more after its last on-time
+mark may hold words from a wrap before, whose times look current modulo 2^18.
+Every word that it holds when it joins, and every word that reaches its queues
+until they and its lane buffer first run empty with its mark after R, is
+therefore dropped as late.
+
+When no link is live, R stands still. A link that returns after every link has
+been out for over 5.12 us then finds its mark before R modulo 2^18 and holds R
+for up to 5.12 us, in which its words are dropped as late. The host avoids
+this by writing CONTROL.arm low and high again, after which the first link
+whose mark advances on time restarts R (section 6).
+
+A link that returns from a clock stop may first send words that its receiver
+or its TDC held through the stop. When the stop lasts nearly a whole number of
+wraps, their timestamps lie just after R modulo 2^18 although they are a wrap
+or more old. A returning link's time is expected to have moved on by 256 LSB
+for every core cycle since its last on-time mark. A mark is on time when it
+lies no more than 32 core cycles (8192 LSB) ahead of that time and no more
+than 64 core cycles (16384 LSB) behind it, modulo 2^18. Every advance of a
+link that has had no on-time mark since its reset or enable is on time. Held
 words wait, and they are dropped as late once the link joins on a current
-mark. Held words less than 32 core cycles ahead of that time can't be told
-from current ones, and whether they pass is free.
+mark. Held words within that window can't be told from current ones, and
+whether they pass is free.
 
 While a link's queues hold no word, its mark reaches the merge at least once
 in every 16 cycles of its link clock, so the merge may see an advance of a
@@ -196,8 +218,10 @@ without an output slot and counted in DROPSn of their link:
 * stale: the hit lies more than 3 x 2^16 LSB (7.68 us) before its own link's
   mark.
 
-A SYNC that lies before R when it reaches the merge, which happens only when
-link 0 returns from set-aside, is taken as a loss marker at R.
+A SYNC of link 0 that lies at or before R when it reaches the merge, which
+happens while link 0 is enabled but out of the merge and when it joins, leaves
+as a loss marker at R: the sync reference is invalid until the next SYNC, and
+SYNC_LOST does not count it.
 
 Arming restarts R as section 6 describes. Once started, R keeps advancing
 while acquisition is disarmed, so clusters still close.
@@ -211,8 +235,9 @@ these steps:
 
 1. Every open cluster whose newest member lies more than W before t closes.
 2. If the window holds WINDOW_DEPTH (6) members, the cluster with the oldest
-   member is closed and counted in FORCED. This repeats until a member
-   entry is free.
+   member is closed and counted in FORCED. Of two clusters whose oldest
+   members have the same time, the one whose member came first in merge
+   order closes. This repeats until a member entry is free.
 3. The hit joins every open cluster that holds a member on an edge-adjacent
    anode no more than W before t. Clusters that it joins become one. A hit
    that joins none starts a new cluster.
@@ -236,7 +261,8 @@ The sync reference holds the timestamp of the last SYNC taken by the merge and
 a valid bit. It is invalid after arming until the next SYNC, after a loss
 marker until the next SYNC, once R lies 2^17 LSB or more after the SYNC, and
 from the moment link 0 is set aside until the next SYNC after its return,
-since SYNC words may be missed meanwhile.
+since SYNC words may be missed meanwhile. An event whose first member lies
+2^17 LSB or more after its SYNC is therefore always SYNCLESS.
 Each event is then binned:
 
 ========================================================  ==================
@@ -263,7 +289,9 @@ pixel column x. A frame is 8192 words sent in order w = 0 to 8191. Word w =
 1024y + 8k + x holds bin 2k in bits 15:0 and bin 2k+1 in bits 31:16 of pixel
 p = 8y + x. Each word is sent as four bytes, least significant first, one byte
 in each core cycle with ``rdo_valid`` high. A frame takes 32,768 cycles of
-``rdo_valid`` (327.7 us) plus a start latency of at most 32 cycles.
+``rdo_valid`` (327.7 us) plus a start latency of at most 32 core cycles,
+counted from the rising edge of ``frame_strobe`` or from the ``ring_clk`` edge
+that executes the COMMAND write.
 ``rdo_valid`` may drop between bytes, and the host must take only bytes with
 ``rdo_valid`` high.
 
@@ -293,8 +321,12 @@ receives an event in every cycle therefore loses at most one event slot in
 
 A frame starts on a rising edge of ``frame_strobe`` or on a COMMAND write with
 bit 0 set. A request while a frame is in progress or while the banks are being
-cleared is ignored. FRAMES counts completed frames and IRQ_STATUS bit 0 is set
-when a frame ends.
+cleared is ignored. A frame ends at the rising edge of ``rdo_clk`` that samples
+its last byte. A request whose start point (section 4.1) lies at or after that
+edge starts a new frame, one whose start point lies 16 core cycles or more
+before it is ignored, and in between either is free. FRAMES counts completed
+frames, and it rises and IRQ_STATUS bit 0 is set within 2 core cycles after
+that edge.
 
 5. Register ring
 ================
@@ -320,7 +352,8 @@ Command    Action
 11         none
 =========  ==========================================================
 
-The command and address fields are left as shifted in. A read returns data
+The command and address fields, and the data field after a write, are left
+as shifted in. A read returns data
 that may come from the core domain, so ``ring_load`` must stay high for at
 least 8 ``ring_clk`` cycles. A host writes a register by shifting in 40 bits,
 command first, and pulsing ``ring_load``. It reads one by the same steps with
@@ -331,8 +364,14 @@ the next segment.
 -------------
 
 The registers are listed below. Reset values are zero except ID. Counters are
-32 bits, wrap, and are cleared only by ``rst_n``. Unlisted addresses read zero
-and ignore writes.
+32 bits, wrap, and are cleared only by ``rst_n``. Unlisted addresses, and the
+bits of a listed register that hold no field, read zero and ignore writes.
+A write reaches the core registers within 20 core cycles after the
+``ring_clk`` edge that executes it. Hits, events and link words that meet a
+write of CONTROL, WINDOW or BINNING within those cycles may be handled with
+the old or the new value, which is free. After them every link word, every
+hit that the combiner takes and every event that leaves it is handled with
+the new value.
 
 =======  ============  ======  ===================================================
 Addr     Name          Access  Fields
@@ -377,11 +416,15 @@ link_reset set and a word on that link              the word is ignored
 6. Arming
 =========
 
-While CONTROL.arm is low, HIT and SYNC words are discarded at the queues and
-counted, and the sync reference is invalid. Arming flushes the SYNC lane and
-the combiner window without events, restarts R, and events are counted only
-after the first SYNC that follows. Hits queued before disarming still pass the
-merge, and their events count as SYNCLESS.
+Arming is the change of CONTROL.arm from 0 to 1. A write that leaves arm at 1
+does not arm again. While CONTROL.arm is low, HIT and SYNC words are discarded
+at the queues and counted, and hits taken by the combiner get no valid sync
+reference. Arming flushes the SYNC lane and the combiner window without
+events, restarts R, and events are counted only after the first SYNC that
+follows. Hits queued before disarming still pass the merge, and their events
+count as SYNCLESS. A cluster whose first member was taken while armed keeps
+that member's sync reference (section 3.2) and is binned with it also when it
+closes after a disarm.
 
 R restarts at the earliest of the marks of the links in the merge and of the
 hits waiting for them in the merge's lane buffers. A link that is set aside
@@ -399,10 +442,14 @@ no valid mark, disabled or in reset    none                 joins by section 3.1
 =====================================  ===================  =========================================
 
 When no link is in the merge at arming, R does not start until a link joins.
-The first link whose mark advances after arming joins on that mark, whatever R
-was before, and R starts at the earliest of that mark and the hits waiting for
-the link, so those hits pass the merge. Later links join by section 3.1. This
-is how re-arming recovers a chip whose links have all been set aside.
+The first link whose mark advances on time (section 3.1) after arming joins on
+that mark, whatever R was before, and R starts at the earliest of that mark
+and the hits waiting for the link, so those hits pass the merge. A word that
+the receiver or the TDC held through a clock stop is not on time, so after a
+stop the link joins on its first current mark. Later links join by section
+3.1. This is how re-arming recovers a chip whose links have all been set
+aside. Times are compared modulo 2^18, so a waiting hit more than 10.24 us old
+may pass at this start as a current one, which is free.
 
 7. Resets
 =========
@@ -429,10 +476,12 @@ its clock crossings: the receiver, its queues, the transfer of its write
 pointers and mark, and on link 0 the SYNC lane. The core side leaves reset at
 once when the bit is cleared, and the link side within three rising edges of
 ``linkN_clk``. The link has no valid mark and is left out of the merge until
-its first word after the release. Hits still queued are lost and not counted.
-A word whose first beat comes on the fourth rising edge of ``linkN_clk`` after
-the CONTROL write has executed, or later, is accepted. The bit must stay set
-for at least 1 us.
+its first word after the release. Hits still queued are lost and not counted,
+and a link reset adds nothing to any counter and sets no IRQ_STATUS bit. A
+word whose first beat comes on the fourth rising edge of ``linkN_clk`` after
+the CONTROL write that clears the bit has executed, or later, is accepted.
+Whether a word whose first beat comes on one of the first three of those edges
+is accepted is free. The bit must stay set for at least 1 us.
 
 7.3 Ring and readout
 --------------------

@@ -354,7 +354,8 @@ change while the gate is closed, and from the wake-up inputs, over a path
 budgeted as above. An ungated branch of its own to the top of the spine
 would cost about 0.2 mW in both runs.
 
-``link_clear`` is a register of the status block and clears synchronously,
+``link_clear`` is the CONTROL.link_reset register of the status block and
+clears synchronously,
 so every enable of a unit that it clears must include it, as the release 1.0
 enables of the FIFO read side and the merge do. The gating setup and hold of
 every gate are sign-off timing items in both modes.
@@ -427,10 +428,15 @@ sections 7.3 and 4.3.
 ----------
 
 The resets and their lengths are given in the interface specification,
-section 7. Inside the core, ``hsu_reset_sync`` releases each domain and
-``link_clear`` clears the core side of a link (unit ports, section 2). The
-core side of a link is released first, so the link side can't present a
-snapshot that the core side has not cleared.
+section 7. Inside the core, ``hsu_reset_sync`` releases each domain. The
+CONTROL.link_reset flip-flop of a link resets its link side asynchronously
+through that link's synchronizer and, as ``link_clear`` (unit ports, section
+2), clears its core side synchronously from the first core edge after the
+write. From that edge no core-side register of the crossings (snapshot
+capture, mark, write pointers, counts, and the SYNC lane's pointer and
+entries) takes a value from the link side. The core side is released first,
+at once when the bit is cleared, so the link side can't present a snapshot
+that the core side has not cleared.
 
 3.4 Scan
 --------

@@ -42,11 +42,14 @@ ring_clk_int    hsu_clock_mux(ring_clk, core_clk, test_mode)
 rst_core_n      hsu_reset_sync(core_clk, rst_n)
 rst_link_n[n]   hsu_reset_sync(link_clk[n], rst_n & ~link_reset[n])
 rst_ring_n      hsu_reset_sync(ring_clk_int, rst_n)
-link_clear[n]   hsu_status output, registered in core: high while link_reset[n]
+link_clear[n]   link_reset[n] itself, in core
 ==============  ===============================================================
 
 ``link_clear[n]`` is a synchronous clear for the core side of link n (FIFO
-read side, SYNC lane read side, merge state of that link).
+read side, SYNC lane read side, merge state of that link). It is the same
+CONTROL flip-flop that resets the link side, so the core side is cleared from
+the first core edge of a link reset and released at once when the bit is
+cleared.
 
 3. Front end (link domain to core)
 ==================================
@@ -190,7 +193,7 @@ ack_rdata[31:0]     in     read data, held from ack_toggle's change
 
 ``hsu_status`` holds the registers and counters and drives ``arm`` (with the
 clear applied), ``arm_start``, ``link_enable[3:0]``, ``link_reset[3:0]``,
-``link_clear[3:0]``, ``window[5:0]``, ``bin_offset[17:0]``,
+``window[5:0]``, ``bin_offset[17:0]``,
 ``bin_shift[3:0]``, ``frame_command`` (pulse) and ``irq``. It takes every
 counter pulse and delta above, ``mark_valid[3:0]``, ``set_aside[3:0]``,
 ``clearing`` (any bank), ``frame_busy`` and ``frame_done``.
