@@ -134,7 +134,8 @@ SYNC, SYNC lane full                        mark = t, dropped, SYNC_LOST
 
 Hits queued on a link when it is disabled stay queued. When the link joins
 the merge again, those at or before R are dropped as late and counted in
-DROPSn (section 3.1).
+DROPSn (section 3.1). Times are compared modulo 2^18, so one queued more than
+10.24 us before may pass as a current hit, which is free.
 
 Every link has four queues of 64 hits, one for each channel. Link 0 also has
 a SYNC lane of 32 entries. Beyond the queues, the merge holds up to two hits
