@@ -47,11 +47,14 @@ module hsu_merge_link (
     wire [17:0] time3 = q_time[71:54];
 
     // A link that joins on a mark behind R holds only words before R, which
-    // ages from the mark can't show, since R then lies ahead of it. After a
-    // long absence every word is late until the queues first run empty.
+    // ages from the mark can't show, since R then lies ahead of it. The test
+    // serves only the joining link, because while R stands still for it the
+    // marks of the other links may run more than half a wrap ahead of R.
+    // After a long absence every word is late until the queues first run
+    // empty.
     wire [17:0] mark_offset = mark_time - merge_time;
     wire        mark_behind = mark_offset[17];
-    wire        all_late    = mark_behind | late_all;
+    wire        all_late    = mark_behind & late_at_r | late_all;
 
     wire        mark_after  = (mark_offset != 18'd0) & !mark_offset[17];
 

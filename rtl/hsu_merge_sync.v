@@ -42,10 +42,10 @@ module hsu_merge_sync (
     wire [17:0] merge_age = mark_time - merge_time;
     wire [17:0] head_age  = mark_time - s_time;
 
-    // Before R, or at R just after the link joined. A live link with its
-    // mark behind R has joined there and holds only SYNC words before R.
+    // Before R, or at R just after the link joined. A link that has just
+    // joined with its mark behind R holds only SYNC words before R.
     wire mark_behind = merge_age[17];
-    wire late        = {head_age, late_at_r} > {merge_age, 1'b0} | live & mark_behind | late_all;
+    wire late        = {head_age, late_at_r} > {merge_age, 1'b0} | late_at_r & mark_behind | late_all;
 
     // A SYNC at or before R of a link that is out can never be placed in
     // order, wherever its mark lies.
