@@ -104,7 +104,8 @@ they differ by one in exactly one of r and c.
 
 Timestamps wrap every 2^18 LSB (10.24 us). Two times are compared by their
 offset (a - b) mod 2^18. The TDC sends words in non-decreasing timestamp order
-on each link and sends IDLE whenever it has no hit. SYNC words on link 0 are
+on each link and sends IDLE whenever it has no hit. Its timestamps may trail
+core time by up to 480 core cycles (4.8 us). A larger lag is not allowed. SYNC words on link 0 are
 at least 320 ns (8192 LSB) apart.
 
 2.3 Word checks and queues
@@ -114,7 +115,10 @@ Each link keeps a time mark, the timestamp of its last accepted word. A link
 has no valid mark after a reset. CONTROL.link_enable reaches the receiver on
 ``linkN_clk`` edges, so a disable clears the mark only once ``linkN_clk`` has
 run three rising edges with the bit low. The mark of a link whose clock is
-stopped is cleared with CONTROL.link_reset, which acts at once. A word is
+stopped is cleared with CONTROL.link_reset, which acts at once. A disable that
+the receiver does not see also leaves the reference for the link's next
+on-time mark (section 3.1), so a link disabled and enabled again while its
+clock is stopped may stay out of the merge until its link reset. A word is
 checked and then handled as follows.
 
 ==========================================  ================================
@@ -180,11 +184,11 @@ the link's bound lies after R, and the link's words at or before R are dropped
 as late meanwhile. The 64-cycle watch and the set-aside bits of STATE cover
 only links that have joined.
 
-A link that joins 512 core cycles (5.12 us) or more after its last on-time
-mark may hold words from a wrap before, whose times look current modulo 2^18.
-Every word that it holds when it joins, and every word that reaches its queues
-until they and its lane buffer first run empty with its mark after R, is
-therefore dropped as late.
+A link that joins by this rule 512 core cycles (5.12 us) or more after its
+last on-time mark may hold words from a wrap before, whose times look current
+modulo 2^18. Every word that it holds when it joins, and every word that
+reaches its queues until they and its lane buffer first run empty with its
+mark after R, is therefore dropped as late.
 
 When no link is live, R stands still. A link that returns after every link has
 been out for over 5.12 us then finds its mark before R modulo 2^18 and holds R
@@ -445,9 +449,10 @@ no valid mark, disabled or in reset    none                 joins by section 3.1
 When no link is in the merge at arming, R does not start until a link joins.
 The first link whose mark advances on time (section 3.1) after arming joins on
 that mark, whatever R was before, and R starts at the earliest of that mark
-and the hits waiting for the link, so those hits pass the merge. A word that
-the receiver or the TDC held through a clock stop is not on time, so after a
-stop the link joins on its first current mark. Later links join by section
+and the hits waiting for the link in the merge's lane buffer, so those hits
+pass the merge. A word that the receiver or the TDC held through a clock stop
+is not on time, so after a stop the link joins on its first current mark, and
+its held words are dropped as late (section 3.1). Later links join by section
 3.1. This is how re-arming recovers a chip whose links have all been set
 aside. Times are compared modulo 2^18, so a waiting hit more than 10.24 us old
 may pass at this start as a current one, which is free.
