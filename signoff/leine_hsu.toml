@@ -125,9 +125,9 @@ reason = "Static configuration bits of the core, arm and link enable, into two-s
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_core.link_reset"]
+from   = ["u_core.g_front[*].u_anode_fifo.clear", "u_core.g_front[0].g_sync_lane.u_sync_queue.clear"]
 modes  = ["func"]
-reason = "Link reset bits of CONTROL, asserted asynchronously into each link's reset synchronizer and released through it."
+reason = "Link reset bits of CONTROL, asserted asynchronously into each link's reset synchronizer and released through it. The same flip-flops clear the core side of each link, and synthesis names each one after a core-side clear input that it drives."
 
 [[crossing]]
 scheme = "qualified"
