@@ -159,11 +159,15 @@ puts "flow: readout port registers on rdo_port_clkbuf behind [[lindex $valid_cha
 # closure_first). Liberty allows a fanout of 8, so groups that do not fit
 # on that net go to the nearest net of the same tree level with room; in
 # closure_second six link 3 buffers on one net gave it a fanout of 10.
+# Only a D pin marks the next stage, because the scan chain may join the
+# capture register's Q to a register of a gated tree at its SCD pin, as it
+# did on link 2 in merge_mend, whose port registers then stopped with the
+# FIFO write address.
 proc next_stage_leaf {capture} {
     foreach iterm [[[$capture findITerm Q] getNet] getITerms] {
         set inst [$iterm getInst]
         set clock [$inst findITerm CLK]
-        if {[$iterm isInputSignal] && $clock ne "NULL" && [$clock getNet] ne "NULL"} {
+        if {[[$iterm getMTerm] getName] eq "D" && $clock ne "NULL" && [$clock getNet] ne "NULL"} {
             set leaf [clock_driver $clock]
             if {$leaf ne "" && [string match sg13g2_buf_* [[[$leaf getInst] getMaster] getName]]} {
                 return [[[$leaf getInst] findITerm A] getNet]
