@@ -23,6 +23,10 @@ WRAP = 1 << 18
 HALF_WRAP = 1 << 17
 STALE_LSB = 3 << 16
 SET_ASIDE_CYCLES = 64
+AHEAD_LSB = 32 * 256
+BEHIND_LSB = 64 * 256
+AWAY_CYCLES = 512
+ON_TIME_MARGIN = 4 * 256
 IDLE_MARK_CYCLES = 16
 QUEUE_DEPTH = 64
 SYNC_LANE_DEPTH = 32
@@ -193,6 +197,12 @@ class Chip:
         self.set_aside = [False] * 4
         self.joined = [False] * 4
         self.advanced = [False] * 4
+        self.trusted = [False] * 4          # the last advance was on time
+        self.trusted_mark = [None] * 4      # last trusted mark and the cycle that saw it
+        self.trusted_cycle = [0] * 4
+        self.away = [False] * 4
+        self.holding = [False] * 4          # joined at or before R, R held
+        self.late_all = [False] * 4         # joined after a long absence
         self.link_in_reset = [False] * 4
         self.link_release_time = [0] * 4
         self.merge_time = None
@@ -230,9 +240,7 @@ class Chip:
                     # words whose first beat comes on the fourth link edge after the execution are taken
                     self.link_release_time[n] = time
                 if not (self.control >> (4 + n)) & 1:
-                    self.core_mark[n] = None
-                    self.set_aside[n] = False
-                    self.joined[n] = False
+                    self._forget(n)
             if (self.control & 1) and not (previous & 1):
                 self.arm_pending = True
             if not (self.control & 1):
@@ -326,7 +334,7 @@ class Chip:
             self.clusters = []
 
             # A set-aside link takes no part in the restart. With no link in the merge, R stays
-            # unset until the first link joins, and _join then takes any advanced mark.
+            # unset until the first link joins.
             self.merge_time = self._start_time()
             self._publish(core_edge(self.cycle))
 
@@ -384,9 +392,16 @@ class Chip:
         if n == 0:
             self.sync_lane.clear()
             self.sync_buffer.clear()
+        self._forget(n)
+
+    def _forget(self, n):
         self.core_mark[n] = None
         self.set_aside[n] = False
         self.joined[n] = False
+        self.trusted_mark[n] = None
+        self.away[n] = False
+        self.holding[n] = False
+        self.late_all[n] = False
 
     def link_error(self, time, n):
         """A framing error on link n, found at time."""
@@ -533,43 +548,96 @@ class Chip:
             self.core_mark[n] = stamp
             self.last_advance[n] = self.cycle
             self.advanced[n] = True
+            self.trusted[n] = self._live(n) or self.trusted_mark[n] is None or self._on_time(n, stamp)
+            if not self.trusted[n]:
+                return
+            if not self._live(n) and self.cycle - self.trusted_cycle[n] >= AWAY_CYCLES:
+                self.away[n] = self.trusted_mark[n] is not None
+            self.trusted_mark[n] = stamp
+            self.trusted_cycle[n] = self.cycle
+
+    def _on_time(self, n, stamp):
+        """The mark lies within 32 core cycles ahead of and 64 behind the time that the link should have
+        reached since its last trusted mark. The chip takes the offset modulo 2^18, so a mark held through
+        a stop of nearly a whole number of wraps would look on time there, and its crossing latencies move
+        the offset by a few cycles. The cases avoid both, within a margin beyond the corners."""
+        expected = self.trusted_mark[n] + 256 * (self.cycle - self.trusted_cycle[n])
+        offset = stamp - expected
+        on_time = -BEHIND_LSB <= offset <= AHEAD_LSB
+        if on_time != ((offset + BEHIND_LSB) % WRAP <= BEHIND_LSB + AHEAD_LSB):
+            raise ValueError("link %d mark %d lies a whole number of wraps from its expected time" % (n, stamp))
+        if min(abs(offset - AHEAD_LSB), abs(offset + BEHIND_LSB)) < ON_TIME_MARGIN:
+            raise ValueError("link %d mark %d lies %d LSB from its expected time, at the edge of the window"
+                             % (n, stamp, offset))
+        return on_time
 
     def _join(self, n, now):
-        """A link that is out joins on an advanced mark strictly after R and less than half a wrap after it.
-        Its waiting hits at or before R are then dropped as late, and on link 0 a waiting SYNC before R
-        becomes a loss marker.
+        """A link that is out joins on a mark that advanced on time, wherever the mark lies against R. One
+        that joins at or before R holds R (see _hold), and one that joins 512 cycles or more after its
+        last trusted mark drops every word it holds.
 
-        While R is unset, as after an arming that found no link in the merge, the first link whose mark
-        advances joins at once, a set-aside one included. R then starts at the earliest of its mark and
-        its waiting hits, so those hits pass.
+        While R is unset, as after an arming that found no link in the merge, a link that is out joins on
+        its first advance and R then starts at the earliest of its mark and its waiting hits, so those
+        hits pass. A set-aside link is released only by an advance on time, so a word held through a
+        clock stop neither releases it nor starts R.
 
-        Times are unwrapped here, so words that a link held through a stop are judged by their true time
-        even when the stop lasted nearly a whole number of wraps. The chip decides the same from the
-        mark's lead over the time since the link's last mark, except within 32 core cycles of a whole
-        wrap, which the cases avoid."""
+        Times are unwrapped here, so words that a link held through a stop are judged by their true time.
+        The chip takes the same decisions modulo 2^18 from the cycles since the link's last trusted mark,
+        and _on_time stops a case that would leave them open."""
         if self.joined[n] and not self.set_aside[n]:
             return
         if self.link_in_reset[n] or not (self.control >> (4 + n)) & 1:
             return
+        if self.set_aside[n] and not self.trusted[n]:
+            return
         if self.merge_time is not None:
-            distance = self.core_mark[n] - self.merge_time
-            if not 0 < distance < HALF_WRAP:
+            if not self.trusted[n]:
                 return
-            self._drop_waiting(n, now)
+            self.holding[n] = True
+            self.late_all[n] = self.away[n]
+        self.away[n] = False
         self.joined[n] = True
         self.set_aside[n] = False
 
-    def _drop_waiting(self, n, now):
-        while True:
-            self._fill_lanes(now)
-            lane = self.lanes[n]
-            if not lane or lane[0][0] > self.merge_time:
-                break
-            lane.popleft()
-            self._count("DROPS%d" % n)
-        if n == 0:
-            self.sync_buffer = collections.deque(self._late_sync(entry) for entry in self.sync_buffer)
-            self.sync_lane = collections.deque(self._late_sync(entry) for entry in self.sync_lane)
+    def _hold(self, now):
+        """A link that has joined holds R until its bound lies strictly after R, and meanwhile its words at
+        or before R are dropped as late; on link 0 a SYNC among them leaves as a loss marker. After a long
+        absence every word is dropped until its queues and lane buffer first run empty with the mark
+        after R. Returns whether R is held."""
+        held = False
+        for n in range(4):
+            if not self.holding[n]:
+                continue
+            if not self._live(n):
+                self.holding[n] = False
+                self.late_all[n] = False
+                continue
+            late_all = self.late_all[n]
+            while True:
+                self._fill_lanes(now)
+                lane = self.lanes[n]
+                if not lane or not (late_all or lane[0][0] <= self.merge_time):
+                    break
+                lane.popleft()
+                self._count("DROPS%d" % n)
+            if n == 0:
+                while self.sync_buffer and (late_all or self.sync_buffer[0][0] <= self.merge_time):
+                    self.sync_buffer.popleft()
+                    self.sync_valid = False
+                    self._fill_lanes(now)
+            words = bool(self.lanes[n]) or any(self.queues[n])
+            if n == 0:
+                words = words or bool(self.sync_buffer)
+            if late_all:
+                caught_up = not words and self.core_mark[n] > self.merge_time
+            else:
+                caught_up = self._bound(n) > self.merge_time
+            if caught_up:
+                self.holding[n] = False
+                self.late_all[n] = False
+            else:
+                held = True
+        return held
 
     def _late_sync(self, entry):
         stamp, marker = entry
@@ -635,6 +703,9 @@ class Chip:
         if self.merge_time is None and self.armed:
             self.merge_time = self._start_time()
         self._drop_old_heads(now)
+        if self.merge_time is not None and self._hold(now):
+            self._combine(None)
+            return
         live = [n for n in range(4) if self._live(n)]
         took_hit = None
 

@@ -1114,8 +1114,8 @@ def link_reset(case, randomizer, cycle, resetting, shortest=False):
         entry.count = entry.slot_of(tdc_now(execute - 60 * CORE_PS))
         entry.emit()
         link = case.links[n]
-        # With no live link the first link to join sets R, and a link that joins later needs a mark
-        # strictly after it. The first words of several links are therefore 16 cycles apart, each
+        # With no live link the first link to join sets R, and a later link's hits at or before R
+        # would be dropped as late. The first words of several links are therefore 16 cycles apart, each
         # ahead of its own link's time by more than any crossing can add.
         link.align_after(1, ctl.execs, execute, 4 + 16 * order)
         stamp = tdc_now(execute) + 2000 + 6144 * order
@@ -1237,7 +1237,8 @@ def links():
 
     # link 1 set aside with two hits in its lane buffer while link 3 crawls below them: link 1 returns
     # on a mark after R, joins with hits that R has not reached, and they pass once link 3 moves on.
-    # IDLE words follow the hits, since a stopped link clock takes no snapshot of the words before it.
+    # IDLE words at the link's own time follow the hits, since a stopped link clock takes no snapshot
+    # of the words before it, and the link's return is judged against the time of its last mark.
     cycle = ctl.cycle() + 100
     idle_links(case, core_edge(cycle))
     base = max(link.stamp_now() for link in case.links) + 1000
@@ -1246,7 +1247,7 @@ def links():
     for k in range(2):
         stamp = base + 200 + 100 * k
         returning.word(word(model.HIT, 2 * k, stamp, 70 + k), stamp)
-    returning.idle_run(8, base + 400, 64)
+    returning.idle_run(8, returning.stamp_now(), 1024)
     returning.stop(150 * CORE_PS)
     for n in (0, 1, 2):
         case.links[n].idle_until(core_edge(cycle + 450))
@@ -1291,9 +1292,9 @@ def links():
 
 def late_join(case, cycle):
     """Links 1 and 3 start late while link 2 holds R at the time X of its own hit, link 3 with its
-    first mark at X and then a hit at X, link 1 with two hits at X as its first words. Neither joins
-    on X, and each drops its hits at X as late when it joins on its next mark. Link 1's next mark is
-    a hit, which must pass once both late hits have gone."""
+    first mark at X and then a hit at X, link 1 with two hits at X as its first words. Each joins on
+    its first mark, at R, and drops its hits at X as late before R moves on. Link 1's next mark is a
+    hit, which must pass once both late hits have gone."""
     ctl = case.control
     idle_links(case, core_edge(cycle))
     ctl.until(cycle)
@@ -1812,7 +1813,8 @@ def wrapstop():
         stopped.word(word(model.HIT, k, stamp, 40 + k), stamp)
 
     # Its next word waits until the current time has passed the held hits modulo 2^18 by 48 cycles,
-    # since an earlier one would be an order error, and R must lie past them when the link joins.
+    # since an earlier one would be an order error. The link then joins more than 512 cycles after
+    # its last mark, so the held hits are dropped as late whatever their times show.
     while (stopped.stamp_now() - stopped.last_stamp) % WRAP > WRAP // 2 or \
             (stopped.stamp_now() - stopped.last_stamp) % WRAP < 48 * 256:
         stopped.gap(1)
@@ -1847,8 +1849,9 @@ def armaside():
     for k in range(3):
         stamp = base + 200 + 100 * k
         waiting.word(word(model.HIT, k, stamp, 30 + k), stamp)
-    # IDLE words follow the hits, since a stopped link clock takes no snapshot of the words before it
-    waiting.idle_run(8, base + 500, 64)
+    # IDLE words at the link's own time follow the hits, since a stopped link clock takes no snapshot
+    # of the words before it, and the link's return is judged against the time of its last mark
+    waiting.idle_run(8, waiting.stamp_now(), 1024)
     stopped_at = waiting.edge
     for n in (0, 1):
         case.links[n].idle_until(core_edge(start + 400))
