@@ -1279,6 +1279,7 @@ def links():
     read_all(ctl, ["HITS1", "DROPS1"])
 
     cycle = late_join(case, ctl.cycle() + 100)
+    cycle = trailing_join(case, randomizer, cycle)
     idle_links(case, core_edge(cycle + 40000))
     ctl.until(cycle)
     read_all(ctl)
@@ -1332,6 +1333,86 @@ def late_join(case, cycle):
     ctl.until(cycle_at(end))
     read_all(ctl, ["HITS1", "HITS2", "HITS3", "DROPS1", "DROPS2", "DROPS3"])
     ctl.read("STATE", mask=0xFF1)
+    return ctl.cycle() + 100
+
+
+def trail(link, until, lag):
+    """IDLE words lag LSB behind the link's own time until the next word would start after until."""
+    count = max(0, (until - link.edge) // (4 * link.period))
+    if count:
+        link.idle_run(count, tdc_now(link.edge + link.period) - 256 - lag, 1024)
+
+
+def trailing_traffic(case, randomizer, lag, start, first_cycles, end):
+    """Hits on every link from start to end, on link 1 only after first_cycles and stamped lag LSB
+    behind its own time, with SYNCs on link 0 and partners in the window."""
+    slots = make_slots(case, end)
+    slots[1].base = tdc_now(slots[1].start_edge + LINK_PS) - 256 - lag
+    first = first_cycles // 4
+    place_syncs(slots, 1, slots[0].count, 16)
+    fill_traffic(slots, randomizer, 1, first, window=51, coincidence=0.3, hit_share=0.3,
+                 anodes=[a for a in range(16) if a >> 2 != 1])
+    fill_traffic(slots, randomizer, first, slots[0].count - 8, window=51, coincidence=0.3, hit_share=0.3)
+    emit(slots)
+
+
+def trailing_join(case, randomizer, cycle):
+    """Link 1's TDC runs 40 cycles (10,240 LSB) behind the other links. It is enabled while links 0, 2
+    and 3 carry hits and joins on its first mark, which lies before R, so R stands still until that
+    mark has passed it. Its hits, stamped on its own time from 500 cycles later, pass in time order
+    among the others, partners on links 0 and 2 included. It then joins with the same lag when it
+    returns from a set-aside and after a link reset, and every hit of it passes."""
+    ctl = case.control
+    lag = 40 * 256
+    trailing = case.links[1]
+    idle_links(case, core_edge(cycle))
+    ctl.until(cycle)
+    ctl.note(3)
+    ctl.write("IRQ_STATUS", 0xFF)
+
+    # enable: a lagging first mark, then hits
+    disable = ctl.write("CONTROL", 0xD0 | ARM)
+    enable = ctl.write("CONTROL", CONTROL_ALL | ARM)
+    trailing.idle_until(disable - 30 * CORE_PS)
+    trailing.gap((disable + 30 * CORE_PS - trailing.edge) // LINK_PS)
+    trail(trailing, enable, lag)
+    for n in (0, 2, 3):
+        case.links[n].idle_until(enable)
+    start = cycle_at(enable)
+    trailing_traffic(case, randomizer, lag, start, 500, start + 1500)
+    ctl.until(start + 1500 + 100)
+    read_all(ctl, ["HITS0", "HITS1", "HITS2", "HITS3", "DROPS1", "EVENTS"])
+    ctl.read("STATE", mask=0xFF1)
+    for n in (0, 2, 3):
+        case.links[n].idle_until(ctl.time)
+
+    # set aside by a stop of 150 cycles, back with the same lag
+    trail(trailing, ctl.time, lag)
+    stop = trailing.edge
+    trailing.stop(150 * CORE_PS)
+    back = stop + 150 * CORE_PS
+    for n in (0, 2, 3):
+        case.links[n].idle_until(back)
+    trailing_traffic(case, randomizer, lag, cycle_at(back), 100, cycle_at(back) + 500)
+    ctl.until(cycle_at(back) + 600)
+    read_all(ctl, ["HITS1", "DROPS1", "EVENTS"])
+    read_status(ctl)
+    ctl.write("IRQ_STATUS", 0xFF)
+
+    # link reset, back with the same lag
+    for n in (0, 2, 3):
+        case.links[n].idle_until(ctl.time)
+    trail(trailing, ctl.time, lag)
+    hold = ctl.write("CONTROL", CONTROL_ALL | ARM | 0x200)
+    release = ctl.write("CONTROL", CONTROL_ALL | ARM)
+    trail(trailing, hold, lag)
+    trailing.gap((release + 30 * CORE_PS - trailing.edge) // LINK_PS)
+    for n in (0, 2, 3):
+        case.links[n].idle_until(release + 30 * CORE_PS)
+    trailing_traffic(case, randomizer, lag, cycle_at(release) + 30, 100, cycle_at(release) + 530)
+    ctl.until(cycle_at(release) + 650)
+    read_all(ctl, ["HITS1", "DROPS1", "EVENTS"])
+    read_status(ctl)
     return ctl.cycle() + 100
 
 
