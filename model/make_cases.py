@@ -1917,7 +1917,7 @@ def wrapstop():
 # ----------------------------------------------------------------------------
 
 def armaside():
-    case = Case("armaside", limit_us=160)
+    case = Case("armaside", limit_us=220)
     ctl = case.control
     power_up(case, window=0, offset=0, shift=6)
     start = 1400
@@ -1962,7 +1962,57 @@ def armaside():
     ctl.until(end)
     read_all(ctl, ["HITS0", "HITS1", "HITS2", "HITS3", "DROPS2", "EVENTS", "SYNCLESS"])
     read_status(ctl)
+    rearm_after_stop(case, ctl.cycle() + 100)
     return case
+
+
+def rearm_after_stop(case, cycle):
+    """Every link clock stops as acquisition is disarmed, so every link is set aside, and the host arms
+    again before the clocks run. They restart 600 to 940 cycles after the stop. Each receiver first
+    completes the word that it held through the stop, links 0 and 2 then send a word that their TDC
+    held, and the current words that follow are order errors until 1,024 cycles after the stop. No
+    held word may release a link, so R starts on the first current mark and every link joins, its hits
+    merged. STATE read before that shows every link still set aside."""
+    ctl = case.control
+    idle_links(case, core_edge(cycle))
+    ctl.until(cycle)
+    ctl.note(2)
+    ctl.write("IRQ_MASK", 0xF0)
+    ctl.write("IRQ_STATUS", 0xFF)
+    stop = ctl.write("CONTROL", CONTROL_ALL)
+
+    # traffic until 150 cycles before the stop, so that no hit waits through it
+    slots = make_slots(case, cycle_at(stop) - 150)
+    place_syncs(slots, 2, slots[0].count, 16)
+    fill_traffic(slots, random.Random(31), 2, slots[0].count, window=0, coincidence=0.0, hit_share=0.25)
+    emit(slots)
+    restarts = (600, 700, 820, 940)
+    for n, link in enumerate(case.links):
+        link.idle_until(stop)
+        link.stop(stop + restarts[n] * CORE_PS - link.edge - LINK_PS)
+        if n % 2 == 0:
+            link.gap(24)
+            held = link.last_stamp + 300
+            link.word(word(model.IDLE, 0, held, 0), held)
+
+    ctl.until(cycle_at(stop) + 100)
+    ctl.write("CONTROL", CONTROL_ALL | ARM)
+    ctl.write("IRQ_STATUS", 0xFF)
+    ctl.read("STATE", mask=0xFF1)
+
+    # hits once every link has joined
+    begin = cycle_at(stop) + 1200
+    idle_links(case, core_edge(begin))
+    slots = make_slots(case, begin + 500)
+    place_syncs(slots, 2, slots[0].count, 16)
+    fill_traffic(slots, random.Random(37), 2, slots[0].count - 4, window=0, coincidence=0.0, hit_share=0.25)
+    emit(slots)
+    end = begin + 600
+    idle_links(case, core_edge(end + 4000))
+    ctl.until(end)
+    read_all(ctl, ["HITS0", "HITS1", "HITS2", "HITS3", "DROPS0", "DROPS1", "DROPS2", "DROPS3", "LINK_ERRORS",
+                   "EVENTS", "SYNCLESS"])
+    read_status(ctl)
 
 
 # ----------------------------------------------------------------------------
