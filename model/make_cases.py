@@ -1865,7 +1865,7 @@ def ctl_cycle_after(ctl, cycles):
 # ----------------------------------------------------------------------------
 
 def wrapstop():
-    case = Case("wrapstop", limit_us=120)
+    case = Case("wrapstop", limit_us=150)
     ctl = case.control
     randomizer = random.Random(23)
     power_up(case, window=0, offset=0, shift=7)
@@ -1909,7 +1909,59 @@ def wrapstop():
     read_all(ctl, ["HITS0", "HITS1", "HITS2", "HITS3", "DROPS2", "EVENTS", "SYNCLESS", "OUT_OF_RANGE",
                    "LINK_ERRORS"])
     read_status(ctl)
+    aside_hits_wait(case, ctl.cycle() + 100)
     return case
+
+
+def aside_hits_wait(case, cycle):
+    """Link 1 stops for 600 cycles with four hits waiting behind link 3, which crawls below them. It is
+    set aside and R then passes its mark. After the restart the word that its TDC held through the
+    stop keeps it out, since that mark is not on time, and its current words are order errors. Its
+    hits wait meanwhile, so DROPS1 reads 0 and IRQ_STATUS has no drop bit, and the link reset that
+    follows loses them without a count. Link 1 then joins again and its next hits pass."""
+    ctl = case.control
+    cycle = max(cycle, cycle_at(max(link.edge for link in case.links)) + 10)
+    idle_links(case, core_edge(cycle))
+    ctl.until(cycle)
+    ctl.note(2)
+    ctl.write("IRQ_STATUS", 0xFF)
+
+    # four hits wait behind the crawl, then IDLE words at the link's own time and the stop
+    base = max(link.stamp_now() for link in case.links) + 1000
+    crawl(case.links[3], 100, base - 50)
+    stopped = case.links[1]
+    for k in range(4):
+        stamp = base + 200 + 100 * k
+        stopped.word(word(model.HIT, k, stamp, 50 + k), stamp)
+    stopped.idle_run(8, stopped.stamp_now(), 1024)
+    stop = stopped.edge + LINK_PS
+    stopped.stop(600 * CORE_PS)
+    held = stopped.last_stamp + 300
+    stopped.word(word(model.IDLE, 0, held, 0), held)
+    for n in (0, 2):
+        case.links[n].idle_until(stop + 300 * CORE_PS)
+
+    ctl.until(cycle + 300)
+    ctl.read("DROPS1")
+    ctl.read("IRQ_STATUS")
+    reset = ctl.write("CONTROL", CONTROL_ALL | ARM | 0x200)
+    if reset > stop + 950 * CORE_PS:
+        raise ValueError("the link reset comes after link 1 can join")
+    release = ctl.write("CONTROL", CONTROL_ALL | ARM)
+
+    # order errors stop 40 cycles before the reset, so that every count has crossed
+    stopped.idle_until(reset - 40 * CORE_PS)
+    stopped.gap((release + 30 * CORE_PS - stopped.edge) // LINK_PS)
+    stopped.idle_until(release + 50 * CORE_PS)
+    idle_links(case, release + 100 * CORE_PS)
+    for k in range(4):
+        stamp = stopped.stamp_now() + 100 * k
+        stopped.word(word(model.HIT, k, stamp, 60 + k), stamp)
+    end = cycle_at(release) + 400
+    idle_links(case, core_edge(end + 1500))
+    ctl.until(end)
+    read_all(ctl, ["HITS1", "DROPS1", "LINK_ERRORS"])
+    read_status(ctl)
 
 
 # ----------------------------------------------------------------------------
