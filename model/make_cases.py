@@ -934,7 +934,7 @@ def pixels():
 # ----------------------------------------------------------------------------
 
 def reset_case():
-    case = Case("reset", limit_us=1400)
+    case = Case("reset", limit_us=2000)
     ctl = case.control
     randomizer = random.Random(5)
 
@@ -982,6 +982,7 @@ def reset_case():
         cycle = link_reset(case, randomizer, cycle, [link])
     ctl.note(34)
     cycle = link_reset(case, randomizer, cycle, [0, 1, 2, 3], shortest=True)
+    cycle = reset_counts(case, random.Random(41), cycle)
     ctl.until(cycle)
     ctl.write("CONTROL", CONTROL_ALL | ARM | 0x200)
     ctl.reset(1000000)
@@ -1127,6 +1128,123 @@ def link_reset(case, randomizer, cycle, resetting, shortest=False):
     read_all(ctl, ["HITS%d" % n for n in range(4)] + ["DROPS%d" % n for n in range(4)] + ["EVENTS", "SYNCLESS"])
     ctl.read("STATE", mask=0xFF1)
     return ctl.cycle() + 100
+
+
+COUNTERS_OF_LINKS = ["LINK_ERRORS", "DISCARDS", "DROPS0", "DROPS1", "DROPS2", "DROPS3", "SYNC_LOST"]
+
+
+def reset_counts(case, randomizer, cycle):
+    """Link resets at random moments while the link has counts of its own that the core has taken:
+    errors and discards while disarmed, errors and queue-full drops while armed, and on link 0 errors
+    and SYNC words lost at a full lane. A reset must add nothing to any counter and set no IRQ_STATUS
+    bit, so each reset lies between a clear of IRQ_STATUS and a read of it, and the counters are read
+    after each group. In the armed group the link's queue is still full at the reset, which keeps its
+    snapshots going."""
+    ctl = case.control
+    cycle = max(cycle, cycle_at(max(link.edge for link in case.links)) + 10)
+    idle_links(case, core_edge(cycle))
+    ctl.until(cycle)
+    ctl.note(35)
+    ctl.write("CONTROL", CONTROL_ALL)
+    for _ in range(16):
+        count_then_reset(case, randomizer, randomizer.randrange(4), CONTROL_ALL)
+    read_all(ctl, COUNTERS_OF_LINKS)
+
+    ctl.note(36)
+    ctl.write("CONTROL", CONTROL_ALL | ARM)
+    for _ in range(16):
+        count_then_reset(case, randomizer, randomizer.randrange(4), CONTROL_ALL | ARM)
+    read_all(ctl, COUNTERS_OF_LINKS)
+
+    ctl.note(37)
+    ctl.write("CONTROL", 0x31)
+    for _ in range(3):
+        sync_lost_then_reset(case, randomizer)
+    ctl.write("CONTROL", CONTROL_ALL | ARM)
+    read_all(ctl, COUNTERS_OF_LINKS + ["HITS0", "HITS1", "HITS2", "HITS3"])
+    idle_links(case, ctl.time + 100 * CORE_PS)
+    return ctl.cycle() + 100
+
+
+def count_then_reset(case, randomizer, n, control):
+    """Errors on link n, and discards while disarmed or, while armed, a queue filled past full by hits
+    450 cycles ahead of the link's time, then a reset of link n between a clear and a read of
+    IRQ_STATUS. Every count reaches the core before the clear, and the full queue still waits at the
+    reset."""
+    ctl = case.control
+    armed = control & ARM
+    for link in case.links:
+        link.idle_until(ctl.time)
+    ctl.until(ctl.cycle() + 40 + randomizer.randrange(40))
+    clear = ctl.write("IRQ_STATUS", 0xFF)
+    reset = ctl.write("CONTROL", control | (0x100 << n))
+    release = ctl.write("CONTROL", control)
+    ctl.read("IRQ_STATUS")
+
+    link = case.links[n]
+    link.idle_until((reset - 380 * CORE_PS) if armed else (clear - 240 * CORE_PS))
+    link.gap(randomizer.randrange(16))
+    for _ in range(1 + randomizer.randrange(4)):
+        stamp = link.stamp_now()
+        link.word(word(model.RESERVED, 0, stamp, 0), stamp)
+    if armed:
+        # 70 hits on one channel: 2 in the lane buffer, 64 queued, 4 dropped, and R reaches them only
+        # after the reset
+        ahead = link.stamp_now() + 450 * 256
+        channel = randomizer.randrange(4)
+        link.hit_run(70, model.HIT, channel, ahead, 1, 30)
+        last_count, counted = link.edge, reset - 60 * CORE_PS
+        crawl(link, (reset - link.edge) // (4 * LINK_PS) + 1, ahead + 70)
+    else:
+        for _ in range(1 + randomizer.randrange(4)):
+            stamp = link.stamp_now()
+            link.word(word(model.HIT, randomizer.randrange(4), stamp, 20), stamp)
+        last_count, counted = link.edge, clear - 60 * CORE_PS
+    if last_count > counted:
+        raise ValueError("link %d counts too late for its reset" % n)
+    link.gap((release + 30 * CORE_PS - link.edge) // LINK_PS)
+    for other in case.links:
+        other.idle_until(release + 60 * CORE_PS)
+
+
+def sync_lost_then_reset(case, randomizer):
+    """Link 1 crawls while link 0 sends errors and 35 SYNC words at their minimum spacing: two wait in
+    the merge, 31 fill the lane, one more is the loss marker and the last is dropped. Link 0 is reset
+    while its lane is still full, between a clear and a read of IRQ_STATUS. Links 2 and 3 are
+    disabled, since the crawl lasts more than a wrap. Link 1 then catches up in steps of less than half
+    a wrap, and link 0 sends again once it has."""
+    ctl = case.control
+    zero, crawler = case.links[0], case.links[1]
+    for link in case.links:
+        link.idle_until(ctl.time)
+    ctl.until(ctl.cycle() + 20 + randomizer.randrange(40))
+    idle_links(case, ctl.time)
+    base = max(link.stamp_now() for link in case.links) + 1000
+    crawl_start = crawler.edge
+    for _ in range(1 + randomizer.randrange(4)):
+        stamp = zero.stamp_now()
+        zero.word(word(model.RESERVED, 0, stamp, 0), stamp)
+    zero.gap(randomizer.randrange(16))
+    for k in range(35 * 8):
+        stamp = base + 1024 * k
+        if k % 8 == 0:
+            zero.word(word(model.SYNC, 0, stamp, 0), stamp)
+        else:
+            zero.word(word(model.IDLE, 0, stamp + 100, 0), stamp + 100)
+
+    ctl.until(cycle_at(zero.edge) + 20)
+    ctl.write("IRQ_STATUS", 0xFF)
+    reset = ctl.write("CONTROL", 0x31 | 0x100)
+    release = ctl.write("CONTROL", 0x31)
+    ctl.read("IRQ_STATUS")
+    zero.idle_run((reset - zero.edge) // (4 * LINK_PS), zero.last_stamp + 1024, 1024)
+    crawl(crawler, (reset + 20 * CORE_PS - crawl_start) // (4 * LINK_PS), base - 600)
+    while tdc_now(crawler.edge) - crawler.last_stamp > 400 * 256:
+        stamp = crawler.last_stamp + 400 * 256
+        crawler.word(word(model.IDLE, 0, stamp, 0), stamp)
+    crawler.idle_until(release + 60 * CORE_PS)
+    zero.gap((max(release, crawler.edge) + 30 * CORE_PS - zero.edge) // LINK_PS)
+    idle_links(case, ctl.time)
 
 
 # ----------------------------------------------------------------------------
