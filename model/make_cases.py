@@ -1461,7 +1461,7 @@ def trail(link, until, lag):
         link.idle_run(count, tdc_now(link.edge + link.period) - 256 - lag, 1024)
 
 
-def trailing_traffic(case, randomizer, lag, start, first_cycles, end):
+def trailing_traffic(case, randomizer, lag, first_cycles, end):
     """Hits on every link from start to end, on link 1 only after first_cycles and stamped lag LSB
     behind its own time, with SYNCs on link 0 and partners in the window."""
     slots = make_slots(case, end)
@@ -1483,6 +1483,7 @@ def trailing_join(case, randomizer, cycle):
     ctl = case.control
     lag = 40 * 256
     trailing = case.links[1]
+    cycle = max(cycle, cycle_at(max(link.edge for link in case.links)) + 10)
     idle_links(case, core_edge(cycle))
     ctl.until(cycle)
     ctl.note(3)
@@ -1497,7 +1498,7 @@ def trailing_join(case, randomizer, cycle):
     for n in (0, 2, 3):
         case.links[n].idle_until(enable)
     start = cycle_at(enable)
-    trailing_traffic(case, randomizer, lag, start, 500, start + 1500)
+    trailing_traffic(case, randomizer, lag, 500, start + 1500)
     ctl.until(start + 1500 + 100)
     read_all(ctl, ["HITS0", "HITS1", "HITS2", "HITS3", "DROPS1", "EVENTS"])
     ctl.read("STATE", mask=0xFF1)
@@ -1511,7 +1512,7 @@ def trailing_join(case, randomizer, cycle):
     back = stop + 150 * CORE_PS
     for n in (0, 2, 3):
         case.links[n].idle_until(back)
-    trailing_traffic(case, randomizer, lag, cycle_at(back), 100, cycle_at(back) + 500)
+    trailing_traffic(case, randomizer, lag, 100, cycle_at(back) + 500)
     ctl.until(cycle_at(back) + 600)
     read_all(ctl, ["HITS1", "DROPS1", "EVENTS"])
     read_status(ctl)
@@ -1527,7 +1528,7 @@ def trailing_join(case, randomizer, cycle):
     trailing.gap((release + 30 * CORE_PS - trailing.edge) // LINK_PS)
     for n in (0, 2, 3):
         case.links[n].idle_until(release + 30 * CORE_PS)
-    trailing_traffic(case, randomizer, lag, cycle_at(release) + 30, 100, cycle_at(release) + 530)
+    trailing_traffic(case, randomizer, lag, 100, cycle_at(release) + 530)
     ctl.until(cycle_at(release) + 650)
     read_all(ctl, ["HITS1", "DROPS1", "EVENTS"])
     read_status(ctl)
@@ -2144,6 +2145,7 @@ def rearm_after_stop(case, cycle):
     held word may release a link, so R starts on the first current mark and every link joins, its hits
     merged. STATE read before that shows every link still set aside."""
     ctl = case.control
+    cycle = max(cycle, cycle_at(max(link.edge for link in case.links)) + 10)
     idle_links(case, core_edge(cycle))
     ctl.until(cycle)
     ctl.note(2)
