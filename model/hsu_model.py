@@ -660,7 +660,9 @@ class Chip:
                 and not self.set_aside[n] and not self.link_in_reset[n])
 
     def _fill_lanes(self, now):
-        """Each link node moves its earliest queue heads into its two-entry lane buffer."""
+        """Each link node moves its earliest queue heads into its two-entry lane buffer. A head at the
+        link's mark waits while a lower channel is empty, since that channel may still bring a hit at
+        the same time, which must leave first."""
         for n in range(4):
             lane = self.lanes[n]
             while len(lane) < LANE_DEPTH:
@@ -668,6 +670,9 @@ class Chip:
                 if not heads:
                     break
                 stamp, channel = min(heads)
+                mark = self.core_mark[n]
+                if mark is not None and stamp >= mark and not all(self.queues[n][:channel]):
+                    break
                 charge = self.queues[n][channel].popleft()[1]
                 self.links[n].pops[channel].append(now)
                 lane.append((stamp, channel, charge))

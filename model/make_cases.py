@@ -1398,6 +1398,7 @@ def links():
 
     cycle = late_join(case, ctl.cycle() + 100)
     cycle = trailing_join(case, randomizer, cycle)
+    cycle = tie_after_return(case, cycle)
     idle_links(case, core_edge(cycle + 40000))
     ctl.until(cycle)
     read_all(ctl)
@@ -1532,6 +1533,53 @@ def trailing_join(case, randomizer, cycle):
     ctl.until(cycle_at(release) + 650)
     read_all(ctl, ["HITS1", "DROPS1", "EVENTS"])
     read_status(ctl)
+    return ctl.cycle() + 100
+
+
+def tie_after_return(case, cycle):
+    """Link 3 is set aside by a stop of 100 cycles. Back, it sends hits on anodes 14 and 12 at one time
+    T, 100 cycles ahead of its own time, so its mark moves but is not on time and it stays out. It
+    joins once its own time has come within 5 cycles of T, while link 1 crawls below T. The tie then
+    goes to anode 12, and four hits of other links fill the window to six members, so the hit on
+    anode 8 at T + 5, next to 12, closes the oldest cluster, the one of anode 12, and starts a cluster
+    of its own. Had anode 14 been taken first, anode 8 would join anode 12 and one event fewer would
+    be counted."""
+    ctl = case.control
+    cycle = max(cycle, cycle_at(max(link.edge for link in case.links)) + 10)
+    idle_links(case, core_edge(cycle))
+    ctl.until(cycle)
+    ctl.note(4)
+    read_all(ctl, ["EVENTS", "SYNCLESS", "FORCED"])
+    for link in case.links:
+        link.idle_until(ctl.time)
+    start = cycle_at(max(link.edge for link in case.links))
+
+    # link 1 crawls and holds R below T until every hit is queued
+    crawler = case.links[1]
+    crawl(crawler, 60, crawler.stamp_now() + 1000)
+    returning = case.links[3]
+    returning.stop(100 * CORE_PS)
+    tie = tdc_now(core_edge(start + 200))
+    returning.word(word(model.HIT, 2, tie, 90), tie)
+    returning.gap(20)
+    returning.word(word(model.HIT, 0, tie, 91), tie)
+    returning.gap((core_edge(start + 195) - returning.edge) // LINK_PS)
+    returning.idle_run(1, tie + 1, 0)
+    returning.idle_until(core_edge(start + 400))
+
+    # the other members of the window, then anode 8 next to anode 12
+    zero, two = case.links[0], case.links[2]
+    zero.idle_until(core_edge(start + 195))
+    two.idle_until(core_edge(start + 195))
+    zero.word(word(model.HIT, 0, tie + 1, 92), tie + 1)
+    two.word(word(model.HIT, 3, tie + 2, 93), tie + 2)
+    zero.word(word(model.HIT, 2, tie + 4, 95), tie + 4)
+    two.word(word(model.HIT, 0, tie + 5, 96), tie + 5)
+    crawler.word(word(model.HIT, 1, tie + 3, 94), tie + 3)
+    idle_links(case, core_edge(start + 400))
+    ctl.until(start + 500)
+    read_all(ctl, ["HITS0", "HITS1", "HITS2", "HITS3", "DROPS3", "EVENTS", "SYNCLESS", "FORCED"])
+    ctl.read("STATE", mask=0xFF1)
     return ctl.cycle() + 100
 
 
