@@ -1399,6 +1399,7 @@ def links():
     cycle = late_join(case, ctl.cycle() + 100)
     cycle = trailing_join(case, randomizer, cycle)
     cycle = tie_after_return(case, cycle)
+    cycle = large_lag(case, randomizer, cycle)
     idle_links(case, core_edge(cycle + 40000))
     ctl.until(cycle)
     read_all(ctl)
@@ -1580,6 +1581,73 @@ def tie_after_return(case, cycle):
     ctl.until(start + 500)
     read_all(ctl, ["HITS0", "HITS1", "HITS2", "HITS3", "DROPS3", "EVENTS", "SYNCLESS", "FORCED"])
     ctl.read("STATE", mask=0xFF1)
+    return ctl.cycle() + 100
+
+
+def large_lag(case, randomizer, cycle):
+    """Link 1's TDC trails core time by 470 cycles, near the 480 that the interface allows. It is enabled while
+    links 0, 2 and 3 carry hits at about 0.06 per cycle and joins on its first mark, some 470 cycles before
+    R, so R stands still until link 1's time has passed it and then follows link 1. Link 1 sends one word
+    every 36 link cycles, which the 64-cycle watch allows, so its mark stands still between them and the
+    marks of the other links run ahead of R by more than 2^17 LSB. With a word every 4 link cycles that lead
+    would stay under 2^17 LSB. Every hit of the other links must still pass. Link 1's hits from the catch-up
+    lie before R and are dropped as late, and those after R pass in time order, half of them with a partner
+    on link 2 that was sent 470 cycles earlier. No hit of link 1 lies within 60 cycles of R at the join,
+    which the latencies move."""
+    ctl = case.control
+    lag = 470 * 256
+    spacing = 36
+    trailing = case.links[1]
+    cycle = max(cycle, cycle_at(max(link.edge for link in case.links)) + 10)
+    idle_links(case, core_edge(cycle))
+    ctl.until(cycle)
+    ctl.note(5)
+    ctl.write("IRQ_STATUS", 0xFF)
+
+    # enable: a first mark 470 cycles behind, then sparse words at that lag
+    disable = ctl.write("CONTROL", 0xD0 | ARM)
+    enable = ctl.write("CONTROL", CONTROL_ALL | ARM)
+    trailing.idle_until(disable - 30 * CORE_PS)
+    trailing.gap((disable + 30 * CORE_PS - trailing.edge) // LINK_PS)
+    trail(trailing, enable + 30 * CORE_PS, lag)
+    for n in (0, 2, 3):
+        case.links[n].idle_until(enable)
+    start = cycle_at(enable)
+    end = start + 1400
+    join = tdc_now(trailing.edge + LINK_PS)
+    after = []
+    while trailing.edge < core_edge(end):
+        stamp = tdc_now(trailing.edge + LINK_PS) - 256 - lag
+        hit = stamp - randomizer.randrange(200)
+        near = join - 80 * 256 < hit < join + 60 * 256
+        if randomizer.random() < 0.6 and not near and hit >= trailing.last_stamp:
+            channel = randomizer.randrange(4)
+            trailing.word(word(model.HIT, channel, hit, randomizer.randrange(256)), hit)
+            if hit > join:
+                after.append((4 + channel, hit))
+        else:
+            trailing.word(word(model.IDLE, 0, stamp, 0), stamp)
+        trailing.gap(spacing - 4)
+
+    # the other links at 0.06 hits per cycle, with SYNCs on link 0 and partners in the window
+    slots = make_slots(case, end)
+    slots[1].count = 0
+    anodes = [a for a in range(16) if a >> 2 != 1]
+    for anode, hit in after:
+        if randomizer.random() < 0.5:
+            _partner(slots, randomizer, anode, hit, 51, anodes)
+    place_syncs(slots, 1, slots[0].count, 16)
+    fill_traffic(slots, randomizer, 1, slots[0].count, window=51, coincidence=0.2, hit_share=0.24,
+                 anodes=anodes)
+    for n in (0, 2, 3):
+        slots[n].emit()
+
+    # link 1 catches up, and every waiting hit passes
+    idle_links(case, core_edge(end + 400))
+    ctl.until(end + 400)
+    read_all(ctl, ["HITS0", "HITS1", "HITS2", "HITS3", "DROPS0", "DROPS1", "DROPS2", "DROPS3", "EVENTS",
+                   "SYNCLESS", "SYNC_LOST"])
+    read_status(ctl)
     return ctl.cycle() + 100
 
 
