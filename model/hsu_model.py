@@ -514,9 +514,12 @@ class Chip:
                 self._count(payload)
                 continue
             if action == "hit":
+                # a hit whose mark is not on time was held through a clock stop
                 stamp, channel, charge = payload
-                self.queues[n][channel].append((stamp, charge))
-            elif action == "sync":
+                self._mark(n, stamp)
+                self.queues[n][channel].append((stamp, charge, not self.trusted[n]))
+                continue
+            if action == "sync":
                 stamp = payload[0]
                 self.sync_lane.append(payload)
             else:
@@ -579,7 +582,8 @@ class Chip:
         While R is unset, as after an arming that found no link in the merge, a link that is out joins on
         its first advance and R then starts at the earliest of its mark and its waiting hits, so those
         hits pass. A set-aside link is released only by an advance on time, so a word held through a
-        clock stop neither releases it nor starts R.
+        clock stop neither releases it nor starts R, and the hits that it held are dropped as late when
+        the link joins.
 
         Times are unwrapped here, so words that a link held through a stop are judged by their true time.
         The chip takes the same decisions modulo 2^18 from the cycles since the link's last trusted mark,
@@ -595,9 +599,24 @@ class Chip:
                 return
             self.holding[n] = True
             self.late_all[n] = self.away[n]
+        else:
+            self._drop_held(n, now)
         self.away[n] = False
         self.joined[n] = True
         self.set_aside[n] = False
+
+    def _drop_held(self, n, now):
+        """R starts on this link: the hits that it held through a clock stop are dropped as late."""
+        for channel in range(4):
+            queue = self.queues[n][channel]
+            for entry in [entry for entry in queue if entry[2]]:
+                queue.remove(entry)
+                self.links[n].pops[channel].append(now)
+                self._count("DROPS%d" % n)
+        for entry in [entry for entry in self.lanes[n] if entry[3]]:
+            self.lanes[n].remove(entry)
+            self._count("DROPS%d" % n)
+        self._fill_lanes(now)
 
     def _hold(self, now):
         """A link that has joined holds R until its bound lies strictly after R, and meanwhile its words at
@@ -673,9 +692,9 @@ class Chip:
                 mark = self.core_mark[n]
                 if mark is not None and stamp >= mark and not all(self.queues[n][:channel]):
                     break
-                charge = self.queues[n][channel].popleft()[1]
+                _, charge, held = self.queues[n][channel].popleft()
                 self.links[n].pops[channel].append(now)
-                lane.append((stamp, channel, charge))
+                lane.append((stamp, channel, charge, held))
         while len(self.sync_buffer) < SYNC_BUFFER_DEPTH and self.sync_lane:
             self.sync_buffer.append(self.sync_lane.popleft())
             self.links[0].sync_pops.append(now)
@@ -733,7 +752,7 @@ class Chip:
         for n in live:
             if not self.lanes[n]:
                 continue
-            stamp, channel, _ = self.lanes[n][0]
+            stamp, channel = self.lanes[n][0][:2]
             key = (stamp, 4 * n + channel)
             if best is None or key < best[0]:
                 best = (key, n)

@@ -2250,6 +2250,7 @@ def armaside():
     read_all(ctl, ["HITS0", "HITS1", "HITS2", "HITS3", "DROPS2", "EVENTS", "SYNCLESS"])
     read_status(ctl)
     rearm_after_stop(case, ctl.cycle() + 100)
+    rearm_held_hit(case, ctl.cycle() + 100)
     return case
 
 
@@ -2300,6 +2301,40 @@ def rearm_after_stop(case, cycle):
     ctl.until(end)
     read_all(ctl, ["HITS0", "HITS1", "HITS2", "HITS3", "DROPS0", "DROPS1", "DROPS2", "DROPS3", "LINK_ERRORS",
                    "EVENTS", "SYNCLESS"])
+    read_status(ctl)
+
+
+def rearm_held_hit(case, cycle):
+    """Every link clock stops as acquisition is disarmed, and the host arms again while all four links
+    are set aside, so R is not started. Link 0's clock runs again 400 cycles after the stop, before
+    the others, and its TDC first sends a hit that it held through the stop, then current words and
+    one current hit. The held hit does not release link 0, so R starts on the first current mark, and
+    the held hit is dropped as late while the current one passes."""
+    ctl = case.control
+    cycle = max(cycle, cycle_at(max(link.edge for link in case.links)) + 10)
+    idle_links(case, core_edge(cycle))
+    ctl.until(cycle)
+    ctl.note(3)
+    ctl.write("IRQ_STATUS", 0xFF)
+    stop = ctl.write("CONTROL", CONTROL_ALL)
+    restarts = (400, 470, 480, 490)
+    for n, link in enumerate(case.links):
+        link.idle_until(stop)
+        link.stop(stop + restarts[n] * CORE_PS - link.edge - LINK_PS)
+    zero = case.links[0]
+    zero.gap(24)
+    held = zero.last_stamp + 300
+    zero.word(word(model.HIT, 1, held, 77), held)
+
+    ctl.until(cycle_at(stop) + 100)
+    ctl.write("CONTROL", CONTROL_ALL | ARM)
+    zero.idle_until(stop + 600 * CORE_PS)
+    stamp = zero.stamp_now()
+    zero.word(word(model.HIT, 2, stamp, 78), stamp)
+    end = cycle_at(stop) + 900
+    idle_links(case, core_edge(end + 2000))
+    ctl.until(end)
+    read_all(ctl, ["HITS0", "DROPS0", "HITS1", "HITS2", "HITS3", "LINK_ERRORS"])
     read_status(ctl)
 
 
