@@ -934,7 +934,7 @@ def pixels():
 # ----------------------------------------------------------------------------
 
 def reset_case():
-    case = Case("reset", limit_us=1400)
+    case = Case("reset", limit_us=2000)
     ctl = case.control
     randomizer = random.Random(5)
 
@@ -982,6 +982,7 @@ def reset_case():
         cycle = link_reset(case, randomizer, cycle, [link])
     ctl.note(34)
     cycle = link_reset(case, randomizer, cycle, [0, 1, 2, 3], shortest=True)
+    cycle = reset_counts(case, random.Random(41), cycle)
     ctl.until(cycle)
     ctl.write("CONTROL", CONTROL_ALL | ARM | 0x200)
     ctl.reset(1000000)
@@ -1114,8 +1115,8 @@ def link_reset(case, randomizer, cycle, resetting, shortest=False):
         entry.count = entry.slot_of(tdc_now(execute - 60 * CORE_PS))
         entry.emit()
         link = case.links[n]
-        # With no live link the first link to join sets R, and a link that joins later needs a mark
-        # strictly after it. The first words of several links are therefore 16 cycles apart, each
+        # With no live link the first link to join sets R, and a later link's hits at or before R
+        # would be dropped as late. The first words of several links are therefore 16 cycles apart, each
         # ahead of its own link's time by more than any crossing can add.
         link.align_after(1, ctl.execs, execute, 4 + 16 * order)
         stamp = tdc_now(execute) + 2000 + 6144 * order
@@ -1127,6 +1128,123 @@ def link_reset(case, randomizer, cycle, resetting, shortest=False):
     read_all(ctl, ["HITS%d" % n for n in range(4)] + ["DROPS%d" % n for n in range(4)] + ["EVENTS", "SYNCLESS"])
     ctl.read("STATE", mask=0xFF1)
     return ctl.cycle() + 100
+
+
+COUNTERS_OF_LINKS = ["LINK_ERRORS", "DISCARDS", "DROPS0", "DROPS1", "DROPS2", "DROPS3", "SYNC_LOST"]
+
+
+def reset_counts(case, randomizer, cycle):
+    """Link resets at random moments while the link has counts of its own that the core has taken:
+    errors and discards while disarmed, errors and queue-full drops while armed, and on link 0 errors
+    and SYNC words lost at a full lane. A reset must add nothing to any counter and set no IRQ_STATUS
+    bit, so each reset lies between a clear of IRQ_STATUS and a read of it, and the counters are read
+    after each group. In the armed group the link's queue is still full at the reset, which keeps its
+    snapshots going."""
+    ctl = case.control
+    cycle = max(cycle, cycle_at(max(link.edge for link in case.links)) + 10)
+    idle_links(case, core_edge(cycle))
+    ctl.until(cycle)
+    ctl.note(35)
+    ctl.write("CONTROL", CONTROL_ALL)
+    for _ in range(16):
+        count_then_reset(case, randomizer, randomizer.randrange(4), CONTROL_ALL)
+    read_all(ctl, COUNTERS_OF_LINKS)
+
+    ctl.note(36)
+    ctl.write("CONTROL", CONTROL_ALL | ARM)
+    for _ in range(16):
+        count_then_reset(case, randomizer, randomizer.randrange(4), CONTROL_ALL | ARM)
+    read_all(ctl, COUNTERS_OF_LINKS)
+
+    ctl.note(37)
+    ctl.write("CONTROL", 0x31)
+    for _ in range(3):
+        sync_lost_then_reset(case, randomizer)
+    ctl.write("CONTROL", CONTROL_ALL | ARM)
+    read_all(ctl, COUNTERS_OF_LINKS + ["HITS0", "HITS1", "HITS2", "HITS3"])
+    idle_links(case, ctl.time + 100 * CORE_PS)
+    return ctl.cycle() + 100
+
+
+def count_then_reset(case, randomizer, n, control):
+    """Errors on link n, and discards while disarmed or, while armed, a queue filled past full by hits
+    450 cycles ahead of the link's time, then a reset of link n between a clear and a read of
+    IRQ_STATUS. Every count reaches the core before the clear, and the full queue still waits at the
+    reset."""
+    ctl = case.control
+    armed = control & ARM
+    for link in case.links:
+        link.idle_until(ctl.time)
+    ctl.until(ctl.cycle() + 40 + randomizer.randrange(40))
+    clear = ctl.write("IRQ_STATUS", 0xFF)
+    reset = ctl.write("CONTROL", control | (0x100 << n))
+    release = ctl.write("CONTROL", control)
+    ctl.read("IRQ_STATUS")
+
+    link = case.links[n]
+    link.idle_until((reset - 380 * CORE_PS) if armed else (clear - 240 * CORE_PS))
+    link.gap(randomizer.randrange(16))
+    for _ in range(1 + randomizer.randrange(4)):
+        stamp = link.stamp_now()
+        link.word(word(model.RESERVED, 0, stamp, 0), stamp)
+    if armed:
+        # 70 hits on one channel: 2 in the lane buffer, 64 queued, 4 dropped, and R reaches them only
+        # after the reset
+        ahead = link.stamp_now() + 450 * 256
+        channel = randomizer.randrange(4)
+        link.hit_run(70, model.HIT, channel, ahead, 1, 30)
+        last_count, counted = link.edge, reset - 60 * CORE_PS
+        crawl(link, (reset - link.edge) // (4 * LINK_PS) + 1, ahead + 70)
+    else:
+        for _ in range(1 + randomizer.randrange(4)):
+            stamp = link.stamp_now()
+            link.word(word(model.HIT, randomizer.randrange(4), stamp, 20), stamp)
+        last_count, counted = link.edge, clear - 60 * CORE_PS
+    if last_count > counted:
+        raise ValueError("link %d counts too late for its reset" % n)
+    link.gap((release + 30 * CORE_PS - link.edge) // LINK_PS)
+    for other in case.links:
+        other.idle_until(release + 60 * CORE_PS)
+
+
+def sync_lost_then_reset(case, randomizer):
+    """Link 1 crawls while link 0 sends errors and 35 SYNC words at their minimum spacing: two wait in
+    the merge, 31 fill the lane, one more is the loss marker and the last is dropped. Link 0 is reset
+    while its lane is still full, between a clear and a read of IRQ_STATUS. Links 2 and 3 are
+    disabled, since the crawl lasts more than a wrap. Link 1 then catches up in steps of less than half
+    a wrap, and link 0 sends again once it has."""
+    ctl = case.control
+    zero, crawler = case.links[0], case.links[1]
+    for link in case.links:
+        link.idle_until(ctl.time)
+    ctl.until(ctl.cycle() + 20 + randomizer.randrange(40))
+    idle_links(case, ctl.time)
+    base = max(link.stamp_now() for link in case.links) + 1000
+    crawl_start = crawler.edge
+    for _ in range(1 + randomizer.randrange(4)):
+        stamp = zero.stamp_now()
+        zero.word(word(model.RESERVED, 0, stamp, 0), stamp)
+    zero.gap(randomizer.randrange(16))
+    for k in range(35 * 8):
+        stamp = base + 1024 * k
+        if k % 8 == 0:
+            zero.word(word(model.SYNC, 0, stamp, 0), stamp)
+        else:
+            zero.word(word(model.IDLE, 0, stamp + 100, 0), stamp + 100)
+
+    ctl.until(cycle_at(zero.edge) + 20)
+    ctl.write("IRQ_STATUS", 0xFF)
+    reset = ctl.write("CONTROL", 0x31 | 0x100)
+    release = ctl.write("CONTROL", 0x31)
+    ctl.read("IRQ_STATUS")
+    zero.idle_run((reset - zero.edge) // (4 * LINK_PS), zero.last_stamp + 1024, 1024)
+    crawl(crawler, (reset + 20 * CORE_PS - crawl_start) // (4 * LINK_PS), base - 600)
+    while tdc_now(crawler.edge) - crawler.last_stamp > 400 * 256:
+        stamp = crawler.last_stamp + 400 * 256
+        crawler.word(word(model.IDLE, 0, stamp, 0), stamp)
+    crawler.idle_until(release + 60 * CORE_PS)
+    zero.gap((max(release, crawler.edge) + 30 * CORE_PS - zero.edge) // LINK_PS)
+    idle_links(case, ctl.time)
 
 
 # ----------------------------------------------------------------------------
@@ -1237,7 +1355,8 @@ def links():
 
     # link 1 set aside with two hits in its lane buffer while link 3 crawls below them: link 1 returns
     # on a mark after R, joins with hits that R has not reached, and they pass once link 3 moves on.
-    # IDLE words follow the hits, since a stopped link clock takes no snapshot of the words before it.
+    # IDLE words at the link's own time follow the hits, since a stopped link clock takes no snapshot
+    # of the words before it, and the link's return is judged against the time of its last mark.
     cycle = ctl.cycle() + 100
     idle_links(case, core_edge(cycle))
     base = max(link.stamp_now() for link in case.links) + 1000
@@ -1246,7 +1365,7 @@ def links():
     for k in range(2):
         stamp = base + 200 + 100 * k
         returning.word(word(model.HIT, 2 * k, stamp, 70 + k), stamp)
-    returning.idle_run(8, base + 400, 64)
+    returning.idle_run(8, returning.stamp_now(), 1024)
     returning.stop(150 * CORE_PS)
     for n in (0, 1, 2):
         case.links[n].idle_until(core_edge(cycle + 450))
@@ -1278,6 +1397,9 @@ def links():
     read_all(ctl, ["HITS1", "DROPS1"])
 
     cycle = late_join(case, ctl.cycle() + 100)
+    cycle = trailing_join(case, randomizer, cycle)
+    cycle = tie_after_return(case, cycle)
+    cycle = large_lag(case, randomizer, cycle)
     idle_links(case, core_edge(cycle + 40000))
     ctl.until(cycle)
     read_all(ctl)
@@ -1291,9 +1413,9 @@ def links():
 
 def late_join(case, cycle):
     """Links 1 and 3 start late while link 2 holds R at the time X of its own hit, link 3 with its
-    first mark at X and then a hit at X, link 1 with two hits at X as its first words. Neither joins
-    on X, and each drops its hits at X as late when it joins on its next mark. Link 1's next mark is
-    a hit, which must pass once both late hits have gone."""
+    first mark at X and then a hit at X, link 1 with two hits at X as its first words. Each joins on
+    its first mark, at R, and drops its hits at X as late before R moves on. Link 1's next mark is a
+    hit, which must pass once both late hits have gone."""
     ctl = case.control
     idle_links(case, core_edge(cycle))
     ctl.until(cycle)
@@ -1331,6 +1453,201 @@ def late_join(case, cycle):
     ctl.until(cycle_at(end))
     read_all(ctl, ["HITS1", "HITS2", "HITS3", "DROPS1", "DROPS2", "DROPS3"])
     ctl.read("STATE", mask=0xFF1)
+    return ctl.cycle() + 100
+
+
+def trail(link, until, lag):
+    """IDLE words lag LSB behind the link's own time until the next word would start after until."""
+    count = max(0, (until - link.edge) // (4 * link.period))
+    if count:
+        link.idle_run(count, tdc_now(link.edge + link.period) - 256 - lag, 1024)
+
+
+def trailing_traffic(case, randomizer, lag, first_cycles, end):
+    """Hits on every link from start to end, on link 1 only after first_cycles and stamped lag LSB
+    behind its own time, with SYNCs on link 0 and partners in the window."""
+    slots = make_slots(case, end)
+    slots[1].base = tdc_now(slots[1].start_edge + LINK_PS) - 256 - lag
+    first = first_cycles // 4
+    place_syncs(slots, 1, slots[0].count, 16)
+    fill_traffic(slots, randomizer, 1, first, window=51, coincidence=0.3, hit_share=0.3,
+                 anodes=[a for a in range(16) if a >> 2 != 1])
+    fill_traffic(slots, randomizer, first, slots[0].count - 8, window=51, coincidence=0.3, hit_share=0.3)
+    emit(slots)
+
+
+def trailing_join(case, randomizer, cycle):
+    """Link 1's TDC runs 40 cycles (10,240 LSB) behind the other links. It is enabled while links 0, 2
+    and 3 carry hits and joins on its first mark, which lies before R, so R stands still until that
+    mark has passed it. Its hits, stamped on its own time from 500 cycles later, pass in time order
+    among the others, partners on links 0 and 2 included. It then joins with the same lag when it
+    returns from a set-aside and after a link reset, and every hit of it passes."""
+    ctl = case.control
+    lag = 40 * 256
+    trailing = case.links[1]
+    cycle = max(cycle, cycle_at(max(link.edge for link in case.links)) + 10)
+    idle_links(case, core_edge(cycle))
+    ctl.until(cycle)
+    ctl.note(3)
+    ctl.write("IRQ_STATUS", 0xFF)
+
+    # enable: a lagging first mark, then hits
+    disable = ctl.write("CONTROL", 0xD0 | ARM)
+    enable = ctl.write("CONTROL", CONTROL_ALL | ARM)
+    trailing.idle_until(disable - 30 * CORE_PS)
+    trailing.gap((disable + 30 * CORE_PS - trailing.edge) // LINK_PS)
+    trail(trailing, enable, lag)
+    for n in (0, 2, 3):
+        case.links[n].idle_until(enable)
+    start = cycle_at(enable)
+    trailing_traffic(case, randomizer, lag, 500, start + 1500)
+    ctl.until(start + 1500 + 100)
+    read_all(ctl, ["HITS0", "HITS1", "HITS2", "HITS3", "DROPS1", "EVENTS"])
+    ctl.read("STATE", mask=0xFF1)
+    for n in (0, 2, 3):
+        case.links[n].idle_until(ctl.time)
+
+    # set aside by a stop of 150 cycles, back with the same lag
+    trail(trailing, ctl.time, lag)
+    stop = trailing.edge
+    trailing.stop(150 * CORE_PS)
+    back = stop + 150 * CORE_PS
+    for n in (0, 2, 3):
+        case.links[n].idle_until(back)
+    trailing_traffic(case, randomizer, lag, 100, cycle_at(back) + 500)
+    ctl.until(cycle_at(back) + 600)
+    read_all(ctl, ["HITS1", "DROPS1", "EVENTS"])
+    read_status(ctl)
+    ctl.write("IRQ_STATUS", 0xFF)
+
+    # link reset, back with the same lag
+    for n in (0, 2, 3):
+        case.links[n].idle_until(ctl.time)
+    trail(trailing, ctl.time, lag)
+    hold = ctl.write("CONTROL", CONTROL_ALL | ARM | 0x200)
+    release = ctl.write("CONTROL", CONTROL_ALL | ARM)
+    trail(trailing, hold, lag)
+    trailing.gap((release + 30 * CORE_PS - trailing.edge) // LINK_PS)
+    for n in (0, 2, 3):
+        case.links[n].idle_until(release + 30 * CORE_PS)
+    trailing_traffic(case, randomizer, lag, 100, cycle_at(release) + 530)
+    ctl.until(cycle_at(release) + 650)
+    read_all(ctl, ["HITS1", "DROPS1", "EVENTS"])
+    read_status(ctl)
+    return ctl.cycle() + 100
+
+
+def tie_after_return(case, cycle):
+    """Link 3 is set aside by a stop of 100 cycles. Back, it sends hits on anodes 14 and 12 at one time
+    T, 100 cycles ahead of its own time, so its mark moves but is not on time and it stays out. It
+    joins once its own time has come within 5 cycles of T, while link 1 crawls below T. The tie then
+    goes to anode 12, and four hits of other links fill the window to six members, so the hit on
+    anode 8 at T + 5, next to 12, closes the oldest cluster, the one of anode 12, and starts a cluster
+    of its own. Had anode 14 been taken first, anode 8 would join anode 12 and one event fewer would
+    be counted."""
+    ctl = case.control
+    cycle = max(cycle, cycle_at(max(link.edge for link in case.links)) + 10)
+    idle_links(case, core_edge(cycle))
+    ctl.until(cycle)
+    ctl.note(4)
+    read_all(ctl, ["EVENTS", "SYNCLESS", "FORCED"])
+    for link in case.links:
+        link.idle_until(ctl.time)
+    start = cycle_at(max(link.edge for link in case.links))
+
+    # link 1 crawls and holds R below T until every hit is queued
+    crawler = case.links[1]
+    crawl(crawler, 60, crawler.stamp_now() + 1000)
+    returning = case.links[3]
+    returning.stop(100 * CORE_PS)
+    tie = tdc_now(core_edge(start + 200))
+    returning.word(word(model.HIT, 2, tie, 90), tie)
+    returning.gap(20)
+    returning.word(word(model.HIT, 0, tie, 91), tie)
+    returning.gap((core_edge(start + 195) - returning.edge) // LINK_PS)
+    returning.idle_run(1, tie + 1, 0)
+    returning.idle_until(core_edge(start + 400))
+
+    # the other members of the window, then anode 8 next to anode 12
+    zero, two = case.links[0], case.links[2]
+    zero.idle_until(core_edge(start + 195))
+    two.idle_until(core_edge(start + 195))
+    zero.word(word(model.HIT, 0, tie + 1, 92), tie + 1)
+    two.word(word(model.HIT, 3, tie + 2, 93), tie + 2)
+    zero.word(word(model.HIT, 2, tie + 4, 95), tie + 4)
+    two.word(word(model.HIT, 0, tie + 5, 96), tie + 5)
+    crawler.word(word(model.HIT, 1, tie + 3, 94), tie + 3)
+    idle_links(case, core_edge(start + 400))
+    ctl.until(start + 500)
+    read_all(ctl, ["HITS0", "HITS1", "HITS2", "HITS3", "DROPS3", "EVENTS", "SYNCLESS", "FORCED"])
+    ctl.read("STATE", mask=0xFF1)
+    return ctl.cycle() + 100
+
+
+def large_lag(case, randomizer, cycle):
+    """Link 1's TDC trails core time by 470 cycles, near the 480 that the interface allows. It is enabled while
+    links 0, 2 and 3 carry hits at about 0.06 per cycle and joins on its first mark, some 470 cycles before
+    R, so R stands still until link 1's time has passed it and then follows link 1. Link 1 sends one word
+    every 36 link cycles, which the 64-cycle watch allows, so its mark stands still between them and the
+    marks of the other links run ahead of R by more than 2^17 LSB. With a word every 4 link cycles that lead
+    would stay under 2^17 LSB. Every hit of the other links must still pass. Link 1's hits from the catch-up
+    lie before R and are dropped as late, and those after R pass in time order, half of them with a partner
+    on link 2 that was sent 470 cycles earlier. No hit of link 1 lies within 60 cycles of R at the join,
+    which the latencies move."""
+    ctl = case.control
+    lag = 470 * 256
+    spacing = 36
+    trailing = case.links[1]
+    cycle = max(cycle, cycle_at(max(link.edge for link in case.links)) + 10)
+    idle_links(case, core_edge(cycle))
+    ctl.until(cycle)
+    ctl.note(5)
+    ctl.write("IRQ_STATUS", 0xFF)
+
+    # enable: a first mark 470 cycles behind, then sparse words at that lag
+    disable = ctl.write("CONTROL", 0xD0 | ARM)
+    enable = ctl.write("CONTROL", CONTROL_ALL | ARM)
+    trailing.idle_until(disable - 30 * CORE_PS)
+    trailing.gap((disable + 30 * CORE_PS - trailing.edge) // LINK_PS)
+    trail(trailing, enable + 30 * CORE_PS, lag)
+    for n in (0, 2, 3):
+        case.links[n].idle_until(enable)
+    start = cycle_at(enable)
+    end = start + 1400
+    join = tdc_now(trailing.edge + LINK_PS)
+    after = []
+    while trailing.edge < core_edge(end):
+        stamp = tdc_now(trailing.edge + LINK_PS) - 256 - lag
+        hit = stamp - randomizer.randrange(200)
+        near = join - 80 * 256 < hit < join + 60 * 256
+        if randomizer.random() < 0.6 and not near and hit >= trailing.last_stamp:
+            channel = randomizer.randrange(4)
+            trailing.word(word(model.HIT, channel, hit, randomizer.randrange(256)), hit)
+            if hit > join:
+                after.append((4 + channel, hit))
+        else:
+            trailing.word(word(model.IDLE, 0, stamp, 0), stamp)
+        trailing.gap(spacing - 4)
+
+    # the other links at 0.06 hits per cycle, with SYNCs on link 0 and partners in the window
+    slots = make_slots(case, end)
+    slots[1].count = 0
+    anodes = [a for a in range(16) if a >> 2 != 1]
+    for anode, hit in after:
+        if randomizer.random() < 0.5:
+            _partner(slots, randomizer, anode, hit, 51, anodes)
+    place_syncs(slots, 1, slots[0].count, 16)
+    fill_traffic(slots, randomizer, 1, slots[0].count, window=51, coincidence=0.2, hit_share=0.24,
+                 anodes=anodes)
+    for n in (0, 2, 3):
+        slots[n].emit()
+
+    # link 1 catches up, and every waiting hit passes
+    idle_links(case, core_edge(end + 400))
+    ctl.until(end + 400)
+    read_all(ctl, ["HITS0", "HITS1", "HITS2", "HITS3", "DROPS0", "DROPS1", "DROPS2", "DROPS3", "EVENTS",
+                   "SYNCLESS", "SYNC_LOST"])
+    read_status(ctl)
     return ctl.cycle() + 100
 
 
@@ -1783,7 +2100,7 @@ def ctl_cycle_after(ctl, cycles):
 # ----------------------------------------------------------------------------
 
 def wrapstop():
-    case = Case("wrapstop", limit_us=120)
+    case = Case("wrapstop", limit_us=150)
     ctl = case.control
     randomizer = random.Random(23)
     power_up(case, window=0, offset=0, shift=7)
@@ -1812,7 +2129,8 @@ def wrapstop():
         stopped.word(word(model.HIT, k, stamp, 40 + k), stamp)
 
     # Its next word waits until the current time has passed the held hits modulo 2^18 by 48 cycles,
-    # since an earlier one would be an order error, and R must lie past them when the link joins.
+    # since an earlier one would be an order error. The link then joins more than 512 cycles after
+    # its last mark, so the held hits are dropped as late whatever their times show.
     while (stopped.stamp_now() - stopped.last_stamp) % WRAP > WRAP // 2 or \
             (stopped.stamp_now() - stopped.last_stamp) % WRAP < 48 * 256:
         stopped.gap(1)
@@ -1826,7 +2144,59 @@ def wrapstop():
     read_all(ctl, ["HITS0", "HITS1", "HITS2", "HITS3", "DROPS2", "EVENTS", "SYNCLESS", "OUT_OF_RANGE",
                    "LINK_ERRORS"])
     read_status(ctl)
+    aside_hits_wait(case, ctl.cycle() + 100)
     return case
+
+
+def aside_hits_wait(case, cycle):
+    """Link 1 stops for 600 cycles with four hits waiting behind link 3, which crawls below them. It is
+    set aside and R then passes its mark. After the restart the word that its TDC held through the
+    stop keeps it out, since that mark is not on time, and its current words are order errors. Its
+    hits wait meanwhile, so DROPS1 reads 0 and IRQ_STATUS has no drop bit, and the link reset that
+    follows loses them without a count. Link 1 then joins again and its next hits pass."""
+    ctl = case.control
+    cycle = max(cycle, cycle_at(max(link.edge for link in case.links)) + 10)
+    idle_links(case, core_edge(cycle))
+    ctl.until(cycle)
+    ctl.note(2)
+    ctl.write("IRQ_STATUS", 0xFF)
+
+    # four hits wait behind the crawl, then IDLE words at the link's own time and the stop
+    base = max(link.stamp_now() for link in case.links) + 1000
+    crawl(case.links[3], 100, base - 50)
+    stopped = case.links[1]
+    for k in range(4):
+        stamp = base + 200 + 100 * k
+        stopped.word(word(model.HIT, k, stamp, 50 + k), stamp)
+    stopped.idle_run(8, stopped.stamp_now(), 1024)
+    stop = stopped.edge + LINK_PS
+    stopped.stop(600 * CORE_PS)
+    held = stopped.last_stamp + 300
+    stopped.word(word(model.IDLE, 0, held, 0), held)
+    for n in (0, 2):
+        case.links[n].idle_until(stop + 300 * CORE_PS)
+
+    ctl.until(cycle + 300)
+    ctl.read("DROPS1")
+    ctl.read("IRQ_STATUS")
+    reset = ctl.write("CONTROL", CONTROL_ALL | ARM | 0x200)
+    if reset > stop + 950 * CORE_PS:
+        raise ValueError("the link reset comes after link 1 can join")
+    release = ctl.write("CONTROL", CONTROL_ALL | ARM)
+
+    # order errors stop 40 cycles before the reset, so that every count has crossed
+    stopped.idle_until(reset - 40 * CORE_PS)
+    stopped.gap((release + 30 * CORE_PS - stopped.edge) // LINK_PS)
+    stopped.idle_until(release + 50 * CORE_PS)
+    idle_links(case, release + 100 * CORE_PS)
+    for k in range(4):
+        stamp = stopped.stamp_now() + 100 * k
+        stopped.word(word(model.HIT, k, stamp, 60 + k), stamp)
+    end = cycle_at(release) + 400
+    idle_links(case, core_edge(end + 1500))
+    ctl.until(end)
+    read_all(ctl, ["HITS1", "DROPS1", "LINK_ERRORS"])
+    read_status(ctl)
 
 
 # ----------------------------------------------------------------------------
@@ -1834,7 +2204,7 @@ def wrapstop():
 # ----------------------------------------------------------------------------
 
 def armaside():
-    case = Case("armaside", limit_us=160)
+    case = Case("armaside", limit_us=220)
     ctl = case.control
     power_up(case, window=0, offset=0, shift=6)
     start = 1400
@@ -1847,8 +2217,9 @@ def armaside():
     for k in range(3):
         stamp = base + 200 + 100 * k
         waiting.word(word(model.HIT, k, stamp, 30 + k), stamp)
-    # IDLE words follow the hits, since a stopped link clock takes no snapshot of the words before it
-    waiting.idle_run(8, base + 500, 64)
+    # IDLE words at the link's own time follow the hits, since a stopped link clock takes no snapshot
+    # of the words before it, and the link's return is judged against the time of its last mark
+    waiting.idle_run(8, waiting.stamp_now(), 1024)
     stopped_at = waiting.edge
     for n in (0, 1):
         case.links[n].idle_until(core_edge(start + 400))
@@ -1878,7 +2249,93 @@ def armaside():
     ctl.until(end)
     read_all(ctl, ["HITS0", "HITS1", "HITS2", "HITS3", "DROPS2", "EVENTS", "SYNCLESS"])
     read_status(ctl)
+    rearm_after_stop(case, ctl.cycle() + 100)
+    rearm_held_hit(case, ctl.cycle() + 100)
     return case
+
+
+def rearm_after_stop(case, cycle):
+    """Every link clock stops as acquisition is disarmed, so every link is set aside, and the host arms
+    again before the clocks run. They restart 600 to 940 cycles after the stop. Each receiver first
+    completes the word that it held through the stop, links 0 and 2 then send a word that their TDC
+    held, and the current words that follow are order errors until 1,024 cycles after the stop. No
+    held word may release a link, so R starts on the first current mark and every link joins, its hits
+    merged. STATE read before that shows every link still set aside."""
+    ctl = case.control
+    cycle = max(cycle, cycle_at(max(link.edge for link in case.links)) + 10)
+    idle_links(case, core_edge(cycle))
+    ctl.until(cycle)
+    ctl.note(2)
+    ctl.write("IRQ_MASK", 0xF0)
+    ctl.write("IRQ_STATUS", 0xFF)
+    stop = ctl.write("CONTROL", CONTROL_ALL)
+
+    # traffic until 150 cycles before the stop, so that no hit waits through it
+    slots = make_slots(case, cycle_at(stop) - 150)
+    place_syncs(slots, 2, slots[0].count, 16)
+    fill_traffic(slots, random.Random(31), 2, slots[0].count, window=0, coincidence=0.0, hit_share=0.25)
+    emit(slots)
+    restarts = (600, 700, 820, 940)
+    for n, link in enumerate(case.links):
+        link.idle_until(stop)
+        link.stop(stop + restarts[n] * CORE_PS - link.edge - LINK_PS)
+        if n % 2 == 0:
+            link.gap(24)
+            held = link.last_stamp + 300
+            link.word(word(model.IDLE, 0, held, 0), held)
+
+    ctl.until(cycle_at(stop) + 100)
+    ctl.write("CONTROL", CONTROL_ALL | ARM)
+    ctl.write("IRQ_STATUS", 0xFF)
+    ctl.read("STATE", mask=0xFF1)
+
+    # hits once every link has joined
+    begin = cycle_at(stop) + 1200
+    idle_links(case, core_edge(begin))
+    slots = make_slots(case, begin + 500)
+    place_syncs(slots, 2, slots[0].count, 16)
+    fill_traffic(slots, random.Random(37), 2, slots[0].count - 4, window=0, coincidence=0.0, hit_share=0.25)
+    emit(slots)
+    end = begin + 600
+    idle_links(case, core_edge(end + 4000))
+    ctl.until(end)
+    read_all(ctl, ["HITS0", "HITS1", "HITS2", "HITS3", "DROPS0", "DROPS1", "DROPS2", "DROPS3", "LINK_ERRORS",
+                   "EVENTS", "SYNCLESS"])
+    read_status(ctl)
+
+
+def rearm_held_hit(case, cycle):
+    """Every link clock stops as acquisition is disarmed, and the host arms again while all four links
+    are set aside, so R is not started. Link 0's clock runs again 400 cycles after the stop, before
+    the others, and its TDC first sends a hit that it held through the stop, then current words and
+    one current hit. The held hit does not release link 0, so R starts on the first current mark, and
+    the held hit is dropped as late while the current one passes."""
+    ctl = case.control
+    cycle = max(cycle, cycle_at(max(link.edge for link in case.links)) + 10)
+    idle_links(case, core_edge(cycle))
+    ctl.until(cycle)
+    ctl.note(3)
+    ctl.write("IRQ_STATUS", 0xFF)
+    stop = ctl.write("CONTROL", CONTROL_ALL)
+    restarts = (400, 470, 480, 490)
+    for n, link in enumerate(case.links):
+        link.idle_until(stop)
+        link.stop(stop + restarts[n] * CORE_PS - link.edge - LINK_PS)
+    zero = case.links[0]
+    zero.gap(24)
+    held = zero.last_stamp + 300
+    zero.word(word(model.HIT, 1, held, 77), held)
+
+    ctl.until(cycle_at(stop) + 100)
+    ctl.write("CONTROL", CONTROL_ALL | ARM)
+    zero.idle_until(stop + 600 * CORE_PS)
+    stamp = zero.stamp_now()
+    zero.word(word(model.HIT, 2, stamp, 78), stamp)
+    end = cycle_at(stop) + 900
+    idle_links(case, core_edge(end + 2000))
+    ctl.until(end)
+    read_all(ctl, ["HITS0", "DROPS0", "HITS1", "HITS2", "HITS3", "LINK_ERRORS"])
+    read_status(ctl)
 
 
 # ----------------------------------------------------------------------------
