@@ -204,9 +204,9 @@ for every core cycle since its last on-time mark. A mark is on time when it
 lies no more than 32 core cycles (8192 LSB) ahead of that time and no more
 than 64 core cycles (16384 LSB) behind it, modulo 2^18. Every advance of a
 link that has had no on-time mark since its reset or enable is on time. Held
-words wait, and they are dropped as late once the link joins on a current
-mark. Held words within that window can't be told from current ones, and
-whether they pass is free.
+words wait like any hit of a set-aside link, and when the link joins on a
+current mark those at or before R are dropped as late. Held words within
+that window can't be told from current ones, and whether they pass is free.
 
 While a link's queues hold no word, its mark reaches the merge at least once
 in every 16 cycles of its link clock, so the merge may see an advance of a
