@@ -5,10 +5,10 @@ Leine-HSU design review results
 The architecture was reviewed before design work by reviewers who had no
 part in it and read only the requirements and the plan. A second review of
 the plan followed. The release 1.1 plan for idle clock power had a review of
-its own, and so did its design in the specification. Each row gives a failing case that was shown, its
-severity, the fix that the design carries, and the test or run that covers
-it. Run names are those of the chip testbench (``test=NAME``) and of the
-sign-off checks.
+its own, and so did its design in the specification. Each row gives a
+failing case that was shown, its severity, the fix that the design carries
+or the reason for none, and the test or run that covers it. Run names are
+those of the chip testbench (``test=NAME``) and of the sign-off checks.
 
 1. First review
 ===============
@@ -281,3 +281,41 @@ its material where the ungated link sinks lie, the slack of single paths in
 release 1.0, the mean clock arrival of each link's registers in release
 1.1, the length of the workload run against a frame, or whether the shift
 branch lies inside the 1.88 mW of trunk, which would count its saving twice.
+
+5. Merge join rule
+==================
+
+The cases below were shown on the join and set-aside rules of release 1.1.
+The first three held for those rules and are fixed in the rules of the
+interface specification, sections 3.1 and 6. The fourth holds for the
+current rules and has no fix yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A link whose TDC trails the others by 40 core cycles never joins, because R, the earliest bound of the live links, always lies after its mark. STATE shows it live while every hit of it is lost (HITS1 stays 0 of 245). A difference of 16 cycles is enough, after enable, a link reset or a set-aside alike.
+     - serious
+     - A link joins on any mark that has advanced on time, wherever it lies against R. A mark at or before R holds R until the link's bound lies after R, and the link's words at or before R are dropped as late meanwhile.
+     - Model merge_release; test=links: a link whose TDC trails by 40 cycles joins after enable, link reset and set-aside.
+   * - 2
+     - Re-arming with every link set aside after a clock stop does not bring the links back. A word held in the receiver through the stop frees the link, the arming scan joins it on that old mark, and 64 cycles later it is set aside again with its cycle count restarted from the held mark, so its current marks are never on time. One to three links stay out until a link reset.
+     - serious
+     - With R not started, a set-aside link is freed only by a mark that is on time, so a held word neither frees nor joins it.
+     - Model merge_release; test=armaside: re-arm after every link clock has stopped, with held words.
+   * - 3
+     - The hits of a set-aside link are dropped while it is still out whenever its mark is not on time and lies behind R (DROPS1 reads 40 with link 1 set aside), although they must wait until it joins or is reset.
+     - minor
+     - The purge is removed. A set-aside link's hits wait and are dropped only as stale while it is out, and those at or before R are dropped as late when it joins.
+     - Model merge_release; test=wrapstop: hits of a set-aside link wait while its mark lies behind R, DROPS read before and after its link reset.
+   * - 4
+     - A link whose clock stops after its first words after arming or a reset, before their snapshot has crossed, and runs again half a wrap or more later brings that old mark as its first trusted mark. R can start a wrap behind the current mark, the link can join on the old mark and then never be on time again, and a queued hit can leave a wrap out of time order.
+     - serious
+     - None yet. The long-absence rule counts from a trusted mark, so it does not apply.
+     - Model merge_release, which fails on it (design specification, section 8.3).

@@ -1100,26 +1100,42 @@ flight (the readout asks each bank once in 32 cycles).
 ---------------
 
 The merge model has two links. Link 0 has one hit queue and the SYNC lane,
-and link 1 has one hit queue. Every queue holds two entries, except the link
-1 queue, which holds one. Times are absolute inside the model, so that the
-order of the outputs can be checked, and the rules use them modulo a wrap of
-4 steps (a step stands for 2^16 LSB). A running link sends at least one word
-in each step, its snapshot crosses at any time within the step, and the core
-settles before the next step. Link clocks may stop and start twice in all,
-and the watchdog sets a stopped link aside. The model checks the following
-properties:
+and link 1 has one hit queue. Each hit queue holds one entry and the SYNC
+lane two. Times are absolute inside the model, so that the order of the
+outputs can be checked, and the rules use them modulo a wrap of 4 steps (a
+step stands for 2^16 LSB). A running link sends at least one word in each
+step, its snapshot crosses at any time within the step, and the core settles
+before the next step. Link clocks stop or start three times in all, and each
+link stops and starts once at most. A word that a link accepts just before
+its clock stops crosses only when the clock runs again, which is how words
+held through a stop reach the core. The watchdog sets a link aside when its
+clock has stopped or its current words are order errors, and the host
+re-arms once no link is live and one has been set aside.
 
-* the outputs are in time order, and in tie order at equal times;
+The model holds the join, set-aside and arming rules of the interface
+specification, sections 3.1 and 6. The watchdog's on-time test is taken to
+the step: a trusted mark is expected to move on by one step for every step
+since it crossed, a link without a trusted mark trusts any advance, and a
+live link trusts every advance. The model checks the following properties:
+
+* between armings, the outputs are in time order, and in tie order at equal
+  times;
 * a hit is binned only against the last SYNC that the TDC sent before it,
   and never against one a wrap old;
-* only words that were queued before their link restarted R are dropped as
-  late;
-* the marks of live links lie less than a wrap after R;
-* once time has moved past every word, nothing that crossed is still queued.
+* a hit of a set-aside link is neither output nor dropped while the link is
+  set aside, except as stale;
+* a live link drops a word as late only while it catches up after joining,
+  or when the word was already waiting when it joined;
+* the marks of live links lie less than a wrap after R, and the mark of a
+  link that is catching up lies at most half a wrap before R;
+* once time has moved past every word, every link whose clock runs with a
+  current mark is live, and nothing that crossed is still queued on a live
+  link.
 
-The model in model/ holds the set-aside and join rules of section 8.3, with
-which it explores 11,846,872 states in 181 s with no error. Time runs to 5
-steps, one wrap and one step.
+Time runs to 5 steps, one wrap and one step. The model fails on the last
+case of section 8.3 after 85,034 states (1 s). A copy in which a link's clock
+stops only once its first snapshot has crossed explores 14,492,784 states in
+213 s with no error.
 
 8.3 Findings and decisions
 --------------------------
@@ -1137,73 +1153,85 @@ a late head looks like a far bound and lets a       a late or stale head is drop
 later tie pass                                      before anything behind it leaves
 a stopped link whose last word is a hit at its      set-aside does not wait for an empty  links, stop after hit
 mark blocks the merge for good                      link
+link 0 set aside while other links count events     sync reference invalid while link 0   synclane, SYNC link aside
+against its old SYNC, although SYNCs are missed     is out, and a dropped SYNC makes it
+                                                    invalid
 a hold as long as ``starve`` loses three slots      one hold for each request             hotcolumn, one hold
 forwarding depth or order changed                   W, H1, H2, newest first               hotcolumn, forward
                                                                                           distance
 ==================================================  ====================================  ========================
 
-With the set-aside and join rules of the interface specification, section
-3.1, as written (the hits of a set-aside link wait, a link returns when its
-mark lies at or after R), the model fails in the four ways listed below. The
-first three were found with a copy of the model that follows that wording,
-and the fourth while the model was built. Each row gives the rule under which
-the model passes.
+Copies of the model with a rule of release 1.1 in place of the changed one
+give the results below. The testbench case named with each covers the same
+rule on the chip.
 
-==================================================  ====================================  ========================
-Counterexample                                      Rule with which the model passes      Testbench case
-==================================================  ====================================  ========================
-a link that starts late joins with its mark at R    a link joins only on a mark strictly  links, late start at R
-and then sends a SYNC at R after a hit at R of      after R and less than 2^17 LSB on
-another link has left
-a late-starting link brings a hit at R that was     words that cross while their link is  links, late start with
-queued before it joined, and it leaves after a hit  out are dropped (an older SYNC left   a queued hit
-of a higher anode at R                              in the lane becomes the loss marker)
-a stopped link's hit at its last mark waits for     the words queued at set-aside leave   links, stop after hit
-good, because the link never returns                in time order against the live
-                                                    bounds, and R does not pass them
-link 0 set aside while other links count events     sync reference invalid while link 0   synclane, SYNC link aside
-against its old SYNC, although SYNCs are missed     is out, and a dropped SYNC makes it
-                                                    invalid
-==================================================  ====================================  ========================
+====================================  ============================================  ===================
+Rule of release 1.1                   Result of the copy                            Testbench case
+====================================  ============================================  ===================
+a link joins only on a mark strictly  fails: the first mark of link 1 lies at R,    links, trailing TDC
+after R and less than 2^17 LSB after  so it does not join, and after a stop its
+it                                    mark lies more than half a wrap past R,
+                                      which has stood still, so it never joins
+a set-aside link's waiting hits are   fails: a waiting hit of set-aside link 0 is   wrapstop
+dropped once its mark is not on time  dropped while link 1 starts R after the
+and lies behind R                     re-arm
+with R not started, any advance       no error, 14,586,892 states in 206 s          armaside
+frees a set-aside link
+====================================  ============================================  ===================
 
-The interface specification, section 3.1 and 3.3, takes the first, second
-and fourth rules, with one change to the second: a joining link drops only
-its waiting words at or before R, so that the first hit of a link that
-starts late is kept. It keeps the plan's set-aside rule in place of the
-third: the hits of a set-aside link wait and are dropped as late when it
-returns, so a link that never returns keeps them until its link reset. The
-model checks the stricter rule, and the merge unit bench's test
-stop_after_hit_stays holds the RTL to the interface's rule.
+The model has one old mark for each stop, and the advance after a join is a
+current one. It therefore does not show the case of the third rule on the
+chip, in which a held mark arrives after the link has joined and becomes its
+trusted mark.
 
-Three further rules were needed before the model passed with these. R waits
-for every queued word of a set-aside link, including one still being
-fetched. A link joins only on a mark that has moved within the watchdog's 64
-cycles, so a link that was out for more than half a wrap can't join on an
-aliased mark. When no link is live, R restarts at the joining link's mark
-once the queued words of set-aside links have left. The design takes the
-first two. Its watchdog counts the cycles since a link's last accepted mark
-only modulo one wrap, so it also lets a returning link join only on a mark
-no more than 32 core cycles ahead of the time expected from that count.
-Words held through a stop that ends within 32 cycles of a whole number of
-wraps are the one exception, and whether they pass is free (interface
-specification, section 3.1). In place of the third rule, R stands still
-while no link is live, and the host re-arms. The first link whose mark then
-advances starts R at its mark or its earliest waiting hit (interface
-specification, section 6). The model does not check that recovery.
-
-The watchdog is taken to fire only for a stopped link clock, because a
-running link sends a word at least every four cycles. In the model R starts
-at the first joining link's mark. At arming the design starts R at the
-earliest of the marks and the waiting hits, which the model leaves out.
+The model fails on the case below, which the design does not cover yet. Link
+0 accepts its first word after arming, and its clock stops before the
+snapshot of that word has crossed. The clock runs again five steps later. The
+first snapshot then carries the mark from before the stop, which the
+watchdog trusts, since the link has no trusted mark yet, and the arming scan
+starts R there. The next snapshot carries the current mark, more than a wrap
+after R, so every offset from R is off by a wrap. With that invariant taken
+out, copies of the model fail in two further ways. A link whose first
+snapshot crosses after a stop of half a wrap or more joins on the old mark,
+is set aside again while its current words are order errors, and then misses
+the on-time window for good, because its trusted mark is off by the length
+of the stop. A hit that a link queued before such a stop, and that crosses
+after it with a current mark, leaves as a current hit, out of time order by a
+wrap. The long-absence rule does not apply in either case, because it counts
+from a trusted mark. No testbench case covers this yet.
 
 8.4 What the merge model leaves out
 -----------------------------------
 
 The merge model leaves out the third and fourth link, the other three queues
-of each link, the lane buffers of the merge, the link reset, arming, the
-combiner and the counters. Its wrap is 4 steps instead of 2^18 LSB, so the
-stale limit (3 steps), the sync reference life (2 steps) and the half-wrap
-join window are scaled with it. The queues hold at most two entries, so
-queue-full drops come early. Runs with 8 steps to the wrap and 10 steps of
-time, and with 4 steps to the wrap and 6 steps of time, went past five
-minutes and were cut down to the size above.
+of each link, the link reset, the combiner and the counters. The lane
+buffers of the merge are left out, except that the hits visible when a link
+is set aside stand for its lane buffer when arming starts R. The wrap is 4
+steps instead of 2^18 LSB, so the stale limit (3 steps), the sync reference
+life (2 steps) and the half wrap of the order test are scaled with it. The
+hit queues hold one entry and the SYNC lane two, so queue-full drops come
+early and a late hit never hides a second one in its own queue. A copy with
+two entries in the link 0 hit queue, in which a link's clock stops only once
+its first snapshot has crossed, explores 42,636,375 states in 587 s with no
+error, past the five-minute limit.
+
+A step is coarser than the windows of the design, so the model decides the
+following cases itself:
+
+* The side of R on which a mark lies is taken from the absolute times. The
+  design takes it from the sign of their offset, which agrees while they lie
+  less than half a wrap apart, and the model's steps put R up to two steps
+  behind a current mark in normal running. What the design does when a link
+  joins after R has stood still for half a wrap or more with no link live,
+  which it reads as a mark behind R, is left out.
+* The on-time test is exact to the step. A TDC that trails the others by
+  less than a step is covered, because its mark may reach each step only
+  after R has. Trails of a step or more, and words held through a stop that
+  ends within 32 cycles of a whole number of wraps, are left out.
+* A word a whole number of wraps after its link's mark counts as an order
+  error, since in whole steps it equals the mark.
+* The core acts on a mark that lets a link join before the next snapshot
+  crosses, and the watchdog sets a link aside only once its late heads have
+  been dropped.
+* The arming scan takes one link at a time, and the host re-arms only when
+  no link is live and one has been set aside.
