@@ -1133,9 +1133,10 @@ live link trusts every advance. The model checks the following properties:
   link.
 
 Time runs to 5 steps, one wrap and one step. The model fails on the last
-case of section 8.3 after 85,034 states (1 s). A copy in which a link's clock
-stops only once its first snapshot has crossed explores 14,492,784 states in
-213 s with no error.
+case of section 8.3 within a second, after 84,000 to 88,000 states, as the
+two threads stop at the first error either finds. A copy in which a link's
+clock stops only once its first snapshot has crossed explores 14,492,784
+states in 213 s with no error.
 
 8.3 Findings and decisions
 --------------------------
