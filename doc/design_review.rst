@@ -288,7 +288,9 @@ branch lies inside the 1.88 mW of trunk, which would count its saving twice.
 The cases below were shown on the join and set-aside rules of release 1.1.
 The first three held for those rules and are fixed in the rules of the
 interface specification, sections 3.1 and 6. The fourth holds for the
-current rules and has no fix yet.
+current rules and has no fix yet. The last three were shown on the first
+design of the changed rules, by cycle-level cases on the merge unit bench
+and on the core with its SRAM models.
 
 .. list-table::
    :header-rows: 1
@@ -319,3 +321,18 @@ current rules and has no fix yet.
      - serious
      - None yet. The long-absence rule counts from a trusted mark, so it does not apply.
      - Model merge_release, which fails on it (design specification, section 8.3).
+   * - 5
+     - A link whose TDC trails by about 495 core cycles or more joins behind R and holds R for its catch-up, while the marks of the other live links run more than 2^17 LSB ahead of R. The test for a mark behind R then also holds for them, and every hit of links 0, 2 and 3 is dropped as late (HITS0 stays at 90 from cycle 3,280, DROPS0 reaches 195).
+     - serious
+     - The test for a mark behind R serves only the link that is joining. The interface specification bounds a TDC's lag at 480 core cycles.
+     - test=links: a link whose TDC trails by 470 cycles joins while the other links carry hits, all of which pass.
+   * - 6
+     - A link disabled and enabled again while its clock is stopped never joins again. The receiver never sees the disable, so the merge keeps its reference for the next on-time mark while its cycle count restarts at the enable, and no later mark is on time. The fault also held for the release 1.1 rules.
+     - minor
+     - None in the design. The interface specification, section 2.3, states it, and a link reset clears the link.
+     - Not covered by a test.
+   * - 7
+     - A link that is away for half a wrap or more and then starts R after an arming takes its waiting hits into the start of R, where the long-absence rule would drop them, so a hit a wrap old passes as a current one.
+     - minor
+     - None in the design. The interface specification applies the long-absence rule only to joins while R runs and states that such a hit may pass at the start of R.
+     - Not covered by a test.

@@ -69,7 +69,6 @@ is written down in the record or document named.
 
 | Item | State |
 |---|---|
-| Set-aside link's waiting hits | A probe with link 3 returning behind R showed the RTL dropping 68 of 70 of the link's waiting hits while it was still set aside, where the reference model counts 4 drops until the join. The interface specification, section 3.1, says that a set-aside link's hits wait, and also drops hits more than 3 x 2^16 LSB behind their own link's mark, so it does not settle which is right. No directed test covers it (run record weakness_tests, section 4). |
 | Merge model | The Murphi merge model fails on a link whose first snapshot after arming or a reset crosses only after a clock stop of half a wrap or more, which the design does not cover yet (design specification, section 8.3). It leaves out links 2 and 3, the link reset and most of the lane buffers (design specification, section 8.4). |
 | Equivalence | Proved with scan_en and test_mode at 0; 22 of 30,369 compare points of the RTL check rest on 20,000 random cycles (closure_third, closure_fourth). |
 | DRC | The kit's extra rules are not run, as the sign-off command leaves them out above 10,000 cells. |
