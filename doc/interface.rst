@@ -208,6 +208,14 @@ words wait like any hit of a set-aside link, and when the link joins on a
 current mark those at or before R are dropped as late. Held words within
 that window can't be told from current ones, and whether they pass is free.
 
+A link's first advance after a reset or enable is on time whatever its mark.
+A link whose clock stops for 5.12 us or more before its first mark has
+reached the merge, which takes up to 24 core cycles after its first word,
+can therefore join on that old mark, may never be on time again, and can
+pass a queued hit a wrap out of time order. A link clock must not stop in
+that time, or the link must be reset with CONTROL.link_reset after such a
+stop.
+
 While a link's queues hold no word, its mark reaches the merge at least once
 in every 16 cycles of its link clock, so the merge may see an advance of a
 link that sends only IDLE words up to 16 link cycles late. Such a link is
