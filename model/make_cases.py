@@ -2,7 +2,8 @@
 # ============================================================================
 # make_cases.py : stimulus and expected results for the chip testbench
 # ============================================================================
-"""Writes tests/cases/NAME.{control,link0..3,frames}.hex for every bench run.
+"""Writes tests/cases/NAME.{control,link0..3,frames}.hex for the cases named,
+or for the four fault cases of the extra bench when none is named.
 
 Every expectation is computed by hsu_model at both latency corners and must
 agree, or lie in a range that the specification leaves open.
@@ -933,8 +934,8 @@ def pixels():
 # reset: chip and link resets alone and together, in traffic, at minimum length
 # ----------------------------------------------------------------------------
 
-def reset_case():
-    case = Case("reset", limit_us=2000)
+def reset_case(name="reset", faults=False):
+    case = Case(name, limit_us=2000 if faults else 1400)
     ctl = case.control
     randomizer = random.Random(5)
 
@@ -982,7 +983,8 @@ def reset_case():
         cycle = link_reset(case, randomizer, cycle, [link])
     ctl.note(34)
     cycle = link_reset(case, randomizer, cycle, [0, 1, 2, 3], shortest=True)
-    cycle = reset_counts(case, random.Random(41), cycle)
+    if faults:
+        cycle = reset_counts(case, random.Random(41), cycle)
     ctl.until(cycle)
     ctl.write("CONTROL", CONTROL_ALL | ARM | 0x200)
     ctl.reset(1000000)
@@ -1251,8 +1253,8 @@ def sync_lost_then_reset(case, randomizer):
 # links: stopped clock, link reset with enable, late start, ties, quiet period
 # ----------------------------------------------------------------------------
 
-def links():
-    case = Case("links", limit_us=800)
+def links(name="links", faults=False):
+    case = Case(name, limit_us=800)
     ctl = case.control
     randomizer = random.Random(3)
     power_up(case, window=51, offset=0, shift=6, control=0x70 | ARM)
@@ -1397,9 +1399,10 @@ def links():
     read_all(ctl, ["HITS1", "DROPS1"])
 
     cycle = late_join(case, ctl.cycle() + 100)
-    cycle = trailing_join(case, randomizer, cycle)
-    cycle = tie_after_return(case, cycle)
-    cycle = large_lag(case, randomizer, cycle)
+    if faults:
+        cycle = trailing_join(case, randomizer, cycle)
+        cycle = tie_after_return(case, cycle)
+        cycle = large_lag(case, randomizer, cycle)
     idle_links(case, core_edge(cycle + 40000))
     ctl.until(cycle)
     read_all(ctl)
@@ -2099,8 +2102,8 @@ def ctl_cycle_after(ctl, cycles):
 # wrapstop: a link back after a stop of nearly one wrap with held hits
 # ----------------------------------------------------------------------------
 
-def wrapstop():
-    case = Case("wrapstop", limit_us=150)
+def wrapstop(name="wrapstop", faults=False):
+    case = Case(name, limit_us=150 if faults else 120)
     ctl = case.control
     randomizer = random.Random(23)
     power_up(case, window=0, offset=0, shift=7)
@@ -2144,7 +2147,8 @@ def wrapstop():
     read_all(ctl, ["HITS0", "HITS1", "HITS2", "HITS3", "DROPS2", "EVENTS", "SYNCLESS", "OUT_OF_RANGE",
                    "LINK_ERRORS"])
     read_status(ctl)
-    aside_hits_wait(case, ctl.cycle() + 100)
+    if faults:
+        aside_hits_wait(case, ctl.cycle() + 100)
     return case
 
 
@@ -2203,8 +2207,8 @@ def aside_hits_wait(case, cycle):
 # armaside: arming while a set-aside link has hits waiting
 # ----------------------------------------------------------------------------
 
-def armaside():
-    case = Case("armaside", limit_us=220)
+def armaside(name="armaside", faults=False):
+    case = Case(name, limit_us=220 if faults else 160)
     ctl = case.control
     power_up(case, window=0, offset=0, shift=6)
     start = 1400
@@ -2249,8 +2253,9 @@ def armaside():
     ctl.until(end)
     read_all(ctl, ["HITS0", "HITS1", "HITS2", "HITS3", "DROPS2", "EVENTS", "SYNCLESS"])
     read_status(ctl)
-    rearm_after_stop(case, ctl.cycle() + 100)
-    rearm_held_hit(case, ctl.cycle() + 100)
+    if faults:
+        rearm_after_stop(case, ctl.cycle() + 100)
+        rearm_held_hit(case, ctl.cycle() + 100)
     return case
 
 
@@ -2346,9 +2351,23 @@ SCENARIOS = {"workload": workload, "idle": idle, "reset": reset_case, "pixels": 
              "arming": arming, "hotcolumn": hotcolumn, "synclane": synclane, "overflow": overflow, "ring": ring,
              "wrapstop": wrapstop, "armaside": armaside}
 
+# The fault cases of the extra bench repeat a main case and add the phases
+# that check the merge joins, the re-arm after a clock stop, the waiting hits
+# of a set-aside link and the counters across a link reset.
+FAULT_CASES = {"joins": lambda: links("joins", True),
+               "rearm": lambda: armaside("rearm", True),
+               "waiting": lambda: wrapstop("waiting", True),
+               "counts": lambda: reset_case("counts", True)}
+
+# The main cases are locked as they were written by this generator at
+# release 1.1 (commit a1f20f3). The reference model has since taken the
+# changed merge rules, so they are written again only when named.
+DEFAULT_CASES = dict(FAULT_CASES)
+SCENARIOS.update(FAULT_CASES)
+
 
 def main(names):
-    for name in names or SCENARIOS:
+    for name in names or DEFAULT_CASES:
         case = SCENARIOS[name]()
         images = case.build()
         case.write(images)

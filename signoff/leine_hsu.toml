@@ -18,6 +18,20 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
 # ============================================================================
+# Fault cases
+# ============================================================================
+
+# The main bench holds the twelve locked runs that design.json lists, the
+# most a bench may have. The cases that check the merge joins, the re-arm
+# after a clock stop, the waiting hits of a set-aside link and the counters
+# across a link reset run here, each a main case with those phases added.
+[[extra_bench]]
+top      = "leine_hsu_tb"
+files    = ["tb/leine_hsu_tb.sv"]
+inc      = ["tb"]
+plusargs = ["+test=joins", "+test=rearm", "+test=waiting", "+test=counts"]
+
+# ============================================================================
 # Modes
 # ============================================================================
 
