@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_drive.tcl : weak buffers and hold delays on failing setup paths
+# eco_drive.tcl : weak buffers, hold delays and clock leaves after the ECO
 # ============================================================================
 
 source flow/lib.tcl
@@ -105,7 +105,46 @@ foreach pin [dict keys $skips] {
 }
 puts "flow: [dict size $skips] sinks on failing paths behind hold delays, [dict size $splits] can skip them"
 
-if {[dict size $weak] == 0 && [dict size $splits] == 0} {
+# Clock leaves
+# A leaf buffer can end up far from its registers, as in merge_mend, where
+# the leaves of two bank gates sat 420 um from their pending_addr registers
+# and gave 0.29 ns of slew at slow and 0.216 ns at typical, against the
+# clock limit of 0.15 ns at typical. Slew at slow is about 1.35 times the
+# typical one, so a leaf whose register clock pins see more than 0.18 ns at
+# slow moves to the middle of the box around its parent and its registers,
+# which splits the longest wire between the two nets, and becomes a buf_16.
+set leaf_slew 0.18
+set leaf_cell sg13g2_buf_16
+
+set leaves {}
+foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] <= $leaf_slew} {
+        continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    set cell [get_cells -quiet -of_objects $driver]
+    if {$cell ne "" && [string match "sg13g2_buf_*" [get_property $cell ref_name]]} {
+        dict set leaves [get_full_name $cell] [get_property $pin slew_max]
+    } else {
+        puts "flow: clock pin [get_full_name $pin] at [format %.3f [get_property $pin slew_max]] ns has no leaf buffer to move"
+    }
+}
+
+# Readout port clock
+# The rdo_byte registers hang below their load-enable gate on rdo_port_clk,
+# and rdo_byte_valid hangs on that net itself, so it comes a gate and its
+# tree ahead of them. In merge_mend it came 0.548 ns ahead of the mean of
+# the nine port registers, against 0.5 ns. A buf_8 beside it in its clock
+# brings it a buffer closer to the others when it is more than 0.4 ns ahead.
+set port_margin 0.4
+set valid_clock [get_pins {u_core.rdo_byte_valid$_DFF_PN0_/CLK}]
+set port_clocks [concat [list $valid_clock] [get_pins {u_core.rdo_byte[*]$_DFF_PN0_/CLK}]]
+set port_mean [expr {[tcl::mathop::+ {*}[lmap clock $port_clocks {get_property $clock arrival_max_rise}]] / [llength $port_clocks]}]
+set valid_ahead [expr {$port_mean - [get_property $valid_clock arrival_max_rise]}]
+set valid_delay [expr {$valid_ahead > $port_margin}]
+puts [format "flow: %d clock leaves over %.2f ns, rdo_byte_valid %.3f ns ahead of the readout port mean" [dict size $leaves] $leaf_slew $valid_ahead]
+
+if {[dict size $weak] == 0 && [dict size $splits] == 0 && [dict size $leaves] == 0 && !$valid_delay} {
     save_stage 6_1_drive
     set channel [open $build/6_1_drive.unchanged w]
     puts $channel 6_1_eco
@@ -135,6 +174,43 @@ foreach pin [lsort [dict keys $splits]] {
         }
     }
 }
+foreach name [lsort [dict keys $leaves]] {
+    set leaf [sta::sta_to_db_inst [get_cells $name]]
+    set parent ""
+    foreach iterm [[[$leaf findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set parent [[$iterm getInst] getBBox]
+        }
+    }
+    if {$parent eq ""} {
+        continue
+    }
+    set xs [list [$parent xMin]]
+    set ys [list [$parent yMin]]
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    puts [format "flow: leaf %-50s %.3f ns, moved from %s to %.1f %.1f um" $name [dict get $leaves $name] \
+        [lmap value [$leaf getLocation] {expr {$value / 1000.0}}] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    $leaf setLocation $x $y
+    replace_cell [get_cells $name] $leaf_cell
+}
+
+if {$valid_delay} {
+    set clock_net [get_nets -of_objects $valid_clock]
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $valid_clock]] getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $clock_net -load_pins $valid_clock \
+        -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+        -buffer_name rdo_valid_clkbuf -net_name rdo_valid_clk
+    puts [format "flow: rdo_valid_clkbuf in front of rdo_byte_valid, %.3f ns ahead of the port mean before it" $valid_ahead]
+}
+
 puts "flow: after [dict size $weak] buffers resized and [dict size $splits] sinks moved, setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ns\
       (total [sta::time_sta_ui [sta::total_negative_slack_cmd max]] ns), hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ns"
 
