@@ -139,8 +139,8 @@ scan check. Other targets:
 | `make views` | hand-off views: GDS, LEF, Liberty per corner and mode, netlist, SPEF, SDC |
 | `make checks` | the project's own checks (scan shift, four-state reset, idle power, update latency, TopMetal2 spacing, utilization, bus plan) |
 | `make signoff` | everything above from a clean clone, then the sign-off command and the own checks (`SIGNOFF_ARGS=--record` writes runs/signoff.csv in the clone) |
-| `make model` | the two Murphi models (needs the rumur package) |
-| `make bench` | the chip testbench through sign-off |
+| `make model` | the two Murphi models (needs the rumur package); merge_release fails on an open case (known limits) |
+| `make bench` | the twelve runs of the chip testbench through sign-off; the four fault cases of the extra bench run in the coverage and mutant checks |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
@@ -157,7 +157,7 @@ Magic and Netgen, with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `rtl/` | Verilog, one module per file; `leine_hsu` is the chip, `hsu_core` the core |
 | `tb/` | the chip testbench, unit testbenches and open test items |
 | `model/` | reference model, case generator and Murphi models |
-| `tests/cases/` | generated stimulus and expected results |
+| `tests/cases/` | generated stimulus and expected results: the twelve locked main cases, as generated at release 1.1, and the four fault cases |
 | `flow/` | the Tcl flow and the constraints by mode |
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, design review, integration notes, bus plan |
