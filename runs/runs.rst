@@ -39,6 +39,9 @@ closure_fifth   sign-off       -0.253    -2.351    +0.054     0         0      3
 eco_drive       timing         +0.091    0.000     +0.054     n/a       n/a    3,556,460   eco_drive.rst
 power_tree      5_1_grt        -0.060    -0.376    +0.050     0         n/a    3,543,287   power_tree.rst
 release_1_1     sign-off       +0.091    0.000     +0.054     0         0      3,556,460   release_1_1.rst
+merge_first     sign-off       -0.261    -2.872    -0.024     0         0      3,542,189   merge_mend.rst
+merge_second    sign-off       n/a       n/a       n/a        0         n/a    n/a         merge_mend.rst
+merge_mend      sign-off       +0.248    0.000     +0.046     0         0      3,542,824   merge_mend.rst
 ==============  =============  ========  ========  =========  ========  =====  ==========  ===============
 
 The area is the placed standard cells and SRAMs. The first run used a
@@ -99,3 +102,12 @@ and +0.050 ns at 5_1_grt_func, as closure_fifth did. The idle power check
 on the global routes read 20.8% against the baseline's 22.5%.
 release_1_1 is the clean release run of release 1.1, with a second clone
 built beside it that gave byte-identical databases and the same verdict.
+merge_first, merge_second and merge_mend are the three layouts of the
+mended merge and link reset RTL, the first in a clean clone of its own and
+the other two in a second one. merge_first (611f106)
+failed setup, removal, two SRAM pin capacitances and equivalence, the last
+because link 2's port registers hung on a gated clock. merge_second
+(06e21e9) passed every slack item in a sign-off run that stopped before the
+decks and failed the readout port skew and the register clock slew, whose
+figures its later runs overwrote, so only the verdicts are kept.
+merge_mend (3bf5860) ended SIGNOFF PASS.

@@ -10,46 +10,46 @@ clears the histogram one 32 KiB frame at a time over an 8-bit output port and
 configures the chip over a daisy-chained register ring. The chip is built
 flat in IHP SG13G2 at 100 MHz, with 12 SRAM macros and a 96-pad ring.
 
-![Final layout](runs/release_1_1.png)
+![Final layout](runs/merge_mend.png)
 
 ## Status
 
-The RTL was frozen at commit 5570aae and changed once since, at commit
-6c22d23, where two directed tests (wrapstop and armaside) failed on the
-merge's join and arming rules (run merge_fix). Synthesis now measures
-34,872 logic cells (705,332 um2), 155 more than at freeze. The outline stays
-as fixed at freeze: a core of 2,606.40 x 2,608.20 um and a die of 3,329 x
-3,329 um, which the flow sets rather than derives (design specification,
-section 4.1).
+The RTL was frozen at commit 5570aae and has changed twice since: at commit
+6c22d23 (run merge_fix), and at commits 611f106 and 676e37b, which mend four
+faults of the merge and the link reset. A link whose TDC trails the others
+now joins, a re-arm after a clock stop brings every link back, the hits of
+a set-aside link wait, and a link reset adds nothing to any counter
+(interface specification, sections 3.1, 6 and 7.2). Each fault has a case
+of the extra bench (joins, rearm, waiting, counts) that fails on the RTL of
+release 1.1 and passes now (run record merge_mend). Synthesis measures
+33,955 cells (33,881 logic cells). The outline stays as fixed at freeze: a
+core of 2,606.40 x 2,608.20 um and a die of 3,329 x 3,329 um, which the
+flow sets rather than derives (design specification, section 4.1).
 
-Release 1.1 is commit 63341c6, and the design is signed off there. Its clean
-run release_1_1 (`make signoff THREADS=12 SIGNOFF_ARGS=--record`) built the
-routed database, a sealed and filled GDS with 96 bond pads and the views of
-both modes, and ran the sign-off command in every mode and corner:
-`SIGNOFF PASS leine_hsu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`. In the same checkout the sign-off command with the release bars
-gave `SIGNOFF PASS leine_hsu: 30 passed; not applicable: frozen, rebuilt, levels, faults`. A second clone of the same sources, built from an empty folder
-on 12 threads, wrote byte-identical databases, netlists and DEF at every
-stage (GDS and SPEF apart from their dates), and its sign-off command on the
-release commit, without `--record`, gave `SIGNOFF PASS leine_hsu: 30 passed; not applicable: frozen, rebuilt, levels, faults` with the record check
-passing (run record release_1_1). Function setup is +0.091 ns at slow, hold
-+0.054 ns at fast in function and shift, and DRC with density (no marker),
-LVS (22 of 22), equivalence, crossings, routing, antenna, IR drop, clocks,
-electrical limits, bench, coverage and mutants pass.
+The design is signed off at commit 88f7859, whose stage inputs are those
+of commit 3bf5860. Its run merge_mend built the mended RTL in a clean clone
+on 12 threads, the routed database, a sealed and filled GDS with 96 bond
+pads and the views of both modes, and ran the sign-off command in every
+mode and corner with `make signoff-here THREADS=12 SIGNOFF_ARGS=--record`:
+`SIGNOFF PASS leine_hsu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`.
+Function setup is +0.248 ns at slow and hold +0.046 ns at fast, and DRC
+with density (no marker), LVS (22 of 22), equivalence, crossings, routing,
+antenna, IR drop, clocks, electrical limits, bench, coverage and mutants
+pass. The run took three layouts, since the first two failed equivalence
+(link 2's port registers on a gated clock), setup, and the readout port
+skew and register clock slew. The tree stage and the ECO drive round were
+mended for them (run record merge_mend). No second clone of the final
+commit was built, and the release bars were not run on it.
 
-Release 1.1 keeps the RTL and clock structure of release 1.0 and changes
-the flow. The ECO bus net rule and its 8-load groups bring every bus under
-the 0.6 ns slew target, and the bus plan check passes against the routed
-table. The bus net trace is sorted by name, so a clean build repeats
-(run record repeatability). A drive round between the ECO rounds gives the
-weak buffers on failing setup paths a buf_8 on the extracted routes (run
-record eco_drive), which mended the setup miss of closure_fifth.
+Release 1.1 is commit 63341c6 (run release_1_1), signed off with
+`SIGNOFF PASS leine_hsu: 29 passed` and the release bars, with the RTL of
+release 1.0 and the faults above. Release 1.0 is commit 214d178 (run
+closure_fourth, run record release_1_0). Both build from their commits.
+The trial patches in runs/ (idle_marks and root_cluster against cf97854,
+power_tree against 9db0561) are outside the build and CI.
 
-Release 1.0 is commit 214d178 (run closure_fourth, run record release_1_0),
-signed off with `SIGNOFF PASS leine_hsu: 29 passed` and buildable from that
-commit.
-
-The project's own idle power check fails in both releases (22.5% against
-15%). The idle figure is split by section and unit in run record
+The project's own idle power check fails in both releases and in run
+merge_mend (22.5% against 15%). The idle figure is split by section and unit in run record
 idle_split. Three structures were judged for it and kept beside their
 records, not in the flow or RTL: a root gate cluster at the core_clk pad
 (run root_cluster, 20.0% at global route against 22.6%, the largest step
@@ -70,13 +70,15 @@ is written down in the record or document named.
 | Item | State |
 |---|---|
 | Merge model | The Murphi merge model fails on a link whose first snapshot after arming or a reset crosses only after a clock stop of half a wrap or more, which the design does not cover yet (design specification, section 8.3). It leaves out links 2 and 3, the link reset and most of the lane buffers (design specification, section 8.4). |
+| Fault cases | The four cases of the merge and link reset faults run in an extra bench, since the main bench holds the twelve locked runs that a bench may have. The coverage and mutant checks run them and require them to pass; the bench check and the release bars do not. The twelve main cases are the files that make_cases.py wrote at release 1.1, and the generator with the changed merge rules writes other files for them, so it writes only the four fault cases unless a case is named. |
+| Link clock stops | A link clock that stops before the link's first mark after a reset or enable has reached the merge, and a disable and enable while a link's clock is stopped, can leave the link out of the merge until its link reset; the interface specification, sections 2.3 and 3.1, forbids the first and states the second (design review, section 5). |
 | Equivalence | Proved with scan_en and test_mode at 0; 22 of 30,369 compare points of the RTL check rest on 20,000 random cycles (closure_third, closure_fourth). |
 | DRC | The kit's extra rules are not run, as the sign-off command leaves them out above 10,000 cells. |
 | IR drop | Fed at the west and east core supply pads alone; the north and south pads feed the core only along the pad ring rail. |
 | Pad list | Not checked against a package bonding diagram, since the project has none. |
 | Test | Eight scan chains shift; no ATPG pattern set is part of the project. |
 | Power | The SRAM figures rest on the kit's abstract model, and glitch power is left out. |
-| Flow against sign-off | The flow reads setup 0.21 to 0.24 ns worse than sign-off (closure_fourth, closure_fifth, release_1_1), and its ECO setup repair judges changed nets before they are routed; the drive round mends only weak buffers on the paths that still fail after extraction. |
+| Flow against sign-off | The flow reads setup 0.21 to 0.24 ns worse than sign-off (closure_fourth, closure_fifth, release_1_1, merge_mend), and its ECO setup repair judges changed nets before they are routed; the drive round mends only weak buffers on the paths that still fail after extraction. |
 | Scan enable tree | The flow's fanout count finds fanout22934/X on the scan_en tree with 10 real loads, which neither OpenSTA nor sign-off reports, since scan_en is held by case analysis in both modes (run record flow_cleanup). |
 | Liberty views | OpenROAD's timing model writer lists the setup arcs of rst_n in another order in each session, so two builds give the same arcs in another order (run record repeatability). |
 | Idle power replay | The locked idle power script's replay log prints a second line, `REPLAY FAIL pin record ends`, after its `REPLAY PASS`; the script reads only the first (run record idle_split). |
@@ -88,36 +90,36 @@ the run that made it and its commit.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Logic cells | about 31,000 (limit 62,000) | 34,872 | synthesis of 6c22d23 (merge_fix; closure_second) | 12% over the estimate, within the limit |
-| Core utilization | 52% (51.5% to 52.5%) | 52.32% | release_1_1, 63341c6 | met |
-| Throughput | 1000 events per kcycle | 1000.00 | chip bench test=workload, 4f4b5b8; the bench passes in release_1_1 | met |
-| Update latency | at most 8 core cycles | 6 on every bank | scripts/update_latency.sh, release_1_1, 63341c6 | met |
-| Idle power | at most 15% of full load | 22.5% (idle 8.191 mW, full load 36.434 mW, standard cells, final SPEF at typical, propagated clocks) | scripts/idle_power.sh, release_1_1, 63341c6 | open: three structures judged and kept beside their records, best 20.0% at global route (root_cluster); the ungated trunks and leaves and the link domains hold the idle power (run idle_split) |
-| Setup, slow corner, OCV | no negative slack | +0.091 ns in function; readout outputs +0.250 ns | release_1_1, 63341c6 | met |
-| Hold, slow and fast | no negative slack | +0.054 ns in function and in shift (fast); readout outputs +0.265 ns | release_1_1, 63341c6 | met |
-| Port skew and clock slew | 0.5 ns; 150 ps at typical (sign-off limits) | link clocks 0.235 to 0.370 ns at slow; 125.9 ps | release_1_1, 63341c6 | met |
-| Electrical limits | Liberty and macro limits | no slew, capacitance or fanout pin over its limit | release_1_1, 63341c6 | met |
-| Static IR drop | at most 3% per rail | 0.63% (VDD), 0.20% (VSS), fed at the west and east supply pads alone | release_1_1, 63341c6 | met |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 20 of 20 items; 100% and 99.3%; 28 of 30, 17 of 20 | release_1_1, 63341c6 | met |
-| Equivalence, crossings, LVS | pass | equivalence 6 of 6, crossings 13 of 13, LVS 22 of 22 on the GDS with bond pads and fill | release_1_1, 63341c6 | met |
-| DRC with density, bond pads | no marker | no marker in the main and density decks, with 96 bond pads and the own fill; the kit's extra rules not run | release_1_1, 63341c6 | met |
-| Scan | eight chains shift | 8 of 8 chains, 8,790 flip-flops | scripts/scan_shift.sh, release_1_1, 63341c6 | met |
-| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | no gap under 5 um in 55,954 lines | scripts/check_tm2_spacing.py, release_1_1, 63341c6 | met |
-| Bus plan against the routed database | slew at most 0.6 ns on every bus net | links 0 to 3 0.314 to 0.342 ns, event 0.370 ns, gather 0.485 ns; 930 planned repeaters and 10 of the ECO bus net rule | scripts/check_bus_plan.tcl, release_1_1, 63341c6, with the routed table of 59af97d, read unchanged | met |
+| Logic cells | about 31,000 (limit 62,000) | 33,881 | synthesis of 676e37b (merge_mend) | 9% over the estimate, within the limit |
+| Core utilization | 52% (51.5% to 52.5%) | 52.12% | merge_mend, 3bf5860 | met |
+| Throughput | 1000 events per kcycle | 1000.00 | chip bench test=workload; the bench passes in merge_mend | met |
+| Update latency | at most 8 core cycles | 6 on every bank | scripts/update_latency.sh, merge_mend, 3bf5860 | met |
+| Idle power | at most 15% of full load | 22.5% (idle 8.178 mW, full load 36.289 mW, standard cells, final SPEF at typical, propagated clocks) | scripts/idle_power.sh, merge_mend, 3bf5860 | open: three structures judged and kept beside their records, best 20.0% at global route (root_cluster); the ungated trunks and leaves and the link domains hold the idle power (run idle_split) |
+| Setup, slow corner, OCV | no negative slack | +0.248 ns in function; readout outputs +0.348 ns | merge_mend, 3bf5860 | met |
+| Hold, slow and fast | no negative slack | +0.046 ns in function and in shift (fast); readout outputs +0.274 ns | merge_mend, 3bf5860 | met |
+| Port skew and clock slew | 0.5 ns; 150 ps at typical (sign-off limits) | readout port registers 0.443 ns and link clocks 0.048 to 0.450 ns at slow; 107.3 ps | merge_mend, 3bf5860 | met |
+| Electrical limits | Liberty and macro limits | no slew, capacitance or fanout pin over its limit | merge_mend, 3bf5860 | met |
+| Static IR drop | at most 3% per rail | 0.43% (VDD), 0.26% (VSS), fed at the west and east supply pads alone | merge_mend, 3bf5860 | met |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 20 of 20 items; 100% and 99.3% with the fault cases; 28 of 30, 18 of 20 | merge_mend, 3bf5860 | met |
+| Equivalence, crossings, LVS | pass | equivalence 6 of 6, crossings 13 of 13, LVS 22 of 22 on the GDS with bond pads and fill | merge_mend, 3bf5860 | met |
+| DRC with density, bond pads | no marker | no marker in the main and density decks, with 96 bond pads and the own fill; the kit's extra rules not run | merge_mend, 3bf5860 | met |
+| Scan | eight chains shift | 8 of 8 chains, 8,768 flip-flops | scripts/scan_shift.sh, merge_mend, 3bf5860 | met |
+| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | no gap under 5 um in 55,954 lines | scripts/check_tm2_spacing.py, merge_mend, 3bf5860 | met |
+| Bus plan against the routed database | slew at most 0.6 ns on every bus net | links 0 to 3 0.309 to 0.435 ns, event 0.282 ns, gather 0.474 ns; 925 planned repeaters and 15 of the ECO bus net rule | scripts/check_bus_plan.tcl, merge_mend, 3bf5860, with the routed table of e5f9d8d | met |
 
 The power of the final netlist at the typical corner with its extracted
 parasitics and propagated clocks, from the idle and workload testbench runs
-of release_1_1, is listed below in mW. The SRAM figures come from the
+of merge_mend, is listed below in mW. The SRAM figures come from the
 macros' abstract power model, and the activity from a simulation without
 cell delays, so glitch power is left out.
 
 | Group | Idle | Full load |
 |---|---|---|
-| Standard cells | 8.191 | 36.434 |
-| Clock network (part of the standard cells) | 4.787 | 14.951 |
+| Standard cells | 8.178 | 36.289 |
+| Clock network (part of the standard cells) | 4.882 | 15.341 |
 | SRAM macros | 0.023 | 3.391 |
-| Pads | 0.229 | 18.954 |
-| Total | 8.443 | 58.779 |
+| Pads | 0.209 | 18.931 |
+| Total | 8.409 | 58.611 |
 
 ## Use
 
