@@ -288,7 +288,7 @@ branch lies inside the 1.88 mW of trunk, which would count its saving twice.
 The cases below were shown on the join and set-aside rules of release 1.1.
 The first three held for those rules and are fixed in the rules of the
 interface specification, sections 3.1 and 6. The fourth holds for the
-current rules and has no fix yet. The last three were shown on the first
+current rules and has no fix in the design. The last three were shown on the first
 design of the changed rules, by cycle-level cases on the merge unit bench
 and on the core with its SRAM models.
 
@@ -305,27 +305,27 @@ and on the core with its SRAM models.
      - A link whose TDC trails the others by 40 core cycles never joins, because R, the earliest bound of the live links, always lies after its mark. STATE shows it live while every hit of it is lost (HITS1 stays 0 of 245). A difference of 16 cycles is enough, after enable, a link reset or a set-aside alike.
      - serious
      - A link joins on any mark that has advanced on time, wherever it lies against R. A mark at or before R holds R until the link's bound lies after R, and the link's words at or before R are dropped as late meanwhile.
-     - Model merge_release; test=links: a link whose TDC trails by 40 cycles joins after enable, link reset and set-aside.
+     - Model merge_release; test=joins: a link whose TDC trails by 40 cycles joins after enable, link reset and set-aside.
    * - 2
      - Re-arming with every link set aside after a clock stop does not bring the links back. A word held in the receiver through the stop frees the link, the arming scan joins it on that old mark, and 64 cycles later it is set aside again with its cycle count restarted from the held mark, so its current marks are never on time. One to three links stay out until a link reset.
      - serious
      - With R not started, a set-aside link is freed only by a mark that is on time, so a held word neither frees nor joins it.
-     - Model merge_release; test=armaside: re-arm after every link clock has stopped, with held words.
+     - Model merge_release; test=rearm: re-arm after every link clock has stopped, with held words.
    * - 3
      - The hits of a set-aside link are dropped while it is still out whenever its mark is not on time and lies behind R (DROPS1 reads 40 with link 1 set aside), although they must wait until it joins or is reset.
      - minor
      - The purge is removed. A set-aside link's hits wait and are dropped only as stale while it is out, and those at or before R are dropped as late when it joins.
-     - Model merge_release; test=wrapstop: hits of a set-aside link wait while its mark lies behind R, DROPS read before and after its link reset.
+     - Model merge_release; test=waiting: hits of a set-aside link wait while its mark lies behind R, DROPS read before and after its link reset.
    * - 4
      - A link whose clock stops after its first words after arming or a reset, before their snapshot has crossed, and runs again half a wrap or more later brings that old mark as its first trusted mark. R can start a wrap behind the current mark, the link can join on the old mark and then never be on time again, and a queued hit can leave a wrap out of time order.
      - serious
-     - None yet. The long-absence rule counts from a trusted mark, so it does not apply.
+     - None in the design. The long-absence rule counts from a trusted mark, so it does not apply. The interface specification, section 3.1, forbids a link clock stop before the link's first mark has reached the merge.
      - Model merge_release, which fails on it (design specification, section 8.3).
    * - 5
      - A link whose TDC trails by about 495 core cycles or more joins behind R and holds R for its catch-up, while the marks of the other live links run more than 2^17 LSB ahead of R. The test for a mark behind R then also holds for them, and every hit of links 0, 2 and 3 is dropped as late (HITS0 stays at 90 from cycle 3,280, DROPS0 reaches 195).
      - serious
      - The test for a mark behind R serves only the link that is joining. The interface specification bounds a TDC's lag at 480 core cycles.
-     - test=links: a link whose TDC trails by 470 cycles joins while the other links carry hits, all of which pass.
+     - test=joins: a link whose TDC trails by 470 cycles joins while the other links carry hits, all of which pass.
    * - 6
      - A link disabled and enabled again while its clock is stopped never joins again. The receiver never sees the disable, so the merge keeps its reference for the next on-time mark while its cycle count restarts at the enable, and no later mark is on time. The fault also held for the release 1.1 rules.
      - minor

@@ -1175,14 +1175,14 @@ rule on the chip.
 ====================================  ============================================  ===================
 Rule of release 1.1                   Result of the copy                            Testbench case
 ====================================  ============================================  ===================
-a link joins only on a mark strictly  fails: the first mark of link 1 lies at R,    links, trailing TDC
+a link joins only on a mark strictly  fails: the first mark of link 1 lies at R,    joins, trailing TDC
 after R and less than 2^17 LSB after  so it does not join, and after a stop its
 it                                    mark lies more than half a wrap past R,
                                       which has stood still, so it never joins
-a set-aside link's waiting hits are   fails: a waiting hit of set-aside link 0 is   wrapstop
+a set-aside link's waiting hits are   fails: a waiting hit of set-aside link 0 is   waiting
 dropped once its mark is not on time  dropped while link 1 starts R after the
 and lies behind R                     re-arm
-with R not started, any advance       no error, 14,586,892 states in 206 s          armaside
+with R not started, any advance       no error, 14,586,892 states in 206 s          rearm
 frees a set-aside link
 ====================================  ============================================  ===================
 
@@ -1205,7 +1205,8 @@ the on-time window for good, because its trusted mark is off by the length
 of the stop. A hit that a link queued before such a stop, and that crosses
 after it with a current mark, leaves as a current hit, out of time order by a
 wrap. The long-absence rule does not apply in either case, because it counts
-from a trusted mark. No testbench case covers this yet.
+from a trusted mark. No testbench case covers this. The interface
+specification, section 3.1, forbids a link clock stop in that time.
 
 8.4 What the merge model leaves out
 -----------------------------------
