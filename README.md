@@ -69,7 +69,7 @@ is written down in the record or document named.
 
 | Item | State |
 |---|---|
-| Merge model | The Murphi merge model fails on a link whose first snapshot after arming or a reset crosses only after a clock stop of half a wrap or more, which the design does not cover yet (design specification, section 8.3). It leaves out links 2 and 3, the link reset and most of the lane buffers (design specification, section 8.4). |
+| Merge model | The Murphi merge model fails on a link whose first snapshot after arming or a reset crosses only after a clock stop of half a wrap or more, which the design does not cover and the interface specification, section 3.1, forbids as an input (design specification, section 8.3). It leaves out links 2 and 3, the link reset and most of the lane buffers (design specification, section 8.4). |
 | Fault cases | The four cases of the merge and link reset faults run in an extra bench, since the main bench holds the twelve locked runs that a bench may have. The coverage and mutant checks run them and require them to pass; the bench check and the release bars do not. The twelve main cases are the files that make_cases.py wrote at release 1.1, and the generator with the changed merge rules writes other files for them, so it writes only the four fault cases unless a case is named. |
 | Link clock stops | A link clock that stops before the link's first mark after a reset or enable has reached the merge, and a disable and enable while a link's clock is stopped, can leave the link out of the merge until its link reset; the interface specification, sections 2.3 and 3.1, forbids the first and states the second (design review, section 5). |
 | Equivalence | Proved with scan_en and test_mode at 0; 22 of 30,369 compare points of the RTL check rest on 20,000 random cycles (closure_third, closure_fourth). |
