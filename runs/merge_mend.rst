@@ -156,8 +156,15 @@ power fails as before: 22.5% (idle 8.178 mW, full load 36.289 mW).
 5. Not run or open
 ==================
 
-No second clone of the final commit was built from an empty folder, and
-the release bars were not run. The merge model fails on an open case (a
+After the run, the checkout moved to a572ff6, which changes documents
+only, and the sign-off command ran with the release bars (27 min 41 s)::
+
+    signoff run signoff/leine_hsu.toml --release --out build/signoff/release
+    SIGNOFF PASS leine_hsu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check passed there against runs/signoff.csv of the run. The
+release bars leave out the extra bench. No second clone of the final
+commit was built from an empty folder. The merge model fails on an open case (a
 link clock that stops before its first mark has reached the merge), which
 the interface specification forbids as an input and the design review
 lists. A link disabled and enabled again while its clock is stopped stays

@@ -38,8 +38,11 @@ antenna, IR drop, clocks, electrical limits, bench, coverage and mutants
 pass. The run took three layouts, since the first two failed equivalence
 (link 2's port registers on a gated clock), setup, and the readout port
 skew and register clock slew. The tree stage and the ECO drive round were
-mended for them (run record merge_mend). No second clone of the final
-commit was built, and the release bars were not run on it.
+mended for them (run record merge_mend). In the same checkout at commit
+a572ff6, which changes no stage input, the sign-off command with the
+release bars gave `SIGNOFF PASS leine_hsu: 30 passed; not applicable: frozen, rebuilt, levels, faults`,
+the record check passing against runs/signoff.csv of the run. No second
+clone of the final commit was built.
 
 Release 1.1 is commit 63341c6 (run release_1_1), signed off with
 `SIGNOFF PASS leine_hsu: 29 passed` and the release bars, with the RTL of
