@@ -1143,10 +1143,7 @@ def reset_counts(case, randomizer, cycle):
     after each group. In the armed group the link's queue is still full at the reset, which keeps its
     snapshots going."""
     ctl = case.control
-    cycle = max(cycle, cycle_at(max(link.edge for link in case.links)) + 10)
-    idle_links(case, core_edge(cycle))
-    ctl.until(cycle)
-    ctl.note(35)
+    cycle = start_phase(case, cycle, 35)
     ctl.write("CONTROL", CONTROL_ALL)
     for _ in range(16):
         count_then_reset(case, randomizer, randomizer.randrange(4), CONTROL_ALL)
@@ -1459,6 +1456,31 @@ def late_join(case, cycle):
     return ctl.cycle() + 100
 
 
+def start_phase(case, cycle, step):
+    """Waits until every link has sent its last word and cycle has come, with IDLE words meanwhile,
+    marks the phase as step and returns the cycle at which it starts."""
+    cycle = max(cycle, cycle_at(max(link.edge for link in case.links)) + 10)
+    idle_links(case, core_edge(cycle))
+    case.control.until(cycle)
+    case.control.note(step)
+    return cycle
+
+
+def enable_trailing(case, lag, first_cycles):
+    """Disables link 1 and enables it again, its first words lag LSB behind its own time from
+    first_cycles after the enable, while the other links send IDLE words. Returns the enable time."""
+    ctl = case.control
+    trailing = case.links[1]
+    disable = ctl.write("CONTROL", 0xD0 | ARM)
+    enable = ctl.write("CONTROL", CONTROL_ALL | ARM)
+    trailing.idle_until(disable - 30 * CORE_PS)
+    trailing.gap((disable + 30 * CORE_PS - trailing.edge) // LINK_PS)
+    trail(trailing, enable + first_cycles * CORE_PS, lag)
+    for n in (0, 2, 3):
+        case.links[n].idle_until(enable)
+    return enable
+
+
 def trail(link, until, lag):
     """IDLE words lag LSB behind the link's own time until the next word would start after until."""
     count = max(0, (until - link.edge) // (4 * link.period))
@@ -1488,20 +1510,11 @@ def trailing_join(case, randomizer, cycle):
     ctl = case.control
     lag = 40 * 256
     trailing = case.links[1]
-    cycle = max(cycle, cycle_at(max(link.edge for link in case.links)) + 10)
-    idle_links(case, core_edge(cycle))
-    ctl.until(cycle)
-    ctl.note(3)
+    cycle = start_phase(case, cycle, 3)
     ctl.write("IRQ_STATUS", 0xFF)
 
     # enable: a lagging first mark, then hits
-    disable = ctl.write("CONTROL", 0xD0 | ARM)
-    enable = ctl.write("CONTROL", CONTROL_ALL | ARM)
-    trailing.idle_until(disable - 30 * CORE_PS)
-    trailing.gap((disable + 30 * CORE_PS - trailing.edge) // LINK_PS)
-    trail(trailing, enable, lag)
-    for n in (0, 2, 3):
-        case.links[n].idle_until(enable)
+    enable = enable_trailing(case, lag, 0)
     start = cycle_at(enable)
     trailing_traffic(case, randomizer, lag, 500, start + 1500)
     ctl.until(start + 1500 + 100)
@@ -1549,10 +1562,7 @@ def tie_after_return(case, cycle):
     of its own. Had anode 14 been taken first, anode 8 would join anode 12 and one event fewer would
     be counted."""
     ctl = case.control
-    cycle = max(cycle, cycle_at(max(link.edge for link in case.links)) + 10)
-    idle_links(case, core_edge(cycle))
-    ctl.until(cycle)
-    ctl.note(4)
+    cycle = start_phase(case, cycle, 4)
     read_all(ctl, ["EVENTS", "SYNCLESS", "FORCED"])
     for link in case.links:
         link.idle_until(ctl.time)
@@ -1601,20 +1611,11 @@ def large_lag(case, randomizer, cycle):
     lag = 470 * 256
     spacing = 36
     trailing = case.links[1]
-    cycle = max(cycle, cycle_at(max(link.edge for link in case.links)) + 10)
-    idle_links(case, core_edge(cycle))
-    ctl.until(cycle)
-    ctl.note(5)
+    cycle = start_phase(case, cycle, 5)
     ctl.write("IRQ_STATUS", 0xFF)
 
     # enable: a first mark 470 cycles behind, then sparse words at that lag
-    disable = ctl.write("CONTROL", 0xD0 | ARM)
-    enable = ctl.write("CONTROL", CONTROL_ALL | ARM)
-    trailing.idle_until(disable - 30 * CORE_PS)
-    trailing.gap((disable + 30 * CORE_PS - trailing.edge) // LINK_PS)
-    trail(trailing, enable + 30 * CORE_PS, lag)
-    for n in (0, 2, 3):
-        case.links[n].idle_until(enable)
+    enable = enable_trailing(case, lag, 30)
     start = cycle_at(enable)
     end = start + 1400
     join = tdc_now(trailing.edge + LINK_PS)
@@ -2159,10 +2160,7 @@ def aside_hits_wait(case, cycle):
     hits wait meanwhile, so DROPS1 reads 0 and IRQ_STATUS has no drop bit, and the link reset that
     follows loses them without a count. Link 1 then joins again and its next hits pass."""
     ctl = case.control
-    cycle = max(cycle, cycle_at(max(link.edge for link in case.links)) + 10)
-    idle_links(case, core_edge(cycle))
-    ctl.until(cycle)
-    ctl.note(2)
+    cycle = start_phase(case, cycle, 2)
     ctl.write("IRQ_STATUS", 0xFF)
 
     # four hits wait behind the crawl, then IDLE words at the link's own time and the stop
@@ -2267,10 +2265,7 @@ def rearm_after_stop(case, cycle):
     held word may release a link, so R starts on the first current mark and every link joins, its hits
     merged. STATE read before that shows every link still set aside."""
     ctl = case.control
-    cycle = max(cycle, cycle_at(max(link.edge for link in case.links)) + 10)
-    idle_links(case, core_edge(cycle))
-    ctl.until(cycle)
-    ctl.note(2)
+    cycle = start_phase(case, cycle, 2)
     ctl.write("IRQ_MASK", 0xF0)
     ctl.write("IRQ_STATUS", 0xFF)
     stop = ctl.write("CONTROL", CONTROL_ALL)
@@ -2316,10 +2311,7 @@ def rearm_held_hit(case, cycle):
     one current hit. The held hit does not release link 0, so R starts on the first current mark, and
     the held hit is dropped as late while the current one passes."""
     ctl = case.control
-    cycle = max(cycle, cycle_at(max(link.edge for link in case.links)) + 10)
-    idle_links(case, core_edge(cycle))
-    ctl.until(cycle)
-    ctl.note(3)
+    cycle = start_phase(case, cycle, 3)
     ctl.write("IRQ_STATUS", 0xFF)
     stop = ctl.write("CONTROL", CONTROL_ALL)
     restarts = (400, 470, 480, 490)
