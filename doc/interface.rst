@@ -190,11 +190,13 @@ modulo 2^18. Every word that it holds when it joins, and every word that
 reaches its queues until they and its lane buffer first run empty with its
 mark after R, is therefore dropped as late.
 
-When no link is live, R stands still. A link that returns after every link has
-been out for over 5.12 us then finds its mark before R modulo 2^18 and holds R
-for up to 5.12 us, in which its words are dropped as late. The host avoids
-this by writing CONTROL.arm low and high again, after which the first link
-whose mark advances on time restarts R (section 6).
+When no link is live, R stands still. A link that kept its mark takes only
+words less than 2^17 LSB after it (section 2.3), so it joins on a mark after
+R. A link whose mark was cleared meanwhile, by a link reset or a disable, may
+find its mark before R modulo 2^18, and then holds R for up to 5.12 us, in
+which its words are dropped as late. The host avoids this by writing
+CONTROL.arm low and high again, after which the first link whose mark
+advances on time restarts R (section 6).
 
 A link that returns from a clock stop may first send words that its receiver
 or its TDC held through the stop. When the stop lasts nearly a whole number of
