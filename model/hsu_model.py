@@ -200,6 +200,7 @@ class Chip:
         self.trusted = [False] * 4          # the last advance was on time
         self.trusted_mark = [None] * 4      # last trusted mark and the cycle that saw it
         self.trusted_cycle = [0] * 4
+        self.had_trusted = [False] * 4      # a trusted mark since the reset or link reset
         self.away = [False] * 4
         self.holding = [False] * 4          # joined at or before R, R held
         self.late_all = [False] * 4         # joined after a long absence
@@ -392,6 +393,8 @@ class Chip:
         if n == 0:
             self.sync_lane.clear()
             self.sync_buffer.clear()
+        self.had_trusted[n] = False
+        self.away[n] = False
         self._forget(n)
 
     def _forget(self, n):
@@ -399,7 +402,6 @@ class Chip:
         self.set_aside[n] = False
         self.joined[n] = False
         self.trusted_mark[n] = None
-        self.away[n] = False
         self.holding[n] = False
         self.late_all[n] = False
 
@@ -554,8 +556,10 @@ class Chip:
             self.trusted[n] = self._live(n) or self.trusted_mark[n] is None or self._on_time(n, stamp)
             if not self.trusted[n]:
                 return
-            if not self._live(n) and self.cycle - self.trusted_cycle[n] >= AWAY_CYCLES:
-                self.away[n] = self.trusted_mark[n] is not None
+            # The time since the last trusted mark runs on through a disable, which keeps the queues.
+            if not self._live(n) and self.had_trusted[n] and self.cycle - self.trusted_cycle[n] >= AWAY_CYCLES:
+                self.away[n] = True
+            self.had_trusted[n] = True
             self.trusted_mark[n] = stamp
             self.trusted_cycle[n] = self.cycle
 

@@ -33,6 +33,7 @@ module hsu_merge_watch (
     reg        seen_valid;
     reg [17:0] seen_mark;
     reg [9:0]  idle_cycles;
+    reg        counted;
     reg        away;
 
     assign usable = mark_valid & enable & !clear;
@@ -102,11 +103,13 @@ module hsu_merge_watch (
     // A link out for half a wrap or more since its last trusted mark may
     // hold words from a wrap before, whose times then look current. When it
     // joins, every word that it holds is late until its queues first run
-    // empty, which takes its words from before R with it.
+    // empty, which takes its words from before R with it. A disable keeps
+    // the queues, so the count and the flag run on through it, and only a
+    // link reset, which empties the queues, or the join clears them.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             away <= 1'b0;
-        end else if (!usable | joined) begin
+        end else if (clear | joined) begin
             away <= 1'b0;
         end else if (idle_cycles[9]) begin
             away <= 1'b1;
@@ -147,9 +150,22 @@ module hsu_merge_watch (
         end
     end
 
-    // Cycles since the last trusted mark, modulo one wrap. The upper bits
-    // load only on a restart or a carry from the low four.
-    wire restart = trusted | !usable;
+    // A link has a last trusted mark from its first one after a reset or
+    // link reset on.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            counted <= 1'b0;
+        end else if (clear) begin
+            counted <= 1'b0;
+        end else if (trusted) begin
+            counted <= 1'b1;
+        end
+    end
+
+    // Cycles since the last trusted mark, modulo one wrap, held at zero
+    // until the first one. The upper bits load only on a restart or a
+    // carry from the low four.
+    wire restart = trusted | clear | !counted;
     wire carry   = &idle_cycles[3:0];
 
     always @(posedge clk or negedge rst_n) begin
