@@ -2104,7 +2104,7 @@ def ctl_cycle_after(ctl, cycles):
 # ----------------------------------------------------------------------------
 
 def wrapstop(name="wrapstop", faults=False):
-    case = Case(name, limit_us=150 if faults else 120)
+    case = Case(name, limit_us=220 if faults else 120)
     ctl = case.control
     randomizer = random.Random(23)
     power_up(case, window=0, offset=0, shift=7)
@@ -2150,6 +2150,8 @@ def wrapstop(name="wrapstop", faults=False):
     read_status(ctl)
     if faults:
         aside_hits_wait(case, ctl.cycle() + 100)
+        queued_through_disable(case, ctl.cycle() + 100)
+        enabled_while_stopped(case, ctl.cycle() + 100)
     return case
 
 
@@ -2195,6 +2197,105 @@ def aside_hits_wait(case, cycle):
         stamp = stopped.stamp_now() + 100 * k
         stopped.word(word(model.HIT, k, stamp, 60 + k), stamp)
     end = cycle_at(release) + 400
+    idle_links(case, core_edge(end + 1500))
+    ctl.until(end)
+    read_all(ctl, ["HITS1", "DROPS1", "LINK_ERRORS"])
+    read_status(ctl)
+
+
+def queued_through_disable(case, cycle):
+    """Link 3's TDC trails core time by 200 cycles, so R follows it and the hits of the other links wait
+    about 200 cycles. Link 2 is disabled with ten hits waiting behind R and enabled again two wraps and
+    about 135 cycles after the first of them. Modulo 2^18 they then lie after R and shortly before the
+    link's new mark, so their times look current. The link joins more than 512 cycles after its last
+    on-time mark, so all ten are dropped as late, and the hits that it sends later pass."""
+    ctl = case.control
+    randomizer = random.Random(41)
+    lag = 200 * 256
+    cycle = start_phase(case, cycle, 3)
+    ctl.write("BINNING", 8 << 24)
+    ctl.write("IRQ_STATUS", 0xFF)
+
+    # link 3 falls 1,023 LSB further behind with every crawl word, holding R meanwhile
+    lagging = case.links[3]
+    crawl(lagging, lag // 1023 + 1, lagging.stamp_now())
+
+    # ten hits on link 2 wait behind R when the disable executes
+    ctl.until(cycle + 450)
+    disable = ctl.write("CONTROL", 0xB0 | ARM)
+    first = disable - 150 * CORE_PS
+    waiting = case.links[2]
+    for k in range(10):
+        sent = first + 14 * k * CORE_PS
+        waiting.idle_until(sent + 4 * LINK_PS)
+        waiting.word(word(model.HIT, k % 4, tdc_now(sent), 70 + k), tdc_now(sent))
+
+    # the enable executes two wraps and 130 to 135 cycles after the first hit
+    ctl.until(cycle_at(disable) + 1000)
+    read_all(ctl, ["HITS2", "DROPS2", "IRQ_STATUS"])
+    enable_at = first + (2 * 1024 + 135) * CORE_PS
+    ctl.until(cycle_at(enable_at - 42 * RING_PS))
+    enable = ctl.write("CONTROL", CONTROL_ALL | ARM)
+    if not enable_at - RING_PS < enable <= enable_at:
+        raise ValueError("the enable of link 2 misses its time")
+    ctl.until(cycle_at(enable) + 200)
+    read_all(ctl, ["HITS2", "DROPS2", "IRQ_STATUS"])
+
+    # link 2 sends hits again once the late ones have gone
+    later = ctl.time + 50 * CORE_PS
+    for k in range(6):
+        sent = later + 14 * k * CORE_PS
+        waiting.idle_until(sent + 4 * LINK_PS)
+        waiting.word(word(model.HIT, k % 4, tdc_now(sent), 90 + k), tdc_now(sent))
+    end = cycle_at(later) + 600
+
+    # hits on links 0, 1 and 3 throughout, link 3's at its lag, SYNCs on link 0
+    slots = make_slots(case, end)
+    slots[2] = Slots(waiting, 0)
+    slots[3].base = tdc_now(slots[3].start_edge + LINK_PS) - 256 - lag
+    place_syncs(slots, 1, slots[0].count, 16)
+    fill_traffic(slots, randomizer, 1, slots[0].count - 8, window=0, coincidence=0.0, hit_share=0.2,
+                 anodes=[a for a in range(16) if a >> 2 != 2])
+    emit(slots)
+    trail(lagging, core_edge(end + 1000), lag)
+    idle_links(case, core_edge(end + 1000))
+    ctl.until(end)
+    read_all(ctl, ["HITS2", "DROPS2", "IRQ_STATUS"])
+
+
+def enabled_while_stopped(case, cycle):
+    """Link 1 is set aside by a clock stop of about 440 cycles, and is disabled and enabled again while its
+    clock is stopped, so its receiver never sees the disable and keeps its mark. The first current word
+    after the stop lies under 2^17 LSB after that mark and is accepted. The cycles since the link's last
+    on-time mark run on through the disable, so the word's mark is on time. The link joins on it, and
+    its next hits pass."""
+    ctl = case.control
+    cycle = start_phase(case, cycle, 4)
+    ctl.write("IRQ_STATUS", 0xFF)
+
+    # IDLE words at the link's own time, then the stop
+    stopped = case.links[1]
+    idle_links(case, ctl.time + 150 * CORE_PS)
+    stopped.idle_run(8, stopped.stamp_now(), 1024)
+    stop = stopped.edge + LINK_PS
+
+    # Disable once the link is set aside, and enable 120 cycles before its clock runs again. Had the
+    # enable restarted the cycle count, the mark that the crossing held through the stop would then
+    # lie more than 64 cycles behind its expected time and could not release the link.
+    ctl.until(cycle_at(stop) - 97)
+    disable = ctl.write("CONTROL", 0xD0 | ARM)
+    enable = ctl.write("CONTROL", CONTROL_ALL | ARM)
+    restart = enable + 120 * CORE_PS
+    if disable < stop + 100 * CORE_PS or restart > stop + 450 * CORE_PS:
+        raise ValueError("link 1 is disabled before it is set aside, or its first word is an order error")
+    stopped.stop(restart - stop)
+
+    # current words, then hits once the link has joined
+    stopped.idle_until(restart + 100 * CORE_PS)
+    for k in range(4):
+        stamp = stopped.stamp_now() + 100 * k
+        stopped.word(word(model.HIT, k, stamp, 100 + k), stamp)
+    end = cycle_at(stopped.edge) + 400
     idle_links(case, core_edge(end + 1500))
     ctl.until(end)
     read_all(ctl, ["HITS1", "DROPS1", "LINK_ERRORS"])
@@ -2345,7 +2446,7 @@ SCENARIOS = {"workload": workload, "idle": idle, "reset": reset_case, "pixels": 
 
 # The fault cases of the extra bench repeat a main case and add the phases
 # that check the merge joins, the re-arm after a clock stop, the waiting hits
-# of a set-aside link and the counters across a link reset.
+# of a set-aside or disabled link and the counters across a link reset.
 FAULT_CASES = {"joins": lambda: links("joins", True),
                "rearm": lambda: armaside("rearm", True),
                "waiting": lambda: wrapstop("waiting", True),
