@@ -288,9 +288,11 @@ branch lies inside the 1.88 mW of trunk, which would count its saving twice.
 The cases below were shown on the join and set-aside rules of release 1.1.
 The first three held for those rules and are fixed in the rules of the
 interface specification, sections 3.1 and 6. The fourth holds for the
-current rules and has no fix in the design. The last three were shown on the first
-design of the changed rules, by cycle-level cases on the merge unit bench
-and on the core with its SRAM models.
+current rules and has no fix in the design. The fifth to seventh were shown
+on the first design of the changed rules, by cycle-level cases on the merge
+unit bench and on the core with its SRAM models. The eighth held for the
+rules of release 1.1 and for the changed rules alike and was shown on the
+chip testbench. It and the sixth are fixed in the merge watch.
 
 .. list-table::
    :header-rows: 1
@@ -329,10 +331,15 @@ and on the core with its SRAM models.
    * - 6
      - A link disabled and enabled again while its clock is stopped never joins again. The receiver never sees the disable, so the merge keeps its reference for the next on-time mark while its cycle count restarts at the enable, and no later mark is on time. The fault also held for the release 1.1 rules.
      - minor
-     - None in the design. The interface specification, section 2.3, states it, and a link reset clears the link.
-     - Not covered by a test.
+     - The cycle count since the last on-time mark runs on through a disable, so the link's current marks are on time when its clock runs again.
+     - test=waiting: link 1 set aside by a clock stop, disabled and enabled again before its clock runs, joins and passes its next hits.
    * - 7
      - A link that is away for half a wrap or more and then starts R after an arming takes its waiting hits into the start of R, where the long-absence rule would drop them, so a hit a wrap old passes as a current one.
      - minor
      - None in the design. The interface specification applies the long-absence rule only to joins while R runs and states that such a hit may pass at the start of R.
      - Not covered by a test.
+   * - 8
+     - Hits queued on a link when it is disabled pass the merge as current hits when it joins again a wrap or more later. The disable cleared the long-absence flag and restarted the cycle count, so the queued heads were judged by their age from the new mark modulo 2^18. With link 3's TDC 200 core cycles behind and ten hits queued on link 2, an enable two wraps and about 135 cycles after the first of them passes all ten (HITS2 rises by 10, DROPS2 by 0), binned against a SYNC two wraps later.
+     - serious
+     - The cycle count and the long-absence flag run on through a disable, and only the join or a link reset clears the flag, so a link that joins 512 core cycles or more after its last on-time mark drops every word it holds.
+     - test=waiting: ten hits queued on link 2 at its disable are dropped as late at the join two wraps later (DROPS2 rises by 10, IRQ_STATUS bit 2), and its next hits pass.

@@ -115,11 +115,10 @@ Each link keeps a time mark, the timestamp of its last accepted word. A link
 has no valid mark after a reset. CONTROL.link_enable reaches the receiver on
 ``linkN_clk`` edges, so a disable clears the mark only once ``linkN_clk`` has
 run three rising edges with the bit low. The mark of a link whose clock is
-stopped is cleared with CONTROL.link_reset, which acts at once. A disable that
-the receiver does not see also leaves the reference for the link's next
-on-time mark (section 3.1), so a link disabled and enabled again while its
-clock is stopped may stay out of the merge until its link reset. A word is
-checked and then handled as follows.
+stopped is cleared with CONTROL.link_reset, which acts at once. A link
+disabled and enabled again while its clock is stopped keeps its mark, and it
+returns like a set-aside link when its clock runs again (section 3.1). A word
+is checked and then handled as follows.
 
 ==========================================  ================================
 Condition                                   Outcome
@@ -138,8 +137,9 @@ SYNC, SYNC lane full                        mark = t, dropped, SYNC_LOST
 
 Hits queued on a link when it is disabled stay queued. When the link joins
 the merge again, those at or before R are dropped as late and counted in
-DROPSn (section 3.1). Times are compared modulo 2^18, so one queued more than
-10.24 us before may pass as a current hit, which is free.
+DROPSn. A link that joins 5.12 us or more after its last on-time mark drops
+every word that it holds, because their times modulo 2^18 can't show their
+age (section 3.1).
 
 Every link has four queues of 64 hits, one for each channel. Link 0 also has
 a SYNC lane of 32 entries. Beyond the queues, the merge holds up to two hits
@@ -188,7 +188,9 @@ A link that joins by this rule 512 core cycles (5.12 us) or more after its
 last on-time mark may hold words from a wrap before, whose times look current
 modulo 2^18. Every word that it holds when it joins, and every word that
 reaches its queues until they and its lane buffer first run empty with its
-mark after R, is therefore dropped as late.
+mark after R, is therefore dropped as late. The time since the last on-time
+mark runs on while the link is disabled. It counts from the link's first
+on-time mark after a reset or link reset.
 
 When no link is live, R stands still. A link that kept its mark takes only
 words less than 2^17 LSB after it (section 2.3), so it joins on a mark after

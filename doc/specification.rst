@@ -1212,9 +1212,10 @@ specification, section 3.1, forbids a link clock stop in that time.
 -----------------------------------
 
 The merge model leaves out the third and fourth link, the other three queues
-of each link, the link reset, the combiner and the counters. The lane
-buffers of the merge are left out, except that the hits visible when a link
-is set aside stand for its lane buffer when arming starts R. The wrap is 4
+of each link, the link enable and link reset, the combiner and the
+counters. The lane buffers of the merge are left out, except that the hits
+visible when a link is set aside stand for its lane buffer when arming
+starts R. The wrap is 4
 steps instead of 2^18 LSB, so the stale limit (3 steps), the sync reference
 life (2 steps) and the half wrap of the order test are scaled with it. The
 hit queues hold one entry and the SYNC lane two, so queue-full drops come

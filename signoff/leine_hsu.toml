@@ -23,8 +23,9 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
 # The main bench holds the twelve locked runs that design.json lists, the
 # most a bench may have. The cases that check the merge joins, the re-arm
-# after a clock stop, the waiting hits of a set-aside link and the counters
-# across a link reset run here, each a main case with those phases added.
+# after a clock stop, the waiting hits of a set-aside or disabled link and
+# the counters across a link reset run here, each a main case with those
+# phases added.
 [[extra_bench]]
 top      = "leine_hsu_tb"
 files    = ["tb/leine_hsu_tb.sv"]
