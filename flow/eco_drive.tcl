@@ -59,8 +59,13 @@ puts "flow: [llength $paths] failing setup endpoints, [dict size $weak] weak buf
 # combiner's entry_time registers, which need it, and through a buf_2 the
 # combiner's age compare, which failed setup by 0.515 ns with 1.13 ns of
 # hold slack. The first sink on a failing path behind such a delay cell and
-# its buffers moves to the delay cell's input net when its hold slack
-# exceeds the slow delay it skips by the margin, so no hold check can fail.
+# its buffers moves to the delay cell's input net when, at each corner, its
+# hold slack exceeds the delay it skips there by the margin, so no hold
+# check can fail. Hold repair judges new nets on wire load models, and in
+# disable_mend it put a dlygate4sd3_1 in front of a 134 fF wire to the
+# B_MEN and B_REN pins of link 1's FIFO macro: 1.19 ns at slow on a path
+# that failed setup by 0.96 ns, with 0.69 ns of hold slack at fast where
+# the cell and wire take 0.44 ns. A delay cell that loses every load goes.
 set split_margin 0.1
 set split_cells  {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
@@ -70,6 +75,7 @@ foreach path_end $paths {
     set skip_from ""
     set input_arrival 0.0
     set input_net ""
+    set input_pin ""
     foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
         set cell [get_cells -quiet -of_objects $pin]
@@ -82,25 +88,51 @@ foreach path_end $paths {
             if {$master in $split_cells && $skip_from eq ""} {
                 set skip_from $input_arrival
                 set source_net $input_net
+                set source_pin $input_pin
             }
             continue
         }
         if {$skip_from ne "" && $master ni $split_cells && ![string match "sg13g2_buf_*" $master]} {
-            dict set skips [get_full_name $pin] [list $source_net [expr {$arrival - $skip_from}]]
+            dict set skips [get_full_name $pin] [list $source_net $source_pin [expr {$arrival - $skip_from}]]
             set skip_from ""
         }
         set input_arrival $arrival
         set input_net [get_full_name [get_nets -of_objects $pin]]
+        set input_pin [get_full_name $pin]
     }
 }
 
-# Hold slacks are read only after the last path, since the hold search
-# they start would free the setup paths still being read.
+# Hold paths are searched only after the last setup path, since the hold
+# search would free the setup paths still being read. A hold path that
+# does not pass the delay cell's input keeps the sink where it is.
 foreach pin [dict keys $skips] {
-    lassign [dict get $skips $pin] source_net skipped
-    set hold [get_property [get_pins $pin] slack_min]
-    if {$hold > $skipped + $split_margin} {
-        dict set splits $pin [list $source_net $skipped $hold]
+    lassign [dict get $skips $pin] source_net source_pin skipped
+    set room 1
+    set holds {}
+    foreach corner {slow fast} {
+        set hold_path [lindex [find_timing_paths -path_delay min -to [get_pins $pin] -scenes $corner] 0]
+        if {$hold_path eq ""} {
+            set room 0
+            continue
+        }
+        set start ""
+        set end ""
+        foreach point [get_property $hold_path points] {
+            set name [get_full_name [get_property $point pin]]
+            if {$name eq $source_pin} {
+                set start [get_property $point arrival]
+            } elseif {$name eq $pin} {
+                set end [get_property $point arrival]
+            }
+        }
+        set hold [get_property $hold_path slack]
+        if {$start eq "" || $end eq "" || $hold <= $end - $start + $split_margin} {
+            set room 0
+        }
+        lappend holds $corner [format "%.3f ns over %.3f ns" $hold [expr {$start eq "" || $end eq "" ? 0.0 : $end - $start}]]
+    }
+    if {$room} {
+        dict set splits $pin [list $source_net $skipped $holds]
     }
 }
 puts "flow: [dict size $skips] sinks on failing paths behind hold delays, [dict size $splits] can skip them"
@@ -161,10 +193,11 @@ foreach name [lsort [dict keys $weak]] {
 }
 
 # Both nets of a moved sink lose their routes, so the round routes them again.
+set emptied {}
 foreach pin [lsort [dict keys $splits]] {
-    lassign [dict get $splits $pin] source_net skipped hold
+    lassign [dict get $splits $pin] source_net skipped holds
     set old_net [get_full_name [get_nets -of_objects [get_pins $pin]]]
-    puts [format "flow: split %-40s from %s to %s, skips %.3f ns, hold slack %.3f ns" $pin $old_net $source_net $skipped $hold]
+    puts [format "flow: split %-40s from %s to %s, skips %.3f ns, hold slack %s" $pin $old_net $source_net $skipped $holds]
     disconnect_pin $old_net $pin
     connect_pin $source_net $pin
     foreach name [list $old_net $source_net] {
@@ -172,6 +205,38 @@ foreach pin [lsort [dict keys $splits]] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
+    }
+    lappend emptied $old_net
+}
+
+# Delay cells and buffers left without loads
+foreach name [lsort -unique $emptied] {
+    set net [sta::sta_to_db_net [get_nets $name]]
+    while {$net ne "NULL"} {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq ""} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {$master ni $split_cells && ![string match "sg13g2_buf_*" $master]} {
+            break
+        }
+        set input [[$driver findITerm A] getNet]
+        puts "flow: removed $master [$driver getName] without loads"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        if {$input ne "NULL" && [$input getWire] ne "NULL"} {
+            odb::dbWire_destroy [$input getWire]
+        }
+        set net $input
     }
 }
 foreach name [lsort [dict keys $leaves]] {
