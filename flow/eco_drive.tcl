@@ -52,6 +52,29 @@ foreach path_end $paths {
 }
 puts "flow: [llength $paths] failing setup endpoints, [dict size $weak] weak buffers over $drive_slew ns on their paths"
 
+# The ECO round's own edits and routes can also leave a weak buffer on more
+# wire than it may drive. In disable_mend place18063, a buf_1 on 7 loads
+# spread over 750 um, carried 310.7 fF at sign-off against its limit of
+# 300 fF. A buf_1 or buf_2 whose net carries more than 0.25 pF at slow,
+# the ECO round's bound for a slow net, gets a buf_8 as well.
+set drive_load 0.25
+set scene [sta::find_scene slow]
+set loaded 0
+foreach master $drive_weak {
+    foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
+        set pin [get_pins -of_objects $cell -filter "direction == output"]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [dict exists $weak [get_full_name $cell]]} {
+            continue
+        }
+        if {[$net capacitance $scene max] * 1e12 > $drive_load} {
+            dict set weak [get_full_name $cell] [list $master [get_property $pin slew_max]]
+            incr loaded
+        }
+    }
+}
+puts "flow: $loaded weak buffers over $drive_load pF"
+
 # Hold delays at a driver
 # Hold repair puts its delay cells at the driver when several sinks need
 # them, and a sink on a failing setup path then waits for them too. In
@@ -176,7 +199,43 @@ set valid_ahead [expr {$port_mean - [get_property $valid_clock arrival_max_rise]
 set valid_delay [expr {$valid_ahead > $port_margin}]
 puts [format "flow: %d clock leaves over %.2f ns, rdo_byte_valid %.3f ns ahead of the readout port mean" [dict size $leaves] $leaf_slew $valid_ahead]
 
-if {[dict size $weak] == 0 && [dict size $splits] == 0 && [dict size $leaves] == 0 && !$valid_delay} {
+# Link port clocks
+# The tree stage hangs a link's port registers on buffers one level below
+# the net ahead of the next stage's leaf, while the link's gated registers
+# lie a gate and its tree lower, so the port registers come ahead of the
+# mean arrival of the link clock's registers, to which sign-off holds them
+# within 0.5 ns. In disable_mend link 1's came 0.529 ns ahead at slow, with
+# more than 1.4 ns of hold slack at every link's port D pins. A buf_8 in
+# front of each port buffer of a link whose port registers come more than
+# 0.4 ns ahead brings them a buffer later.
+set register_arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+    set clocks [get_property $pin clocks]
+    set arrival [get_property $pin arrival_max_rise]
+    if {[llength $clocks] == 1 && $arrival ne ""} {
+        dict lappend register_arrivals [get_full_name [lindex $clocks 0]] $arrival
+    }
+}
+set port_delays {}
+foreach link {0 1 2 3} {
+    set buffers [get_cells -quiet link${link}_port_clkbuf_*]
+    set port_arrivals {}
+    foreach buffer $buffers {
+        foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]] -filter "direction == input"] {
+            lappend port_arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    set arrivals [dict get $register_arrivals link${link}_clk]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+    puts [format "flow: link %d port registers %.3f ns ahead of the mean of %d link registers" $link [expr {$mean - $port_mean}] [llength $arrivals]]
+    if {$mean - $port_mean > $port_margin} {
+        lappend port_delays {*}[lmap buffer $buffers {get_full_name $buffer}]
+    }
+}
+
+if {[dict size $weak] == 0 && [dict size $splits] == 0 && [dict size $leaves] == 0 && !$valid_delay
+        && [llength $port_delays] == 0} {
     save_stage 6_1_drive
     set channel [open $build/6_1_drive.unchanged w]
     puts $channel 6_1_eco
@@ -274,6 +333,15 @@ if {$valid_delay} {
         -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
         -buffer_name rdo_valid_clkbuf -net_name rdo_valid_clk
     puts [format "flow: rdo_valid_clkbuf in front of rdo_byte_valid, %.3f ns ahead of the port mean before it" $valid_ahead]
+}
+
+foreach name [lsort $port_delays] {
+    set input [get_pins $name/A]
+    set box [[sta::sta_to_db_inst [get_cells $name]] getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $input] -load_pins $input \
+        -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+        -buffer_name ${name}_delay -net_name ${name}_delayed
+    puts "flow: ${name}_delay in front of $name"
 }
 
 puts "flow: after [dict size $weak] buffers resized and [dict size $splits] sinks moved, setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ns\

@@ -24,8 +24,11 @@ foreach inst [instances_of sg13g2_sdf*] {
 }
 
 # A first stage takes its D from a flip-flop of another domain or straight
-# from a pad, or its reset straight from the reset pad. A chain must not end
-# on one, or the crossing check sees a second path into the synchronizer.
+# from a pad, or its reset straight from the reset pad. A domain's part of a
+# chain must not end on one, since its Q would then feed the chain's output
+# multiplexer or a lockup latch, and the crossing check sees a second path
+# out of the synchronizer (disable_mend: link 1's arm synchronizer and
+# reset synchronizer ahead of lockup latches).
 proc first_stage {inst} {
     global domain
     set data [[$inst findITerm D] getNet]
@@ -91,22 +94,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             set key [expr {$row % 2 ? -$x : $x}]
             lappend members [list $row $key $inst]
         }
-        foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $members]] {
-            lappend ordered [lindex $entry 2]
+        set segment [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $members]] {lindex $entry 2}]
+
+        # Move first stages away from the end of the domain's part.
+        set tail [expr {[llength $segment] - 1}]
+        while {$tail > 0 && [first_stage [lindex $segment $tail]]} {
+            incr tail -1
         }
+        if {$tail < [llength $segment] - 1} {
+            set keep [lindex $segment $tail]
+            set segment [concat [lreplace $segment $tail $tail] [list $keep]]
+        }
+        lappend ordered {*}$segment
     }
     if {[llength $ordered] != $last - $first + 1} {
         error "chain $chain holds flip-flops of a clock outside $domain_order"
-    }
-
-    # Move first stages away from the end of the chain.
-    set tail [expr {[llength $ordered] - 1}]
-    while {$tail > 0 && [first_stage [lindex $ordered $tail]]} {
-        incr tail -1
-    }
-    if {$tail < [llength $ordered] - 1} {
-        set keep [lindex $ordered $tail]
-        set ordered [concat [lreplace $ordered $tail $tail] [list $keep]]
     }
     set chain_flops($chain) $ordered
 }
