@@ -27,10 +27,16 @@ foreach inst [instances_of sg13g2_sdf*] {
 # from a pad, or its reset straight from the reset pad. A domain's part of a
 # chain must not end on one, since its Q would then feed the chain's output
 # multiplexer or a lockup latch, and the crossing check sees a second path
-# out of the synchronizer (disable_mend: link 1's arm synchronizer and
-# reset synchronizer ahead of lockup latches).
+# out of the synchronizer. The stage1 registers of the synchronizer cells
+# (hsu_sync_cell, hsu_reset_sync) count by name as well, because a
+# placement buffer or the gate that joins rst_n and a link clear can stand
+# between them and the other domain (disable_mend: link 1's arm and reset
+# synchronizers ahead of lockup latches).
 proc first_stage {inst} {
     global domain
+    if {[regexp {\.stage1(\$|$)} [$inst getName]]} {
+        return 1
+    }
     set data [[$inst findITerm D] getNet]
     if {$data ne "NULL"} {
         foreach iterm [$data getITerms] {
