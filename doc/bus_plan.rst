@@ -108,19 +108,19 @@ because it carries the bank address, whose read takes most of the period,
 and the larger cell needs fewer stages over its 1.9 mm. The gather and the
 links have more bits and time to spare, so sg13g2_buf_4 serves them. The
 counts are those that the flow placed at global placement in the run
-merge_mend. Link 0 takes the most because its receiver also drives the SYNC
+disable_mend. Link 0 takes the most because its receiver also drives the SYNC
 lane in the south centre through the fanout buffers of synthesis, and each
 buffer gets its own chain.
 
 ==========  =============  ============  =================  =========  ===========
 Bus         Cell           Spacing (um)  Run layers         Repeaters  Target (ns)
 ==========  =============  ============  =================  =========  ===========
-Link 0      sg13g2_buf_4   600           Metal3, Metal4     184        0.6
-Link 1      sg13g2_buf_4   600           Metal3, Metal4     69         0.6
-Link 2      sg13g2_buf_4   600           Metal3, Metal4     66         0.6
-Link 3      sg13g2_buf_4   600           Metal3, Metal4     105        0.6
-Event       sg13g2_buf_8   800           Metal4, Metal5     135        0.6
-Gather      sg13g2_buf_4   600           Metal4, Metal5     366        0.6
+Link 0      sg13g2_buf_4   600           Metal3, Metal4     227        0.6
+Link 1      sg13g2_buf_4   600           Metal3, Metal4     63         0.6
+Link 2      sg13g2_buf_4   600           Metal3, Metal4     70         0.6
+Link 3      sg13g2_buf_4   600           Metal3, Metal4     98         0.6
+Event       sg13g2_buf_8   800           Metal4, Metal5     131        0.6
+Gather      sg13g2_buf_4   600           Metal4, Metal5     396        0.6
 ==========  =============  ============  =================  =========  ===========
 
 The vertical runs belong on Metal4 and the horizontal runs on Metal3 or
@@ -183,25 +183,24 @@ inverters that drive a bus net, the planned ones of section 2 and those of
 the flow's repair. Slack is the worst setup slack at the slow corner with
 5% OCV over the paths of each station register, taken one register at a
 time, and slew the worst transition on any pin of a bus net there. The
-figures below come from the run merge_mend (commit 3bf5860), with the 925
+figures below come from the run disable_mend (commit 1d00f77), with the 985
 planned repeaters of section 2 and the ECO bus net rule of section 2.4.
 
 ==========  ============  ================  ========  =========  ==========  =========
 Bus         Length (um)   Layers            Stations  Repeaters  Slack (ns)  Slew (ns)
 ==========  ============  ================  ========  =========  ==========  =========
-Link 0      981           Metal1-TopMetal1  1         310        7.515       0.309
-Link 1      1,170         Metal1-TopMetal1  1         86         7.298       0.374
-Link 2      1,297         Metal1-Metal5     1         84         7.592       0.324
-Link 3      1,542         Metal1-TopMetal1  1         135        7.395       0.435
-Event       2,093         Metal1-TopMetal1  1         166        6.848       0.282
-Gather      2,345         Metal1-TopMetal1  2         377        7.147       0.474
+Link 0      978           Metal1-TopMetal1  1         348        7.383       0.378
+Link 1      1,325         Metal1-TopMetal1  1         82         7.162       0.336
+Link 2      1,205         Metal1-TopMetal1  1         94         7.398       0.366
+Link 3      1,394         Metal1-TopMetal1  1         127        7.225       0.393
+Event       2,100         Metal1-TopMetal1  1         165        6.728       0.318
+Gather      2,369         Metal1-TopMetal1  2         402        7.241       0.493
 ==========  ============  ================  ========  =========  ==========  =========
 
-Every bus has its planned stations, meets setup with more than 6.8 ns to
+Every bus has its planned stations, meets setup with more than 6.7 ns to
 spare and stays under the 0.6 ns slew target on every bus net. The function
-ECO round buffered fourteen nets at their drivers by the rule of section
-2.4 (one on each of links 0, 1 and 3, one on the event bus and ten on the
-gather), which read 0.52 to 1.35 ns before it, and the shift round one
-more gather net at 0.55 ns. The repeater counts cover every buffer that
-drives a bus net, the rule's among them. The worst slew is at a gather
-station 1 data pin (0.474 ns).
+ECO round buffered six nets at their drivers by the rule of section 2.4
+(one on each of links 1 and 3 and four on the gather), which read 0.51 to
+1.07 ns before it, and the shift round one more gather net at 0.56 ns. The
+repeater counts cover every buffer that drives a bus net, the rule's among
+them. The worst slew is at a gather station 1 data pin (0.493 ns).
