@@ -10,39 +10,53 @@ clears the histogram one 32 KiB frame at a time over an 8-bit output port and
 configures the chip over a daisy-chained register ring. The chip is built
 flat in IHP SG13G2 at 100 MHz, with 12 SRAM macros and a 96-pad ring.
 
-![Final layout](runs/merge_mend.png)
+![Final layout](runs/disable_mend.png)
 
 ## Status
 
-The RTL was frozen at commit 5570aae and has changed twice since: at commit
-6c22d23 (run merge_fix), and at commits 611f106 and 676e37b, which mend four
-faults of the merge and the link reset. A link whose TDC trails the others
-now joins, a re-arm after a clock stop brings every link back, the hits of
-a set-aside link wait, and a link reset adds nothing to any counter
-(interface specification, sections 3.1, 6 and 7.2). Each fault has a case
-of the extra bench (joins, rearm, waiting, counts) that fails on the RTL of
-release 1.1 and passes now (run record merge_mend). Synthesis measures
-33,955 cells (33,881 logic cells). The outline stays as fixed at freeze: a
-core of 2,606.40 x 2,608.20 um and a die of 3,329 x 3,329 um, which the
-flow sets rather than derives (design specification, section 4.1).
+The RTL was frozen at commit 5570aae and has changed three times since: at
+commit 6c22d23 (run merge_fix), at commits 611f106 and 676e37b (run
+merge_mend), which mend four faults of the merge and the link reset, and at
+commit a4ddce8 (run disable_mend), which keeps a link's count of cycles
+since its last on-time mark through a link disable. A link whose TDC trails
+the others now joins, a re-arm after a clock stop brings every link back,
+the hits of a set-aside link wait, a link reset adds nothing to any counter,
+and the hits that a link kept queued through a disable are dropped as late
+when it joins 5.12 us or more after its last on-time mark, rather than
+passed as current hits (interface specification, sections 2.3, 3.1, 6 and
+7.2). Each fault has a case or phase of the extra bench (joins, rearm,
+waiting, counts) that fails on the RTL before its mend and passes now (run
+records merge_mend and disable_mend). Synthesis measures 33,955 cells
+(33,881 logic cells). The outline stays as fixed at freeze: a core of
+2,606.40 x 2,608.20 um and a die of 3,329 x 3,329 um, which the flow sets
+rather than derives (design specification, section 4.1).
 
-The design is signed off at commit 88f7859, whose stage inputs are those
-of commit 3bf5860. Its run merge_mend built the mended RTL in a clean clone
-on 12 threads, the routed database, a sealed and filled GDS with 96 bond
-pads and the views of both modes, and ran the sign-off command in every
-mode and corner with `make signoff-here THREADS=12 SIGNOFF_ARGS=--record`:
-`SIGNOFF PASS leine_hsu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`.
-Function setup is +0.248 ns at slow and hold +0.046 ns at fast, and DRC
-with density (no marker), LVS (22 of 22), equivalence, crossings, routing,
-antenna, IR drop, clocks, electrical limits, bench, coverage and mutants
-pass. The run took three layouts, since the first two failed equivalence
-(link 2's port registers on a gated clock), setup, and the readout port
-skew and register clock slew. The tree stage and the ECO drive round were
-mended for them (run record merge_mend). In the same checkout at commit
-a572ff6, which changes no stage input, the sign-off command with the
-release bars gave `SIGNOFF PASS leine_hsu: 30 passed; not applicable: frozen, rebuilt, levels, faults`,
-the record check passing against runs/signoff.csv of the run. No second
-clone of the final commit was built.
+The design is not signed off at its latest RTL. Run disable_mend built the
+RTL of a4ddce8 in three layouts on 12 threads. The last, a clean clone of
+commit 1d00f77, built the routed database, a sealed and filled GDS with 96
+bond pads and the views of both modes, and ran the sign-off command in
+every mode and corner with `make signoff-here THREADS=12 SIGNOFF_ARGS=--record`:
+`SIGNOFF FAIL leine_hsu (not signed off): 28 passed; failed: crossings; not applicable: frozen, rebuilt, levels, faults, record`.
+Function setup is +0.259 ns at slow and hold +0.044 ns at fast, and DRC
+with density (no marker), LVS (22 of 22), equivalence, routing, antenna,
+IR drop, clocks, electrical limits, bench, coverage and mutants pass. The
+crossing check fails: the first stages of link 1's reset and arm
+synchronizers feed lockup latches of the scan chains, because the scan
+stitch does not see them as first stages behind the placement buffer and
+the reset gate in front of them. Commit 2755244 makes the stitch find
+them, which was checked on the layout's final database only. No layout
+has been built with it, so the flow of the final commit differs from the
+layout's stage inputs in flow/scan_stitch.tcl alone. The first two layouts
+failed setup behind a hold delay cell, and then the crossing, link 1's
+port skew and the load of one buffer; the ECO drive round and the scan
+stitch were changed for them (run record disable_mend). runs/signoff.csv
+holds the figures of the third layout's sign-off. No second clone was
+built.
+
+The last signed-off design is that of commit 88f7859, with the RTL of
+676e37b and the stage inputs of 3bf5860 (run merge_mend): `SIGNOFF PASS
+leine_hsu: 29 passed`, and with the release bars at a572ff6 `SIGNOFF PASS
+leine_hsu: 30 passed`.
 
 Release 1.1 is commit 63341c6 (run release_1_1), signed off with
 `SIGNOFF PASS leine_hsu: 29 passed` and the release bars, with the RTL of
@@ -51,8 +65,8 @@ closure_fourth, run record release_1_0). Both build from their commits.
 The trial patches in runs/ (idle_marks and root_cluster against cf97854,
 power_tree against 9db0561) are outside the build and CI.
 
-The project's own idle power check fails in both releases and in run
-merge_mend (22.5% against 15%). The idle figure is split by section and unit in run record
+The project's own idle power check fails in both releases and in runs
+merge_mend (22.5%) and disable_mend (22.8%), against 15%. The idle figure is split by section and unit in run record
 idle_split. Three structures were judged for it and kept beside their
 records, not in the flow or RTL: a root gate cluster at the core_clk pad
 (run root_cluster, 20.0% at global route against 22.6%, the largest step
@@ -72,16 +86,17 @@ is written down in the record or document named.
 
 | Item | State |
 |---|---|
-| Merge model | The Murphi merge model fails on a link whose first snapshot after arming or a reset crosses only after a clock stop of half a wrap or more, which the design does not cover and the interface specification, section 3.1, forbids as an input (design specification, section 8.3). It leaves out links 2 and 3, the link reset and most of the lane buffers (design specification, section 8.4). |
-| Fault cases | The four cases of the merge and link reset faults run in an extra bench, since the main bench holds the twelve locked runs that a bench may have. The coverage and mutant checks run them and require them to pass; the bench check and the release bars do not. The twelve main cases are the files that make_cases.py wrote at release 1.1, and the generator with the changed merge rules writes other files for them, so it writes only the four fault cases unless a case is named. |
-| Link clock stops | A link clock that stops before the link's first mark after a reset or enable has reached the merge, and a disable and enable while a link's clock is stopped, can leave the link out of the merge until its link reset; the interface specification, sections 2.3 and 3.1, forbids the first and states the second (design review, section 5). |
+| Merge model | The Murphi merge model fails on a link whose first snapshot after arming or a reset crosses only after a clock stop of half a wrap or more, which the design does not cover and the interface specification, section 3.1, forbids as an input (design specification, section 8.3). It leaves out links 2 and 3, the link enable and link reset and most of the lane buffers (design specification, section 8.4). |
+| Reference model | hsu_model clears a link's mark as soon as it is disabled, while the chip keeps the mark of a link whose clock is stopped, so the model would show STATE's mark bit low for such a link and would trust a word that the link held through the stop. The waiting case reads STATE only after the join and sends current words (run record disable_mend). |
+| Fault cases | The four cases of the merge, link reset and link disable faults run in an extra bench, since the main bench holds the twelve locked runs that a bench may have. The coverage and mutant checks run them and require them to pass; the bench check and the release bars do not. The twelve main cases are the files that make_cases.py wrote at release 1.1, and the generator with the changed merge rules writes other files for them, so it writes only the four fault cases unless a case is named. |
+| Link clock stops | A link clock that stops before the link's first mark after a reset or enable has reached the merge can leave the link out of the merge until its link reset, and the interface specification, section 3.1, forbids it (design review, section 5). |
 | Equivalence | Proved with scan_en and test_mode at 0; 22 of 30,369 compare points of the RTL check rest on 20,000 random cycles (closure_third, closure_fourth). |
 | DRC | The kit's extra rules are not run, as the sign-off command leaves them out above 10,000 cells. |
 | IR drop | Fed at the west and east core supply pads alone; the north and south pads feed the core only along the pad ring rail. |
 | Pad list | Not checked against a package bonding diagram, since the project has none. |
 | Test | Eight scan chains shift; no ATPG pattern set is part of the project. |
 | Power | The SRAM figures rest on the kit's abstract model, and glitch power is left out. |
-| Flow against sign-off | The flow reads setup 0.21 to 0.24 ns worse than sign-off (closure_fourth, closure_fifth, release_1_1, merge_mend), and its ECO setup repair judges changed nets before they are routed; the drive round mends only weak buffers on the paths that still fail after extraction. |
+| Flow against sign-off | The flow reads setup 0.21 to 0.27 ns worse than sign-off (closure_fourth, closure_fifth, release_1_1, merge_mend, disable_mend). Its ECO setup repair judges changed nets before they are routed and its hold repair judges new nets on wire load models; the drive round mends weak and overloaded buffers and hold delays in front of sinks that do not need them, only on what extraction shows after the round. |
 | Scan enable tree | The flow's fanout count finds fanout22934/X on the scan_en tree with 10 real loads, which neither OpenSTA nor sign-off reports, since scan_en is held by case analysis in both modes (run record flow_cleanup). |
 | Liberty views | OpenROAD's timing model writer lists the setup arcs of rst_n in another order in each session, so two builds give the same arcs in another order (run record repeatability). |
 | Idle power replay | The locked idle power script's replay log prints a second line, `REPLAY FAIL pin record ends`, after its `REPLAY PASS`; the script reads only the first (run record idle_split). |
@@ -93,36 +108,36 @@ the run that made it and its commit.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Logic cells | about 31,000 (limit 62,000) | 33,881 | synthesis of 676e37b (merge_mend) | 9% over the estimate, within the limit |
-| Core utilization | 52% (51.5% to 52.5%) | 52.12% | merge_mend, 3bf5860 | met |
-| Throughput | 1000 events per kcycle | 1000.00 | chip bench test=workload; the bench passes in merge_mend | met |
-| Update latency | at most 8 core cycles | 6 on every bank | scripts/update_latency.sh, merge_mend, 3bf5860 | met |
-| Idle power | at most 15% of full load | 22.5% (idle 8.178 mW, full load 36.289 mW, standard cells, final SPEF at typical, propagated clocks) | scripts/idle_power.sh, merge_mend, 3bf5860 | open: three structures judged and kept beside their records, best 20.0% at global route (root_cluster); the ungated trunks and leaves and the link domains hold the idle power (run idle_split) |
-| Setup, slow corner, OCV | no negative slack | +0.248 ns in function; readout outputs +0.348 ns | merge_mend, 3bf5860 | met |
-| Hold, slow and fast | no negative slack | +0.046 ns in function and in shift (fast); readout outputs +0.274 ns | merge_mend, 3bf5860 | met |
-| Port skew and clock slew | 0.5 ns; 150 ps at typical (sign-off limits) | readout port registers 0.443 ns and link clocks 0.048 to 0.450 ns at slow; 107.3 ps | merge_mend, 3bf5860 | met |
-| Electrical limits | Liberty and macro limits | no slew, capacitance or fanout pin over its limit | merge_mend, 3bf5860 | met |
-| Static IR drop | at most 3% per rail | 0.43% (VDD), 0.26% (VSS), fed at the west and east supply pads alone | merge_mend, 3bf5860 | met |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 20 of 20 items; 100% and 99.3% with the fault cases; 28 of 30, 18 of 20 | merge_mend, 3bf5860 | met |
-| Equivalence, crossings, LVS | pass | equivalence 6 of 6, crossings 13 of 13, LVS 22 of 22 on the GDS with bond pads and fill | merge_mend, 3bf5860 | met |
-| DRC with density, bond pads | no marker | no marker in the main and density decks, with 96 bond pads and the own fill; the kit's extra rules not run | merge_mend, 3bf5860 | met |
-| Scan | eight chains shift | 8 of 8 chains, 8,768 flip-flops | scripts/scan_shift.sh, merge_mend, 3bf5860 | met |
-| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | no gap under 5 um in 55,954 lines | scripts/check_tm2_spacing.py, merge_mend, 3bf5860 | met |
-| Bus plan against the routed database | slew at most 0.6 ns on every bus net | links 0 to 3 0.309 to 0.435 ns, event 0.282 ns, gather 0.474 ns; 925 planned repeaters and 15 of the ECO bus net rule | scripts/check_bus_plan.tcl, merge_mend, 3bf5860, with the routed table of e5f9d8d | met |
+| Logic cells | about 31,000 (limit 62,000) | 33,881 | synthesis of a4ddce8 (disable_mend) | 9% over the estimate, within the limit |
+| Core utilization | 52% (51.5% to 52.5%) | 52.14% | disable_mend, 1d00f77 | met |
+| Throughput | 1000 events per kcycle | 1000.00 | chip bench test=workload; the bench passes in disable_mend | met |
+| Update latency | at most 8 core cycles | 6 on every bank | scripts/update_latency.sh, disable_mend, 1d00f77 | met |
+| Idle power | at most 15% of full load | 22.8% (idle 8.235 mW, full load 36.105 mW, standard cells, final SPEF at typical, propagated clocks) | scripts/idle_power.sh, disable_mend, 1d00f77 | open: three structures judged and kept beside their records, best 20.0% at global route (root_cluster); the ungated trunks and leaves and the link domains hold the idle power (run idle_split) |
+| Setup, slow corner, OCV | no negative slack | +0.259 ns in function; readout outputs +0.351 ns | disable_mend, 1d00f77 | met |
+| Hold, slow and fast | no negative slack | +0.044 ns in function and in shift (fast); readout outputs +0.152 ns | disable_mend, 1d00f77 | met |
+| Port skew and clock slew | 0.5 ns; 150 ps at typical (sign-off limits) | readout port registers 0.421 ns and link clocks 0.197 to 0.470 ns at slow; 104.6 ps | disable_mend, 1d00f77 | met |
+| Electrical limits | Liberty and macro limits | no slew, capacitance or fanout pin over its limit | disable_mend, 1d00f77 | met |
+| Static IR drop | at most 3% per rail | 0.50% (VDD), 0.19% (VSS), fed at the west and east supply pads alone | disable_mend, 1d00f77 | met |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 20 of 20 items; 100% and 99.3% with the fault cases; 28 of 30, 18 of 20 | disable_mend, 1d00f77 | met |
+| Equivalence, crossings, LVS | pass | equivalence 6 of 6, LVS 22 of 22 on the GDS with bond pads and fill; crossings 10 of 13, link 1's reset and arm synchronizer first stages feed scan lockup latches | disable_mend, 1d00f77 | open: crossings fail; the stitch mend of 2755244 is not laid out |
+| DRC with density, bond pads | no marker | no marker in the main and density decks, with 96 bond pads and the own fill; the kit's extra rules not run | disable_mend, 1d00f77 | met |
+| Scan | eight chains shift | 8 of 8 chains, 8,772 flip-flops | scripts/scan_shift.sh, disable_mend, 1d00f77 | met |
+| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | no gap under 5 um in 55,954 lines | scripts/check_tm2_spacing.py, disable_mend, 1d00f77 | met |
+| Bus plan against the routed database | slew at most 0.6 ns on every bus net | links 0 to 3 0.336 to 0.393 ns, event 0.318 ns, gather 0.493 ns; 985 planned repeaters and 7 of the ECO bus net rule | scripts/check_bus_plan.tcl, disable_mend, 1d00f77, with the routed table of this run | met |
 
 The power of the final netlist at the typical corner with its extracted
 parasitics and propagated clocks, from the idle and workload testbench runs
-of merge_mend, is listed below in mW. The SRAM figures come from the
+of disable_mend, is listed below in mW. The SRAM figures come from the
 macros' abstract power model, and the activity from a simulation without
 cell delays, so glitch power is left out.
 
 | Group | Idle | Full load |
 |---|---|---|
-| Standard cells | 8.178 | 36.289 |
-| Clock network (part of the standard cells) | 4.882 | 15.341 |
+| Standard cells | 8.235 | 36.105 |
+| Clock network (part of the standard cells) | 4.905 | 15.101 |
 | SRAM macros | 0.023 | 3.391 |
-| Pads | 0.209 | 18.931 |
-| Total | 8.409 | 58.611 |
+| Pads | 0.215 | 18.939 |
+| Total | 8.472 | 58.435 |
 
 ## Use
 
