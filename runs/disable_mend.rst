@@ -17,11 +17,11 @@ of them that fell between R and that mark passed as current hits, binned
 against a SYNC wraps after them. The count now runs on through a disable,
 restarting only on a trusted mark or a link reset and held at zero until
 the link's first trusted mark after a reset or link reset (the new
-``counted`` flag). The flag is cleared only by the join or a link reset.
-A link that joins 512 core cycles or more after its last on-time mark,
-disabled or set aside meanwhile, therefore drops every word it holds as
-late until its queues first run empty (interface specification, sections
-2.3 and 3.1). The reference model keeps the time of the last trusted mark
+``counted`` flag). The long-absence flag is cleared only by the join or a
+link reset. A link that joins 512 core cycles or more after its last
+on-time mark, disabled or set aside meanwhile, therefore drops every word
+it holds as late until its queues first run empty (interface
+specification, sections 2.3 and 3.1). The reference model keeps the time of the last trusted mark
 through a disable in the same way.
 
 The same restart kept a link that was disabled and enabled again while
@@ -216,7 +216,7 @@ figures. Idle power fails as before: 22.8% (idle 8.235 mW, full load
 5. Not run or open
 ==================
 
-* The crossing item fails on the last layout, and the stitch mend of
+* The crossing item fails on the last layout, and the stitch change of
   2755244 has not been built into a layout, so the flow of the final
   commit differs from the stage inputs of this layout in
   flow/scan_stitch.tcl alone.
