@@ -423,8 +423,13 @@ proc clock_port {iterm} {
 }
 
 # A synchronizer first stage takes D from another clock domain or a pad,
-# or its reset straight from the reset pad.
+# or its reset straight from the reset pad. The stage1 registers of the
+# synchronizer cells count by name as well, since a buffer or a reset gate
+# can stand in front of them.
 proc first_stage {inst} {
+    if {[regexp {\.stage1(\$|$)} [$inst getName]]} {
+        return 1
+    }
     set domain [clock_port [$inst findITerm CLK]]
     set data [[$inst findITerm D] getNet]
     if {$data ne "NULL"} {
@@ -522,6 +527,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             break
         }
         if {[[$next getMaster] getName] eq $lockup_cell} {
+            if {$previous ne "" && [first_stage $previous]} {
+                fail "chain $chain feeds lockup latch [$next getName] from the synchronizer first stage [$previous getName]"
+            }
             incr lockups
             set pending_lockup 1
             set net [[$next findITerm Q] getNet]
