@@ -170,7 +170,10 @@ synchronizer's RESET_B. Commit 2755244 takes the stage1 registers of the
 synchronizer cells by name as well. On this layout's final database it
 marks 58 flip-flops, all 25 synchronizer first stages among them, and the
 chain order computed there ends no domain's part of a chain on one. The
-stitch runs at placement, and no layout has been built with it.
+stitch runs at placement, and no layout has been built with it. The
+floorplan and scan check had looked only at the end of each chain and
+passed this layout's 3_3_place_gp; from fd60966 on it fails there on the
+same two synchronizers feeding lockup latches.
 
 .. image:: disable_mend.png
    :width: 600

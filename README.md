@@ -44,7 +44,10 @@ crossing check fails: the first stages of link 1's reset and arm
 synchronizers feed lockup latches of the scan chains, because the scan
 stitch does not see them as first stages behind the placement buffer and
 the reset gate in front of them. Commit 2755244 makes the stitch find
-them, which was checked on the layout's final database only. No layout
+them, which was checked on the layout's final database only, and the
+project's floorplan and scan check (fd60966) now fails on a first stage
+ahead of a lockup latch; it fails on this layout's placement and passes on
+the placement of CI with the changed stitch. No layout
 has been built with it, so the flow of the final commit differs from the
 layout's stage inputs in flow/scan_stitch.tcl alone. The first two layouts
 failed setup behind a hold delay cell, and then the crossing, link 1's
