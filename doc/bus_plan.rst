@@ -183,24 +183,25 @@ inverters that drive a bus net, the planned ones of section 2 and those of
 the flow's repair. Slack is the worst setup slack at the slow corner with
 5% OCV over the paths of each station register, taken one register at a
 time, and slew the worst transition on any pin of a bus net there. The
-figures below come from the run disable_mend (commit 1d00f77), with the 985
-planned repeaters of section 2 and the ECO bus net rule of section 2.4.
+figures below come from the fourth layout of the run disable_mend (commit
+5a34f99), with the 985 planned repeaters of section 2 and the ECO bus net
+rule of section 2.4.
 
 ==========  ============  ================  ========  =========  ==========  =========
 Bus         Length (um)   Layers            Stations  Repeaters  Slack (ns)  Slew (ns)
 ==========  ============  ================  ========  =========  ==========  =========
-Link 0      978           Metal1-TopMetal1  1         348        7.383       0.378
-Link 1      1,325         Metal1-TopMetal1  1         82         7.162       0.336
-Link 2      1,205         Metal1-TopMetal1  1         94         7.398       0.366
-Link 3      1,394         Metal1-TopMetal1  1         127        7.225       0.393
-Event       2,100         Metal1-TopMetal1  1         165        6.728       0.318
-Gather      2,369         Metal1-TopMetal1  2         402        7.241       0.493
+Link 0      978           Metal1-TopMetal1  1         348        7.381       0.386
+Link 1      1,325         Metal1-TopMetal1  1         81         7.102       0.395
+Link 2      1,205         Metal1-Metal5     1         94         7.391       0.368
+Link 3      1,394         Metal1-TopMetal1  1         127        7.246       0.424
+Event       2,100         Metal1-TopMetal1  1         167        6.934       0.318
+Gather      2,369         Metal1-TopMetal1  2         401        7.208       0.493
 ==========  ============  ================  ========  =========  ==========  =========
 
-Every bus has its planned stations, meets setup with more than 6.7 ns to
+Every bus has its planned stations, meets setup with more than 6.9 ns to
 spare and stays under the 0.6 ns slew target on every bus net. The function
-ECO round buffered six nets at their drivers by the rule of section 2.4
-(one on each of links 1 and 3 and four on the gather), which read 0.51 to
-1.07 ns before it, and the shift round one more gather net at 0.56 ns. The
-repeater counts cover every buffer that drives a bus net, the rule's among
-them. The worst slew is at a gather station 1 data pin (0.493 ns).
+ECO round buffered five nets at their drivers by the rule of section 2.4
+(one on link 3 and four on the gather), which read 0.51 to 1.12 ns before
+it, and the shift round none. The repeater counts cover every buffer that
+drives a bus net, the rule's among them. The worst slew is at a gather
+station 1 data pin (0.493 ns).
