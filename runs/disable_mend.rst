@@ -74,9 +74,10 @@ rearm and counts files came out of the generator byte-identical.
 3. Layouts
 ==========
 
-Three layouts were built on 12 threads. The first two share one clean
+Four layouts were built on 12 threads. The first two share one clean
 clone (build/checkout_e), the second restarting at the ECO stage; the third
-is a clean clone of its own with an empty build folder.
+and the fourth are clean clones of their own, each built from an empty
+build folder.
 
 First, commit a4ddce8 (``make views``). Through global routing the run
 repeats merge_mend closely: 5_1_grt_func read -0.019 ns of setup in the
@@ -170,42 +171,73 @@ synchronizer's RESET_B. Commit 2755244 takes the stage1 registers of the
 synchronizer cells by name as well. On this layout's final database it
 marks 58 flip-flops, all 25 synchronizer first stages among them, and the
 chain order computed there ends no domain's part of a chain on one. The
-stitch runs at placement, and no layout has been built with it. The
 floorplan and scan check had looked only at the end of each chain and
 passed this layout's 3_3_place_gp; from fd60966 on it fails there on the
 same two synchronizers feeding lockup latches.
 
+Fourth (disable_stitch in the run table), a clean clone (build/checkout_g)
+of 5a34f99, whose stage inputs are those of 2755244 (the stitch's name
+rule), built from an empty folder with ``make views`` in 84 min. Its synthesized netlist and global placement
+repeat the third layout's (the same 985 bus repeaters); from the scan
+stitch on, the placement differs. The floorplan and scan check passed on
+its 3_3_place_gp, with 15 lockup latches and chains of 1,096 and 1,097
+flip-flops. Global routing read -0.100 ns of setup in the flow at
+5_1_grt_func with no overflow. The ECO round started from -1.992 ns on the
+extracted routes and ended at -0.345 ns; the drive round then resized
+eight weak buffers, one of them for its load, moved five clock leaves and
+delayed rdo_byte_valid's clock and link 1's two port buffers (link 1's
+port registers 0.564 ns ahead of the link's mean in the flow); the shift
+round put in seven hold buffers::
+
+    flow: extracted 6_1_eco setup -0.3448992300492084 ns (total -3.310766865481711 ns), hold -0.02447275784625165 ns
+    flow: link 1 port registers 0.564 ns ahead of the mean of 294 link registers
+    flow: after 8 buffers resized and 0 sinks moved, setup 0.017310597889532583 ns (total 0.0 ns), hold -0.02447275784625165 ns
+    flow: extracted shift hold -0.13665491347532124 ns, setup 1.9419861823858893 ns
+    6_final setup_wns 0.020 setup_tns 0.000 hold_wns 0.031 hold_tns 0.000 cell_area 1045461 utilization 52.13
+
+``make signoff-here THREADS=12 SIGNOFF_ARGS=--record`` (56 min with the own
+checks) then gave::
+
+    PASS  crossings    13 of 13 items passed, 115 s
+    PASS  drc          3 of 3 items passed, 2371 s
+    PASS  lvs          22 of 22 items passed, 2411 s
+    SIGNOFF PASS leine_hsu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup is +0.238 ns at slow (merge_time[0] to link 1's count[0]), hold
++0.044 ns at fast, and the worst link port skew 0.444 ns (link 1).
+
 .. image:: disable_mend.png
    :width: 600
 
-The picture was drawn from the third layout's final DEF by
+The picture was drawn from the fourth layout's final DEF by
 flow/picture.py, with the kit's LEF files (the Makefile's KIT_LEFS) in
 LEFS.
 
 4. Results
 ==========
 
-The sign-off figures of the last two layouts are below.
+The sign-off figures of the last three layouts are below.
 
-=======================================  ====================  ====================
-Figure                                   fc49d44 (second)      1d00f77 (third)
-=======================================  ====================  ====================
-Setup, func slow (ns)                    +0.258                +0.259
-Hold, fast (ns)                          +0.044                +0.044
-Readout outputs, setup / hold (ns)       +0.398 / +0.127       +0.351 / +0.152
-Port skew, readout (ns)                  0.434                 0.421
-Port skew, links 0 to 3 (ns)             0.298 to 0.529        0.197 to 0.470
-Register clock slew at typical (ps)      119.7                 104.6
-Electrical pins over                     1                     0
-Crossings                                10 of 13              10 of 13
-IR drop VDD / VSS                        0.63% / 0.19%         0.50% / 0.19%
-DRC, LVS                                 no marker, 22 of 22   no marker, 22 of 22
-Equivalence, gatesim                     pass                  pass
-Coverage, lines / branches               100% / 99.3%          100% / 99.3%
-Mutants                                  28 of 30, 18 of 20    28 of 30, 18 of 20
-Synthesized cells                        33,955                33,955
-Cell area (um2), utilization             1,045,114, 52.13%     1,045,878, 52.14%
-=======================================  ====================  ====================
+=======================================  ====================  ====================  ====================
+Figure                                   fc49d44 (second)      1d00f77 (third)       5a34f99 (fourth)
+=======================================  ====================  ====================  ====================
+Verdict                                  FAIL, 26 passed       FAIL, 28 passed       PASS, 29 passed
+Setup, func slow (ns)                    +0.258                +0.259                +0.238
+Hold, fast (ns)                          +0.044                +0.044                +0.044
+Readout outputs, setup / hold (ns)       +0.398 / +0.127       +0.351 / +0.152       +0.423 / +0.112
+Port skew, readout (ns)                  0.434                 0.421                 0.443
+Port skew, links 0 to 3 (ns)             0.298 to 0.529        0.197 to 0.470        0.172 to 0.444
+Register clock slew at typical (ps)      119.7                 104.6                 105.1
+Electrical pins over                     1                     0                     0
+Crossings                                10 of 13              10 of 13              13 of 13
+IR drop VDD / VSS                        0.63% / 0.19%         0.50% / 0.19%         0.52% / 0.19%
+DRC, LVS                                 no marker, 22 of 22   no marker, 22 of 22   no marker, 22 of 22
+Equivalence, gatesim                     pass                  pass                  pass
+Coverage, lines / branches               100% / 99.3%          100% / 99.3%          100% / 99.3%
+Mutants                                  28 of 30, 18 of 20    28 of 30, 18 of 20    28 of 30, 18 of 20
+Synthesized cells                        33,955                33,955                33,955
+Cell area (um2), utilization             1,045,114, 52.13%     1,045,878, 52.14%     1,045,461, 52.13%
+=======================================  ====================  ====================  ====================
 
 Own checks on the third layout: TopMetal2 spacing (no gap under 5 um in
 55,954 lines), utilization 52.14%, scan 8 of 8 chains with 8,772
@@ -216,13 +248,19 @@ passed once the bus plan took this run's repeater counts and routed
 figures. Idle power fails as before: 22.8% (idle 8.235 mW, full load
 36.105 mW).
 
+Own checks on the fourth layout: TopMetal2 spacing (no gap under 5 um in
+55,954 lines), utilization 52.13%, scan 8 of 8 chains with 8,772
+flip-flops, reset_x on RTL and netlist and update latency (6 cycles) pass.
+The bus plan check failed against the third layout's routed table (link 1
+routed 81 repeaters against 82, link 2 on Metal1 to Metal5 against Metal1
+to TopMetal1) and passed once the bus plan took this layout's routed
+figures (137e812). Idle power fails: 22.8% (idle 8.200 mW, full load
+36.023 mW).
+
 5. Not run or open
 ==================
 
-* The crossing item fails on the last layout, and the stitch change of
-  2755244 has not been built into a layout, so the flow of the final
-  commit differs from the stage inputs of this layout in
-  flow/scan_stitch.tcl alone.
+* The first three layouts were not signed off; the fourth was.
 * No second clone was built. The drive round's rules for loaded buffers,
   port clock delays and per-corner hold delays were judged on this run's
   layouts alone.
@@ -231,9 +269,11 @@ figures. Idle power fails as before: 22.8% (idle 8.235 mW, full load
   model would show STATE's mark bit low for such a link and would trust a
   word that the link held through the stop after the disable. The
   enabled_while_stopped phase reads STATE only after the join and sends
-  current words. Its timing leaves the count near 460 to 480 of the 512
-  cycles that would set the long-absence flag, an estimate from the
-  crossing latencies that no check covers.
+  current words. Its timing leaves the count under the 512 cycles that
+  would set the long-absence flag: a probe outside the project (a module
+  bound into the chip bench that prints link 1's watch count, Verilator,
+  seed 1, RTL of 5a34f99) read 457 cycles at the link's first trusted mark
+  after the stop. No check of the project covers that margin.
 * A hit that a link kept through a disable and that starts R after an
   arming may still pass as a current one, as the interface specification,
   section 6, states (design review, section 5, case 7).

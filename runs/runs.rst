@@ -45,6 +45,7 @@ merge_mend      sign-off       +0.248    0.000     +0.046     0         0      3
 disable_first   6_final        -0.963    -1.599    +0.031     0         0      3,543,470   disable_mend.rst
 disable_second  sign-off       +0.258    0.000     +0.044     0         0      3,543,519   disable_mend.rst
 disable_mend    sign-off       +0.259    0.000     +0.044     0         0      3,544,283   disable_mend.rst
+disable_stitch  sign-off       +0.238    0.000     +0.044     0         0      3,543,866   disable_mend.rst
 ==============  =============  ========  ========  =========  ========  =====  ==========  ===============
 
 The area is the placed standard cells and SRAMs. The first run used a
@@ -114,9 +115,11 @@ because link 2's port registers hung on a gated clock. merge_second
 decks and failed the readout port skew and the register clock slew, whose
 figures its later runs overwrote, so only the verdicts are kept.
 merge_mend (3bf5860) ended SIGNOFF PASS.
-disable_first, disable_second and disable_mend are the three layouts of the
-RTL of a4ddce8. disable_first (a4ddce8) stopped after the ECO stage with
+disable_first, disable_second, disable_mend and disable_stitch are the four
+layouts of the RTL of a4ddce8. disable_first (a4ddce8) stopped after the ECO stage with
 the flow's own figures after extraction, failing setup behind a hold delay
 cell. disable_second rebuilt its ECO stage at fc49d44 and failed the
 crossing, port skew and capacitance items at sign-off. disable_mend, a
 clean clone of 1d00f77, ended SIGNOFF FAIL on the crossing item alone.
+disable_stitch, a clean clone of 5a34f99 with the scan stitch of 2755244,
+ended SIGNOFF PASS.

@@ -31,32 +31,23 @@ records merge_mend and disable_mend). Synthesis measures 33,955 cells
 2,606.40 x 2,608.20 um and a die of 3,329 x 3,329 um, which the flow sets
 rather than derives (design specification, section 4.1).
 
-The design is not signed off at its latest RTL. Run disable_mend built the
-RTL of a4ddce8 in three layouts on 12 threads. The last, a clean clone of
-commit 1d00f77, built the routed database, a sealed and filled GDS with 96
-bond pads and the views of both modes, and ran the sign-off command in
-every mode and corner with `make signoff-here THREADS=12 SIGNOFF_ARGS=--record`:
-`SIGNOFF FAIL leine_hsu (not signed off): 28 passed; failed: crossings; not applicable: frozen, rebuilt, levels, faults, record`.
-Function setup is +0.259 ns at slow and hold +0.044 ns at fast, and DRC
-with density (no marker), LVS (22 of 22), equivalence, routing, antenna,
-IR drop, clocks, electrical limits, bench, coverage and mutants pass. The
-crossing check fails: the first stages of link 1's reset and arm
-synchronizers feed lockup latches of the scan chains, because the scan
-stitch does not see them as first stages behind the placement buffer and
-the reset gate in front of them. Commit 2755244 makes the stitch find
-them, which was checked on the layout's final database only, and the
-project's floorplan and scan check (fd60966) now fails on a first stage
-ahead of a lockup latch; it fails on this layout's placement and passes on
-the placement of CI with the changed stitch. No layout
-has been built with it, so the flow of the final commit differs from the
-layout's stage inputs in flow/scan_stitch.tcl alone. The first two layouts
-failed setup behind a hold delay cell, and then the crossing, link 1's
-port skew and the load of one buffer; the ECO drive round and the scan
-stitch were changed for them (run record disable_mend). runs/signoff.csv
-holds the figures of the third layout's sign-off. No second clone was
-built.
+The design is signed off at its latest RTL. Run disable_mend built the RTL
+of a4ddce8 in four layouts on 12 threads. The last (disable_stitch), a
+clean clone of commit 5a34f99, built the routed database, a sealed and
+filled GDS with 96 bond pads and the views of both modes, and ran the
+sign-off command in every mode and corner with
+`make signoff-here THREADS=12 SIGNOFF_ARGS=--record`:
+`SIGNOFF PASS leine_hsu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`.
+Function setup is +0.238 ns at slow and hold +0.044 ns at fast. The first
+three layouts failed setup behind a hold delay cell, then the crossing
+check, link 1's port skew and the load of one buffer, and then the
+crossing check alone, where the scan stitch had ended a domain's part of a
+chain on a synchronizer's first stage ahead of a lockup latch; the ECO
+drive round and the scan stitch were changed for them (run record
+disable_mend). runs/signoff.csv holds the figures of the last layout's
+sign-off. No second clone was built.
 
-The last signed-off design is that of commit 88f7859, with the RTL of
+The previous signed-off design is that of commit 88f7859, with the RTL of
 676e37b and the stage inputs of 3bf5860 (run merge_mend): `SIGNOFF PASS
 leine_hsu: 29 passed`, and with the release bars at a572ff6 `SIGNOFF PASS
 leine_hsu: 30 passed`.
@@ -69,7 +60,7 @@ The trial patches in runs/ (idle_marks and root_cluster against cf97854,
 power_tree against 9db0561) are outside the build and CI.
 
 The project's own idle power check fails in both releases and in runs
-merge_mend (22.5%) and disable_mend (22.8%), against 15%. The idle figure is split by section and unit in run record
+merge_mend (22.5%) and disable_mend (22.8% in its last two layouts), against 15%. The idle figure is split by section and unit in run record
 idle_split. Three structures were judged for it and kept beside their
 records, not in the flow or RTL: a root gate cluster at the core_clk pad
 (run root_cluster, 20.0% at global route against 22.6%, the largest step
@@ -99,7 +90,7 @@ is written down in the record or document named.
 | Pad list | Not checked against a package bonding diagram, since the project has none. |
 | Test | Eight scan chains shift; no ATPG pattern set is part of the project. |
 | Power | The SRAM figures rest on the kit's abstract model, and glitch power is left out. |
-| Flow against sign-off | The flow reads setup 0.21 to 0.27 ns worse than sign-off (closure_fourth, closure_fifth, release_1_1, merge_mend, disable_mend). Its ECO setup repair judges changed nets before they are routed and its hold repair judges new nets on wire load models; the drive round mends weak and overloaded buffers and hold delays in front of sinks that do not need them, only on what extraction shows after the round. |
+| Flow against sign-off | The flow reads setup 0.21 to 0.27 ns worse than sign-off (closure_fourth, closure_fifth, release_1_1, merge_mend, disable_mend, disable_stitch). Its ECO setup repair judges changed nets before they are routed and its hold repair judges new nets on wire load models; the drive round mends weak and overloaded buffers and hold delays in front of sinks that do not need them, only on what extraction shows after the round. |
 | Scan enable tree | The flow's fanout count finds fanout22934/X on the scan_en tree with 10 real loads, which neither OpenSTA nor sign-off reports, since scan_en is held by case analysis in both modes (run record flow_cleanup). |
 | Liberty views | OpenROAD's timing model writer lists the setup arcs of rst_n in another order in each session, so two builds give the same arcs in another order (run record repeatability). |
 | Idle power replay | The locked idle power script's replay log prints a second line, `REPLAY FAIL pin record ends`, after its `REPLAY PASS`; the script reads only the first (run record idle_split). |
@@ -111,36 +102,36 @@ the run that made it and its commit.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Logic cells | about 31,000 (limit 62,000) | 33,881 | synthesis of a4ddce8 (disable_mend) | 9% over the estimate, within the limit |
-| Core utilization | 52% (51.5% to 52.5%) | 52.14% | disable_mend, 1d00f77 | met |
-| Throughput | 1000 events per kcycle | 1000.00 | chip bench test=workload; the bench passes in disable_mend | met |
-| Update latency | at most 8 core cycles | 6 on every bank | scripts/update_latency.sh, disable_mend, 1d00f77 | met |
-| Idle power | at most 15% of full load | 22.8% (idle 8.235 mW, full load 36.105 mW, standard cells, final SPEF at typical, propagated clocks) | scripts/idle_power.sh, disable_mend, 1d00f77 | open: three structures judged and kept beside their records, best 20.0% at global route (root_cluster); the ungated trunks and leaves and the link domains hold the idle power (run idle_split) |
-| Setup, slow corner, OCV | no negative slack | +0.259 ns in function; readout outputs +0.351 ns | disable_mend, 1d00f77 | met |
-| Hold, slow and fast | no negative slack | +0.044 ns in function and in shift (fast); readout outputs +0.152 ns | disable_mend, 1d00f77 | met |
-| Port skew and clock slew | 0.5 ns; 150 ps at typical (sign-off limits) | readout port registers 0.421 ns and link clocks 0.197 to 0.470 ns at slow; 104.6 ps | disable_mend, 1d00f77 | met |
-| Electrical limits | Liberty and macro limits | no slew, capacitance or fanout pin over its limit | disable_mend, 1d00f77 | met |
-| Static IR drop | at most 3% per rail | 0.50% (VDD), 0.19% (VSS), fed at the west and east supply pads alone | disable_mend, 1d00f77 | met |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 20 of 20 items; 100% and 99.3% with the fault cases; 28 of 30, 18 of 20 | disable_mend, 1d00f77 | met |
-| Equivalence, crossings, LVS | pass | equivalence 6 of 6, LVS 22 of 22 on the GDS with bond pads and fill; crossings 10 of 13, link 1's reset and arm synchronizer first stages feed scan lockup latches | disable_mend, 1d00f77 | open: crossings fail; the stitch mend of 2755244 is not laid out |
-| DRC with density, bond pads | no marker | no marker in the main and density decks, with 96 bond pads and the own fill; the kit's extra rules not run | disable_mend, 1d00f77 | met |
-| Scan | eight chains shift | 8 of 8 chains, 8,772 flip-flops | scripts/scan_shift.sh, disable_mend, 1d00f77 | met |
-| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | no gap under 5 um in 55,954 lines | scripts/check_tm2_spacing.py, disable_mend, 1d00f77 | met |
-| Bus plan against the routed database | slew at most 0.6 ns on every bus net | links 0 to 3 0.336 to 0.393 ns, event 0.318 ns, gather 0.493 ns; 985 planned repeaters and 7 of the ECO bus net rule | scripts/check_bus_plan.tcl, disable_mend, 1d00f77, with the routed table of this run | met |
+| Logic cells | about 31,000 (limit 62,000) | 33,881 | synthesis of a4ddce8 (disable_mend, disable_stitch) | 9% over the estimate, within the limit |
+| Core utilization | 52% (51.5% to 52.5%) | 52.13% | disable_stitch, 5a34f99 | met |
+| Throughput | 1000 events per kcycle | 1000.00 | chip bench test=workload; the bench passes in disable_stitch | met |
+| Update latency | at most 8 core cycles | 6 on every bank | scripts/update_latency.sh, disable_stitch, 5a34f99 | met |
+| Idle power | at most 15% of full load | 22.8% (idle 8.200 mW, full load 36.023 mW, standard cells, final SPEF at typical, propagated clocks) | scripts/idle_power.sh, disable_stitch, 5a34f99 | open: three structures judged and kept beside their records, best 20.0% at global route (root_cluster); the ungated trunks and leaves and the link domains hold the idle power (run idle_split) |
+| Setup, slow corner, OCV | no negative slack | +0.238 ns in function; readout outputs +0.423 ns | disable_stitch, 5a34f99 | met |
+| Hold, slow and fast | no negative slack | +0.044 ns in function and in shift (fast); readout outputs +0.112 ns | disable_stitch, 5a34f99 | met |
+| Port skew and clock slew | 0.5 ns; 150 ps at typical (sign-off limits) | readout port registers 0.443 ns and link clocks 0.172 to 0.444 ns at slow; 105.1 ps | disable_stitch, 5a34f99 | met |
+| Electrical limits | Liberty and macro limits | no slew, capacitance or fanout pin over its limit | disable_stitch, 5a34f99 | met |
+| Static IR drop | at most 3% per rail | 0.52% (VDD), 0.19% (VSS), fed at the west and east supply pads alone | disable_stitch, 5a34f99 | met |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 20 of 20 items; 100% and 99.3% with the fault cases; 28 of 30, 18 of 20 | disable_stitch, 5a34f99 | met |
+| Equivalence, crossings, LVS | pass | equivalence 6 of 6, crossings 13 of 13, LVS 22 of 22 on the GDS with bond pads and fill | disable_stitch, 5a34f99 | met |
+| DRC with density, bond pads | no marker | no marker in the main and density decks, with 96 bond pads and the own fill; the kit's extra rules not run | disable_stitch, 5a34f99 | met |
+| Scan | eight chains shift | 8 of 8 chains, 8,772 flip-flops | scripts/scan_shift.sh, disable_stitch, 5a34f99 | met |
+| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | no gap under 5 um in 55,954 lines | scripts/check_tm2_spacing.py, disable_stitch, 5a34f99 | met |
+| Bus plan against the routed database | slew at most 0.6 ns on every bus net | links 0 to 3 0.368 to 0.424 ns, event 0.318 ns, gather 0.493 ns; 985 planned repeaters and 5 of the ECO bus net rule | scripts/check_bus_plan.tcl, disable_stitch, 5a34f99, with the routed table of this layout | met |
 
 The power of the final netlist at the typical corner with its extracted
 parasitics and propagated clocks, from the idle and workload testbench runs
-of disable_mend, is listed below in mW. The SRAM figures come from the
+of disable_stitch (commit 5a34f99), is listed below in mW. The SRAM figures come from the
 macros' abstract power model, and the activity from a simulation without
 cell delays, so glitch power is left out.
 
 | Group | Idle | Full load |
 |---|---|---|
-| Standard cells | 8.235 | 36.105 |
-| Clock network (part of the standard cells) | 4.905 | 15.101 |
+| Standard cells | 8.200 | 36.023 |
+| Clock network (part of the standard cells) | 4.874 | 15.044 |
 | SRAM macros | 0.023 | 3.391 |
-| Pads | 0.215 | 18.939 |
-| Total | 8.472 | 58.435 |
+| Pads | 0.213 | 18.937 |
+| Total | 8.436 | 58.351 |
 
 ## Use
 
