@@ -278,4 +278,12 @@ figures (137e812). Idle power fails: 22.8% (idle 8.200 mW, full load
   arming may still pass as a current one, as the interface specification,
   section 6, states (design review, section 5, case 7).
 * The merge model has no link enable and was not changed.
-* The release bars were not run, and the extra bench is outside them.
+* After the fourth layout's sign-off, its checkout moved to 1469353, which
+  changes documents and runs/ only, and the sign-off command ran with the
+  release bars (42 min 44 s, beside a CI run)::
+
+      signoff run signoff/leine_hsu.toml --release --out build/signoff/release
+      SIGNOFF PASS leine_hsu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  The record check passed there against runs/signoff.csv of the fourth
+  layout. The release bars leave out the extra bench.

@@ -45,7 +45,9 @@ crossing check alone, where the scan stitch had ended a domain's part of a
 chain on a synchronizer's first stage ahead of a lockup latch; the ECO
 drive round and the scan stitch were changed for them (run record
 disable_mend). runs/signoff.csv holds the figures of the last layout's
-sign-off. No second clone was built.
+sign-off. With the release bars, at 1469353 on the same layout, the
+command gave `SIGNOFF PASS leine_hsu: 30 passed`. No second clone was
+built.
 
 The previous signed-off design is that of commit 88f7859, with the RTL of
 676e37b and the stage inputs of 3bf5860 (run merge_mend): `SIGNOFF PASS
