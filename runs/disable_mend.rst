@@ -177,9 +177,9 @@ same two synchronizers feeding lockup latches.
 
 Fourth (disable_stitch in the run table), a clean clone (build/checkout_g)
 of 5a34f99, whose stage inputs are those of 2755244 (the stitch's name
-rule), built from an empty folder with ``make views`` in 84 min. Its synthesized netlist and global placement
-repeat the third layout's (the same 985 bus repeaters); from the scan
-stitch on, the placement differs. The floorplan and scan check passed on
+rule), built from an empty folder with ``make views`` in 84 min. Its
+synthesized netlist and global placement repeat the third layout's (the
+same 985 bus repeaters); from the scan stitch on, the placement differs. The floorplan and scan check passed on
 its 3_3_place_gp, with 15 lockup latches and chains of 1,096 and 1,097
 flip-flops. Global routing read -0.100 ns of setup in the flow at
 5_1_grt_func with no overflow. The ECO round started from -1.992 ns on the
@@ -261,6 +261,11 @@ figures (137e812). Idle power fails: 22.8% (idle 8.200 mW, full load
 ==================
 
 * The first three layouts were not signed off; the fourth was.
+* In the fourth layout the shift round's reroute step reported ``6_final
+  changed 7 cells, 0 nets routed again``: none of the nets of its seven
+  hold buffers had a wire left to destroy, where the third layout's round
+  destroyed 5 for 5 cells. The incremental detailed route connected them
+  (LVS 22 of 22, no DRC marker), and the cause was not traced.
 * No second clone was built. The drive round's rules for loaded buffers,
   port clock delays and per-corner hold delays were judged on this run's
   layouts alone.
