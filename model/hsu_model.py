@@ -341,12 +341,14 @@ class Chip:
 
     def _start_time(self):
         """Earliest of the marks of the links in the merge and of the hits waiting for them in their
-        lane buffers. A set-aside link's mark and waiting hits are left out. None with no link in the merge."""
+        lane buffers. A set-aside link's mark and waiting hits are left out, and so are the waiting hits
+        of a link back after a long absence, since they are all late. None with no link in the merge."""
         times = []
         for n in range(4):
             if self._live(n):
                 times.append(self.core_mark[n])
-                times += [entry[0] for entry in self.lanes[n]]
+                if not self.late_all[n]:
+                    times += [entry[0] for entry in self.lanes[n]]
         return min(times) if times else None
 
     # ---------------- frames ------------------------------------------------
@@ -587,7 +589,8 @@ class Chip:
         its first advance and R then starts at the earliest of its mark and its waiting hits, so those
         hits pass. A set-aside link is released only by an advance on time, so a word held through a
         clock stop neither releases it nor starts R, and the hits that it held are dropped as late when
-        the link joins.
+        the link joins. A link that starts R 512 cycles or more after its last trusted mark starts it at
+        its mark and drops every word it holds, as at any other join after a long absence.
 
         Times are unwrapped here, so words that a link held through a stop are judged by their true time.
         The chip takes the same decisions modulo 2^18 from the cycles since the link's last trusted mark,
@@ -603,6 +606,9 @@ class Chip:
                 return
             self.holding[n] = True
             self.late_all[n] = self.away[n]
+        elif self.away[n]:
+            self.holding[n] = True
+            self.late_all[n] = True
         else:
             self._drop_held(n, now)
         self.away[n] = False

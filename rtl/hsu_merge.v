@@ -61,6 +61,7 @@ module hsu_merge (
     wire [3:0] join_hold;
     wire [3:0] late_at_r;
     wire [3:0] late_all;
+    wire [3:0] away;
     wire [3:0] timeout;
     wire [3:0] lane_valid;
     wire       sync_lane_valid;
@@ -126,6 +127,7 @@ module hsu_merge (
                 .join_hold   (join_hold[n]),
                 .late_at_r   (late_at_r[n]),
                 .late_all    (late_all[n]),
+                .away        (away[n]),
                 .timeout     (timeout[n]),
                 .changed     (changed[n])
             );
@@ -355,7 +357,8 @@ module hsu_merge (
     // bound registers, which are unused during the scan, and the scan then
     // takes one link per cycle. Compares here use half a wrap, which is
     // enough for marks sampled in one cycle. A set-aside link takes no part,
-    // so its lane is skipped as well.
+    // so its lane is skipped as well. A link back after a long absence
+    // offers only its mark, because every word that it holds is late.
     reg  [1:0]  scan_index;
     reg         scan_found;
     reg  [17:0] scan_time;
@@ -363,7 +366,7 @@ module hsu_merge (
 
     wire [17:0] scan_lane    = lane_time[18*scan_index +: 18];
     wire [17:0] scan_held    = held_time[18*scan_index +: 18];
-    wire [17:0] scan_value   = lane_valid[scan_index] ? scan_lane : scan_held;
+    wire [17:0] scan_value   = (lane_valid[scan_index] & !away[scan_index]) ? scan_lane : scan_held;
     wire        scan_include = scan_join[scan_index];
     wire        scan_earlier = (scan_value - scan_time) >= 18'h20000;
     wire        scan_take    = scan_include & (!scan_found | scan_earlier);

@@ -21,6 +21,7 @@ module hsu_merge_watch (
     output reg         join_hold,
     output reg         late_at_r,
     output reg         late_all,
+    output reg         away,
     output wire        timeout,
     output reg         changed
 );
@@ -34,7 +35,6 @@ module hsu_merge_watch (
     reg [17:0] seen_mark;
     reg [9:0]  idle_cycles;
     reg        counted;
-    reg        away;
 
     assign usable = mark_valid & enable & !clear;
     assign live   = usable & joined;
@@ -76,8 +76,9 @@ module hsu_merge_watch (
 
     // With R not started, as after an arming that found no link in the
     // merge, a set-aside link whose mark moves on time is no longer set
-    // aside, so the arming scan takes it at once and starts R at its mark
-    // or lane head. A word held through a clock stop does not free it.
+    // aside, so the arming scan takes it at once and starts R at its mark,
+    // or at its lane head unless it has been away. A word held through a
+    // clock stop does not free it.
     wire freed = aside & trusted & !merge_valid;
 
     always @(posedge clk or negedge rst_n) begin
@@ -102,10 +103,11 @@ module hsu_merge_watch (
 
     // A link out for half a wrap or more since its last trusted mark may
     // hold words from a wrap before, whose times then look current. When it
-    // joins, every word that it holds is late until its queues first run
-    // empty, which takes its words from before R with it. A disable keeps
-    // the queues, so the count and the flag run on through it, and only a
-    // link reset, which empties the queues, or the join clears them.
+    // joins, by a rejoin or at the arming scan, every word that it holds is
+    // late until its queues first run empty, which takes its words from
+    // before R with it. A disable keeps the queues, so the count and the
+    // flag run on through it, and only a link reset, which empties the
+    // queues, or the join clears them.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             away <= 1'b0;
@@ -120,7 +122,7 @@ module hsu_merge_watch (
         if (!rst_n) begin
             late_all <= 1'b0;
         end else begin
-            late_all <= rejoin & away | late_all & live & !caught_up;
+            late_all <= joining & away | late_all & live & !caught_up;
         end
     end
 
