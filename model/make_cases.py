@@ -2104,7 +2104,7 @@ def ctl_cycle_after(ctl, cycles):
 # ----------------------------------------------------------------------------
 
 def wrapstop(name="wrapstop", faults=False):
-    case = Case(name, limit_us=220 if faults else 120)
+    case = Case(name, limit_us=400 if faults else 120)
     ctl = case.control
     randomizer = random.Random(23)
     power_up(case, window=0, offset=0, shift=7)
@@ -2152,6 +2152,9 @@ def wrapstop(name="wrapstop", faults=False):
         aside_hits_wait(case, ctl.cycle() + 100)
         queued_through_disable(case, ctl.cycle() + 100)
         enabled_while_stopped(case, ctl.cycle() + 100)
+        kept_hits_at_restart(case, ctl.cycle() + 100)
+        kept_hits_link_alone(case, ctl.cycle() + 100)
+        aside_away_at_arming(case, ctl.cycle() + 100)
     return case
 
 
@@ -2299,6 +2302,164 @@ def enabled_while_stopped(case, cycle):
     idle_links(case, core_edge(end + 1500))
     ctl.until(end)
     read_all(ctl, ["HITS1", "DROPS1", "LINK_ERRORS"])
+    read_status(ctl)
+
+
+def lagged_traffic(case, randomizer, lag, spans, ends):
+    """Hits at 0.05 a core cycle on each link n within the times spans[n], in word slots that run until
+    ends[n], link 3's stamped lag LSB behind its own time, and SYNCs on link 0 among its hits."""
+    slots = [Slots(link, max(0, (end - link.edge) // (4 * link.period))) for link, end in zip(case.links, ends)]
+    slots[3].base = tdc_now(slots[3].start_edge + LINK_PS) - 256 - lag
+    ranges = [[max(1, (time - entry.start_edge) // (4 * LINK_PS)) for time in span]
+              for span, entry in zip(spans, slots)]
+    place_syncs(slots, ranges[0][0], ranges[0][1], 16)
+    for n in range(4):
+        fill_traffic(slots, randomizer, ranges[n][0], min(ranges[n][1], slots[n].count), window=0,
+                     coincidence=0.0, hit_share=0.2, anodes=list(range(4 * n, 4 * n + 4)))
+    emit(slots)
+
+
+def kept_through_disarm(case, randomizer, cycle, step):
+    """Starts phase step with link 3's TDC 200 cycles behind core time and hits on every link, so R
+    follows link 3 and the other links' hits wait about 200 cycles. Link 1 sends 30 hits that wait
+    behind R, and the host disarms and disables every link. The hits stay queued, so HITS1 and DROPS1
+    do not move. Returns the time of the first of them and the lag."""
+    ctl = case.control
+    lag = 200 * 256
+    cycle = start_phase(case, cycle, step)
+    ctl.write("BINNING", 8 << 24)
+    ctl.write("IRQ_STATUS", 0xFF)
+    lagging = case.links[3]
+    crawl(lagging, lag // 1023 + 1, lagging.stamp_now())
+
+    # Hits of links 0 to 2 stop 300 cycles before the disable and link 3's 60 cycles before it, so
+    # that none but link 1's 30 is queued when it executes.
+    ctl.until(cycle + 900)
+    disable = ctl.write("CONTROL", 0)
+    first = disable - 180 * CORE_PS
+    quiet = disable - 300 * CORE_PS
+    begin = core_edge(cycle + 250)
+    lagged_traffic(case, randomizer, lag, [(begin, quiet)] * 3 + [(begin, disable - 60 * CORE_PS)],
+                   [disable, first - 20 * CORE_PS, disable, disable])
+    keeping = case.links[1]
+    for k in range(30):
+        sent = first + 5 * k * CORE_PS
+        keeping.idle_until(sent + 4 * LINK_PS)
+        keeping.word(word(model.HIT, k % 4, tdc_now(sent), 110 + k), tdc_now(sent))
+
+    ctl.until(cycle_at(disable) + 100)
+    read_all(ctl, ["HITS1", "DROPS1", "IRQ_STATUS"])
+    ctl.write("IRQ_STATUS", 0xFF)
+    return first, lag
+
+
+def restart_after_keeping(case, first, lag, control):
+    """Writes CONTROL two wraps less 330 cycles after the first kept hit, so that modulo 2^18 the kept
+    hits lie 330 to 475 cycles after the links' time at the write, and returns the time at which it
+    executes."""
+    ctl = case.control
+    restart_at = first + (2 * 1024 - 330) * CORE_PS
+    trail(case.links[3], restart_at - 10 * CORE_PS, lag)
+    for n in range(3):
+        case.links[n].idle_until(restart_at - 10 * CORE_PS)
+    ctl.until(cycle_at(restart_at - 42 * RING_PS))
+    restart = ctl.write("CONTROL", control)
+    if not restart_at - RING_PS < restart <= restart_at:
+        raise ValueError("the restart after the kept hits misses its time")
+    return restart
+
+
+def traffic_after_restart(case, randomizer, lag, restart):
+    """Hits for 1,000 cycles after the restart, on links 0 and 2 from 100 cycles on, on link 3 from 280
+    cycles on, when its stamps lie 80 cycles after the restart, and on link 1 from 400 cycles on. The
+    counters are read once every hit has passed."""
+    ctl = case.control
+    end = restart + 1000 * CORE_PS
+    spans = [(restart + delay * CORE_PS, end - 40 * CORE_PS) for delay in (100, 400, 100, 280)]
+    lagged_traffic(case, randomizer, lag, spans, [end] * 4)
+    idle_links(case, end + 1300 * CORE_PS)
+    ctl.until(cycle_at(end) + 300)
+    read_all(ctl, ["HITS0", "HITS1", "HITS2", "HITS3", "DROPS0", "DROPS1", "DROPS2", "DROPS3", "EVENTS",
+                   "SYNCLESS"])
+    read_status(ctl)
+
+
+def kept_hits_at_restart(case, cycle):
+    """Link 1 keeps 30 hits through a disarm that disables every link, and the host enables every link
+    and arms two wraps less 330 cycles after the first of them. Links 0, 2 and 3 send nothing for the
+    first 8 cycles after the write, so link 1 joins first and starts R. It joins more than 512 cycles
+    after its last on-time mark, so R starts at its mark and the 30 hits, whose times look current
+    modulo 2^18, are dropped as late. Link 3 then joins about 190 cycles behind R and holds R while
+    it sends IDLE words. Its hits start once its stamps lie 80 cycles after the restart, so that every
+    hit of links 0, 2 and 3 sent after the restart lies after R and passes, as do link 1's later hits."""
+    randomizer = random.Random(43)
+    first, lag = kept_through_disarm(case, randomizer, cycle, 5)
+    restart = restart_after_keeping(case, first, lag, CONTROL_ALL | ARM)
+
+    # links 0, 2 and 3 pause while link 1 sends IDLE words and joins
+    for n in (0, 2, 3):
+        link = case.links[n]
+        if n == 3:
+            trail(link, restart, lag)
+        else:
+            link.idle_until(restart)
+        link.gap((restart + 8 * CORE_PS - link.edge) // LINK_PS)
+    traffic_after_restart(case, randomizer, lag, restart)
+
+
+def kept_hits_link_alone(case, cycle):
+    """Link 1 keeps 30 hits through a disarm that disables every link, and the host arms with only
+    link 1 enabled two wraps less 330 cycles after the first of them, then enables every link 270
+    cycles later. Link 1 starts R alone more than 512 cycles after its last on-time mark, so R starts
+    at its mark and the 30 hits are dropped as late. The other links join while R runs, link 3 about
+    190 cycles behind it, and every hit sent after the enable passes."""
+    randomizer = random.Random(47)
+    first, lag = kept_through_disarm(case, randomizer, cycle, 6)
+    arm = restart_after_keeping(case, first, lag, 0x20 | ARM)
+    case.control.until(cycle_at(arm) + 60)
+    enable = case.control.write("CONTROL", CONTROL_ALL | ARM)
+    trail(case.links[3], enable, lag)
+    idle_links(case, enable)
+    traffic_after_restart(case, randomizer, lag, enable)
+
+
+def aside_away_at_arming(case, cycle):
+    """Link 2 stops for 1,100 cycles with four hits waiting behind link 3, which crawls below them, and
+    is set aside. The host then disables the other links and disarms, and arms again, so no link is in
+    the merge. Link 2 comes back more than 512 cycles after its last on-time mark, with its waiting
+    hits about 120 cycles before its new mark modulo 2^18, where they look current. Its first on-time
+    mark frees it and starts R at that mark, the four hits are dropped as late, and its next hits pass."""
+    ctl = case.control
+    cycle = start_phase(case, cycle, 7)
+    ctl.write("IRQ_STATUS", 0xFF)
+    idle_links(case, ctl.time)
+
+    # four hits wait behind the crawl, then IDLE words at the link's own time and the stop
+    base = max(link.stamp_now() for link in case.links) + 1000
+    crawl(case.links[3], 100, base - 50)
+    stopped = case.links[2]
+    for k in range(4):
+        stamp = base + 200 + 100 * k
+        stopped.word(word(model.HIT, k, stamp, 120 + k), stamp)
+    stopped.idle_run(8, stopped.stamp_now(), 1024)
+    stop = stopped.edge + LINK_PS
+    stopped.stop(1100 * CORE_PS)
+    for n in (0, 1):
+        case.links[n].idle_until(stop + 300 * CORE_PS)
+
+    ctl.until(cycle_at(stop) + 10)
+    disarm = ctl.write("CONTROL", 0x40)
+    ctl.write("CONTROL", 0x40 | ARM)
+    if disarm < stop + 120 * CORE_PS:
+        raise ValueError("the disarm comes before link 2 is set aside")
+    stopped.idle_until(stop + 1300 * CORE_PS)
+    for k in range(4):
+        stamp = stopped.stamp_now() + 100 * k
+        stopped.word(word(model.HIT, k, stamp, 124 + k), stamp)
+    end = cycle_at(stopped.edge) + 400
+    idle_links(case, core_edge(end + 1500))
+    ctl.until(end)
+    read_all(ctl, ["HITS2", "DROPS2", "SYNCLESS"])
     read_status(ctl)
 
 
