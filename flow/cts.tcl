@@ -195,7 +195,16 @@ foreach link {0 1 2 3} {
     if {[llength $sinks] != 9} {
         error "link $link: [llength $sinks] port registers found, 9 expected"
     }
-    set source_net [next_stage_leaf [lindex $registers 0]]
+
+    # A bus repeater may stand between a capture register and its next
+    # stage, so the first register that reaches one directly is taken.
+    set source_net ""
+    foreach register $registers {
+        set source_net [next_stage_leaf $register]
+        if {$source_net ne ""} {
+            break
+        }
+    }
     if {$source_net eq ""} {
         error "link $link: no leaf buffer found behind the capture registers"
     }
