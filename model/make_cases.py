@@ -2104,7 +2104,7 @@ def ctl_cycle_after(ctl, cycles):
 # ----------------------------------------------------------------------------
 
 def wrapstop(name="wrapstop", faults=False):
-    case = Case(name, limit_us=400 if faults else 120)
+    case = Case(name, limit_us=500 if faults else 120)
     ctl = case.control
     randomizer = random.Random(23)
     power_up(case, window=0, offset=0, shift=7)
@@ -2155,6 +2155,7 @@ def wrapstop(name="wrapstop", faults=False):
         kept_hits_at_restart(case, ctl.cycle() + 100)
         kept_hits_link_alone(case, ctl.cycle() + 100)
         aside_away_at_arming(case, ctl.cycle() + 100)
+        kept_hits_behind_start(case, ctl.cycle() + 100)
     return case
 
 
@@ -2319,21 +2320,26 @@ def lagged_traffic(case, randomizer, lag, spans, ends):
     emit(slots)
 
 
-def kept_through_disarm(case, randomizer, cycle, step):
+def kept_through_disarm(case, randomizer, cycle, step, count=30, control=None):
     """Starts phase step with link 3's TDC 200 cycles behind core time and hits on every link, so R
-    follows link 3 and the other links' hits wait about 200 cycles. Link 1 sends 30 hits that wait
-    behind R, and the host disarms and disables every link. The hits stay queued, so HITS1 and DROPS1
-    do not move. Returns the time of the first of them and the lag."""
+    follows link 3 and the other links' hits wait about 200 cycles. Link 1 sends count hits, one every
+    5 cycles, that wait behind R, and the host disarms and disables every link. The hits stay queued,
+    so HITS1 and DROPS1 do not move. A control value is written first, and the links send IDLE words
+    for 100 cycles after it. Returns the time of the first kept hit and the lag."""
     ctl = case.control
     lag = 200 * 256
     cycle = start_phase(case, cycle, step)
+    if control is not None:
+        ctl.write("CONTROL", control)
+        cycle = ctl.cycle() + 100
+        idle_links(case, core_edge(cycle))
     ctl.write("BINNING", 8 << 24)
     ctl.write("IRQ_STATUS", 0xFF)
     lagging = case.links[3]
     crawl(lagging, lag // 1023 + 1, lagging.stamp_now())
 
     # Hits of links 0 to 2 stop 300 cycles before the disable and link 3's 60 cycles before it, so
-    # that none but link 1's 30 is queued when it executes.
+    # that none but link 1's are queued when it executes.
     ctl.until(cycle + 900)
     disable = ctl.write("CONTROL", 0)
     first = disable - 180 * CORE_PS
@@ -2342,7 +2348,7 @@ def kept_through_disarm(case, randomizer, cycle, step):
     lagged_traffic(case, randomizer, lag, [(begin, quiet)] * 3 + [(begin, disable - 60 * CORE_PS)],
                    [disable, first - 20 * CORE_PS, disable, disable])
     keeping = case.links[1]
-    for k in range(30):
+    for k in range(count):
         sent = first + 5 * k * CORE_PS
         keeping.idle_until(sent + 4 * LINK_PS)
         keeping.word(word(model.HIT, k % 4, tdc_now(sent), 110 + k), tdc_now(sent))
@@ -2353,12 +2359,12 @@ def kept_through_disarm(case, randomizer, cycle, step):
     return first, lag
 
 
-def restart_after_keeping(case, first, lag, control):
-    """Writes CONTROL two wraps less 330 cycles after the first kept hit, so that modulo 2^18 the kept
-    hits lie 330 to 475 cycles after the links' time at the write, and returns the time at which it
-    executes."""
+def restart_after_keeping(case, first, lag, control, offset=-330):
+    """Writes CONTROL two wraps and offset cycles after the first kept hit, and returns the time at
+    which it executes. The default puts the kept hits 330 to 475 cycles after the links' time at the
+    write, modulo 2^18."""
     ctl = case.control
-    restart_at = first + (2 * 1024 - 330) * CORE_PS
+    restart_at = first + (2 * 1024 + offset) * CORE_PS
     trail(case.links[3], restart_at - 10 * CORE_PS, lag)
     for n in range(3):
         case.links[n].idle_until(restart_at - 10 * CORE_PS)
@@ -2461,6 +2467,25 @@ def aside_away_at_arming(case, cycle):
     ctl.until(end)
     read_all(ctl, ["HITS2", "DROPS2", "SYNCLESS"])
     read_status(ctl)
+
+
+def kept_hits_behind_start(case, cycle):
+    """Every link is enabled again, and link 1 keeps 20 hits through a disarm that disables every link.
+    An arming with no link enabled leaves R unset, and the host enables every link while disarmed and
+    arms two wraps and 160 cycles after the first kept hit. R then starts at link 3's mark, about 200
+    cycles behind the others, and modulo 2^18 the kept hits lie between R and link 1's mark, where they
+    look current. Link 1 joins more than 512 cycles after its last on-time mark, so all 20 are dropped
+    as late, and every later hit passes."""
+    ctl = case.control
+    randomizer = random.Random(53)
+    first, lag = kept_through_disarm(case, randomizer, cycle, 8, count=20, control=CONTROL_ALL | ARM)
+    ctl.write("CONTROL", ARM)
+
+    # the enable leaves time for every mark to cross before the arming
+    ctl.until(cycle_at(first) + 2 * 1024 + 160 - 500)
+    ctl.write("CONTROL", CONTROL_ALL)
+    restart = restart_after_keeping(case, first, lag, CONTROL_ALL | ARM, offset=160)
+    traffic_after_restart(case, randomizer, lag, restart)
 
 
 # ----------------------------------------------------------------------------
