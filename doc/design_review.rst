@@ -292,7 +292,8 @@ current rules and has no fix in the design. The fifth to seventh were shown
 on the first design of the changed rules, by cycle-level cases on the merge
 unit bench and on the core with its SRAM models. The eighth held for the
 rules of release 1.1 and for the changed rules alike and was shown on the
-chip testbench. It and the sixth are fixed in the merge watch.
+chip testbench. It and the sixth are fixed in the merge watch, and the
+seventh in the merge watch and the arming scan.
 
 .. list-table::
    :header-rows: 1
@@ -334,10 +335,10 @@ chip testbench. It and the sixth are fixed in the merge watch.
      - The cycle count since the last on-time mark runs on through a disable, so the link's current marks are on time when its clock runs again.
      - test=waiting: link 1 set aside by a clock stop, disabled and enabled again before its clock runs, joins and passes its next hits.
    * - 7
-     - A link that is away for half a wrap or more and then starts R after an arming takes its waiting hits into the start of R, where the long-absence rule would drop them, so a hit a wrap old passes as a current one.
-     - minor
-     - None in the design. The interface specification applies the long-absence rule only to joins while R runs and states that such a hit may pass at the start of R.
-     - Not covered by a test.
+     - A link that is away for half a wrap or more and then starts R after an arming takes its waiting hits into the start of R, where the long-absence rule would drop them, so a hit a wrap old passes as a current one. With hits kept queued through a disable and a restart two wraps later, R starts at a kept hit up to half a wrap after the current marks, and the links that join after it drop their current hits as late.
+     - serious
+     - The long-absence rule applies at every join, the arming scan's included, and the scan takes such a link's mark in place of its lane head, so R starts at a current mark and every word that the link holds is dropped as late.
+     - test=waiting: hits of link 1 kept through a disarm are dropped as late when the restart two wraps later lets link 1 start R, alone or first of four, or lets the arming scan start R at a trailing link's mark. Four waiting hits of a link set aside for 1,100 cycles are dropped when it starts R. Every later hit passes.
    * - 8
      - Hits queued on a link when it is disabled pass the merge as current hits when it joins again a wrap or more later. The disable cleared the long-absence flag and restarted the cycle count, so the queued heads were judged by their age from the new mark modulo 2^18. With link 3's TDC 200 core cycles behind and ten hits queued on link 2, an enable two wraps and about 135 cycles after the first of them passes all ten (HITS2 rises by 10, DROPS2 by 0), binned against a SYNC two wraps later.
      - serious

@@ -184,11 +184,11 @@ the link's bound lies after R, and the link's words at or before R are dropped
 as late meanwhile. The 64-cycle watch and the set-aside bits of STATE cover
 only links that have joined.
 
-A link that joins by this rule 512 core cycles (5.12 us) or more after its
-last on-time mark may hold words from a wrap before, whose times look current
-modulo 2^18. Every word that it holds when it joins, and every word that
-reaches its queues until they and its lane buffer first run empty with its
-mark after R, is therefore dropped as late. The time since the last on-time
+A link that joins by this rule or at an arming (section 6) 512 core cycles
+(5.12 us) or more after its last on-time mark may hold words from a wrap
+before, whose times look current modulo 2^18. Every word that it holds
+when it joins, and every word that reaches its queues until they and its lane
+buffer first run empty with its mark after R, is therefore dropped as late. The time since the last on-time
 mark runs on while the link is disabled. It counts from the link's first
 on-time mark after a reset or link reset.
 
@@ -444,14 +444,16 @@ that member's sync reference (section 3.2) and is binned with it also when it
 closes after a disarm.
 
 R restarts at the earliest of the marks of the links in the merge and of the
-hits waiting for them in the merge's lane buffers. A link that is set aside
+hits waiting for them in the merge's lane buffers. A link that takes part
+5.12 us or more after its last on-time mark offers only its mark, and every
+word that it holds is dropped as late (section 3.1). A link that is set aside
 when arming takes effect takes no part in this start, so neither its mark nor
 its waiting hits move R. What each link does at arming is listed below.
 
 =====================================  ===================  =========================================
 Link when arming takes effect          Part in the start    Afterwards
 =====================================  ===================  =========================================
-in the merge, not set aside            mark, waiting hits   stays in the merge
+valid mark, enabled, not set aside     mark, waiting hits   is in the merge from the start
 set aside, another link in the merge   none                 joins by section 3.1 and drops its
                                                             waiting hits at or before R as late
 set aside, no link in the merge        none                 see below
@@ -462,12 +464,12 @@ When no link is in the merge at arming, R does not start until a link joins.
 The first link whose mark advances on time (section 3.1) after arming joins on
 that mark, whatever R was before, and R starts at the earliest of that mark
 and the hits waiting for the link in the merge's lane buffer, so those hits
-pass the merge. A word that the receiver or the TDC held through a clock stop
-is not on time, so after a stop the link joins on its first current mark, and
-its held words are dropped as late (section 3.1). Later links join by section
-3.1. This is how re-arming recovers a chip whose links have all been set
-aside. Times are compared modulo 2^18, so a waiting hit more than 10.24 us old
-may pass at this start as a current one, which is free.
+pass the merge. After an absence of 5.12 us or more, R starts at the link's
+mark alone, as above. A word that the receiver or the TDC held through a
+clock stop is not on time, so after a stop the link joins on its first
+current mark, and its held words are dropped as late. Later links join by
+section 3.1. This is how re-arming recovers a chip whose links have all been
+set aside.
 
 7. Resets
 =========

@@ -695,7 +695,8 @@ ruleset l : link_id do
   end;
 
   -- R starts at the earliest hit that the link had fed to its lane buffer
-  -- before it was set aside, or else at its mark.
+  -- before it was set aside, or else at its mark. After a long absence
+  -- those hits are late, so R starts at the mark and the link catches up.
   rule "link starts R"
     may_start(l)
   ==>
@@ -705,10 +706,12 @@ ruleset l : link_id do
   begin
     s := hit_source(l);
     v := link[l].snap_mark;
-    if queue[s].old > 0 then
+    if queue[s].old > 0 & !link[l].away then
       v := queue[s].entry[0].time;
     end;
     queue[s].old := 0;
+    link[l].late_all := link[l].away;
+    link[l].catching := link[l].away;
     link[l].moved := false;
     link[l].away := false;
     merge_r := link[l].snap_mark - offset(link[l].snap_mark, v);
