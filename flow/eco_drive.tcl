@@ -235,7 +235,7 @@ foreach link {0 1 2 3} {
 }
 
 if {[dict size $weak] == 0 && [dict size $splits] == 0 && [dict size $leaves] == 0 && !$valid_delay
-        && [llength $port_delays] == 0} {
+        && [llength $port_delays] == 0 && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0.0} {
     save_stage 6_1_drive
     set channel [open $build/6_1_drive.unchanged w]
     puts $channel 6_1_eco
@@ -346,6 +346,18 @@ foreach name [lsort $port_delays] {
 
 puts "flow: after [dict size $weak] buffers resized and [dict size $splits] sinks moved, setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ns\
       (total [sta::time_sta_ui [sta::total_negative_slack_cmd max]] ns), hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ns"
+
+# Sizing and pin swaps on the extracted routes
+# The ECO round repairs setup without its last gasp, which works on the
+# worst paths left at the end. In arming_mend that round left merge_time's
+# paths into the combiner's age compare at -0.419 ns with no weak buffer on
+# them, and on the round's extracted routes a repair with the last gasp,
+# still without buffers, read +0.053 ns after 4 resizes and 33 pin swaps.
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0} {
+    repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+    puts "flow: after sizing and pin swaps, setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ns\
+          (total [sta::time_sta_ui [sta::total_negative_slack_cmd max]] ns), hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ns"
+}
 
 # A faster buffer shortens the hold paths through it as well.
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0.03} {
