@@ -23,6 +23,9 @@ set drive_slew    0.4
 set drive_weak    {sg13g2_buf_1 sg13g2_buf_2}
 set drive_cell    sg13g2_buf_8
 set drive_paths   2000
+set isolate_slew  0.3
+set isolate_room  0.3
+set isolate_cell  sg13g2_buf_2
 
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
@@ -36,10 +39,16 @@ if {[llength $paths] >= $drive_paths} {
     error "eco_drive: $drive_paths failing paths or more, the path count is too small"
 }
 set weak {}
+set isolate {}
 foreach path_end $paths {
+    set driver ""
     foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output"} {
+            if {$driver ne ""} {
+                dict lappend isolate $driver [get_full_name $pin]
+                set driver ""
+            }
             continue
         }
         set cell [get_cells -of_objects $pin]
@@ -47,6 +56,8 @@ foreach path_end $paths {
         set slew [get_property $pin slew_max]
         if {$master in $drive_weak && $slew > $drive_slew} {
             dict set weak [get_full_name $cell] [list $master $slew]
+        } elseif {$slew > $isolate_slew && ![string match sg13g2_buf_* $master] && ![string match sg13g2_slgcp_* $master]} {
+            set driver [get_full_name $pin]
         }
     }
 }
@@ -160,6 +171,109 @@ foreach pin [dict keys $skips] {
 }
 puts "flow: [dict size $skips] sinks on failing paths behind hold delays, [dict size $splits] can skip them"
 
+# Slow gates on the failing paths
+# A gate on a failing path whose output is slow because of loads off the
+# path drives them through a buffer at its output, so that only the path's
+# own load and the buffer's input stay on its net. In arming_mend it took a
+# second load off two a221oi_1 gates of the age compare, a cell that the
+# kit has in one size only. Only loads with room for the buffer's delay
+# move.
+set isolated {}
+dict for {driver on_path} $isolate {
+    set net [get_nets -of_objects [get_pins $driver]]
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {[get_full_name $pin] ni $on_path && [get_property $pin slack_max] > $isolate_room} {
+            lappend loads [get_full_name $pin]
+        }
+    }
+    if {[llength $loads] > 0} {
+        dict set isolated $driver $loads
+    }
+}
+puts "flow: [dict size $isolated] slow gates on the failing paths drive loads off the path"
+
+# Clock gates of failing launches
+# The merge's output registers sit behind a second clock gate in the
+# merge's gated tree, so they launch about 1 ns after the combiner's
+# registers capture. In arming_mend merge_time and hit_time launched the
+# age compare's failing paths at 3.45 ns against 2.41 ns at the capture. A
+# clock gate whose registers launch failing paths moves from its leaf to
+# the net ahead of the leaf, which clocks them one buffer earlier, when the
+# setup checks into its registers and at its own enable have room for that
+# buffer's delay and a margin.
+set gate_room 0.05
+
+proc gate_sinks {gate} {
+    set sinks {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                continue
+            } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } else {
+                lappend sinks $inst
+            }
+        }
+    }
+    return $sinks
+}
+
+set starts {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count $drive_paths -endpoint_path_count 10 -slack_max 0.0] {
+    set start [sta::sta_to_db_inst [get_cells -of_objects [get_property $path_end startpoint]]]
+    if {$start ni $starts} {
+        lappend starts $start
+    }
+}
+set gate_moves {}
+foreach start $starts {
+    set iterm [$start findITerm CLK]
+    set gate ""
+    for {set level 0} {$iterm ne "NULL" && $level < 4} {incr level} {
+        set driver [clock_driver $iterm]
+        if {$driver eq ""} {
+            break
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match sg13g2_slgcp_* $master]} {
+            set gate [$driver getInst]
+            break
+        }
+        set iterm [expr {[string match sg13g2_buf_* $master] ? [[$driver getInst] findITerm A] : "NULL"}]
+    }
+    if {$gate eq "" || [dict exists $gate_moves [$gate getName]]} {
+        continue
+    }
+    set leaf [[clock_driver [$gate findITerm CLK]] getInst]
+    if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+        continue
+    }
+    set upper [[$leaf findITerm A] getNet]
+    set gain [expr {[get_property [sta_pin [$gate findITerm CLK]] arrival_max_rise] - [get_property [sta_pin [$leaf findITerm A]] arrival_max_rise]}]
+    set room [get_property [sta_pin [$gate findITerm GATE]] slack_max]
+    foreach sink [gate_sinks $gate] {
+        foreach input [$sink getITerms] {
+            if {![$input isInputSignal] || [[$input getMTerm] getName] eq "CLK" || [$input getNet] eq "NULL"} {
+                continue
+            }
+            set slack [get_property [sta_pin $input] slack_max]
+            if {$slack ne "" && $slack < $room} {
+                set room $slack
+            }
+        }
+    }
+    set loads [llength [lsearch -all -inline [lmap iterm [$upper getITerms] {$iterm isInputSignal}] 1]]
+    puts [format "flow: gate %s launches failing paths, %.3f ns earlier one level up, %.3f ns of room, %d loads there" [$gate getName] $gain $room $loads]
+    if {$room > $gain + $gate_room && $loads < 8} {
+        dict set gate_moves [$gate getName] [list $gate $upper]
+    }
+}
+
 # Clock leaves
 # A leaf buffer can end up far from its registers, as in merge_mend, where
 # the leaves of two bank gates sat 420 um from their pending_addr registers
@@ -235,7 +349,7 @@ foreach link {0 1 2 3} {
 }
 
 if {[dict size $weak] == 0 && [dict size $splits] == 0 && [dict size $leaves] == 0 && !$valid_delay
-        && [llength $port_delays] == 0 && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0.0} {
+        && [llength $port_delays] == 0 && [dict size $isolated] == 0 && [dict size $gate_moves] == 0 && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0.0} {
     save_stage 6_1_drive
     set channel [open $build/6_1_drive.unchanged w]
     puts $channel 6_1_eco
@@ -344,18 +458,41 @@ foreach name [lsort $port_delays] {
     puts "flow: ${name}_delay in front of $name"
 }
 
+set count 0
+dict for {driver loads} $isolated {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver]]] getBBox]
+    insert_buffer -buffer_cell $isolate_cell -net [get_nets -of_objects [get_pins $driver]] -load_pins [get_pins $loads] \
+        -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+        -buffer_name isolate_$count -net_name isolated_$count
+    puts "flow: isolate_$count behind $driver for [llength $loads] loads off the path"
+    incr count
+}
+
+dict for {name move} $gate_moves {
+    lassign $move gate upper
+    set clock [$gate findITerm CLK]
+    set lower [$clock getNet]
+    disconnect_pin [$lower getName] [sta_pin $clock]
+    connect_pin [$upper getName] [sta_pin $clock]
+    foreach net [list $lower $upper] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "flow: $name moved from [$lower getName] to [$upper getName]"
+}
+
 puts "flow: after [dict size $weak] buffers resized and [dict size $splits] sinks moved, setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ns\
       (total [sta::time_sta_ui [sta::total_negative_slack_cmd max]] ns), hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ns"
 
-# Sizing and pin swaps on the extracted routes
+# Sizing on the extracted routes
 # The ECO round repairs setup without its last gasp, which works on the
-# worst paths left at the end. In arming_mend that round left merge_time's
-# paths into the combiner's age compare at -0.419 ns with no weak buffer on
-# them, and on the round's extracted routes a repair with the last gasp,
-# still without buffers, read +0.053 ns after 4 resizes and 33 pin swaps.
+# worst paths left at the end. Pin swaps stay out here, since a swapped
+# net keeps the parasitics of its old pins: in arming_mend a repair with
+# them read +0.034 ns and the extraction after it -0.460 ns.
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0} {
-    repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal -skip_gate_cloning
-    puts "flow: after sizing and pin swaps, setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ns\
+    repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffering -skip_buffer_removal -skip_gate_cloning
+    puts "flow: after sizing, setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ns\
           (total [sta::time_sta_ui [sta::total_negative_slack_cmd max]] ns), hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ns"
 }
 
