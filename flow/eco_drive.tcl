@@ -274,6 +274,76 @@ foreach start $starts {
     }
 }
 
+# Clock gates of failing captures
+# In arming_mend the moves above left two clock gates of the combiner's
+# entry_member registers, whose GATE pins capture paths from merge_time,
+# at -0.033 ns at sign-off (-0.267 ns in the flow), with 4.6 ns of setup
+# slack out of their registers and 0.19 ns of hold slack into them. A
+# clock gate whose GATE pin fails setup, and that has not moved, gets up
+# to two buf_1 in front of its CLK pin, which clock it and its registers
+# later by about 0.1 ns each at slow and less at fast, when the hold
+# checks at its own inputs and at its registers' inputs and the setup
+# checks out of its registers have room for them and the margin.
+set capture_cell sg13g2_buf_1
+set capture_step 0.1
+set capture_most 2
+
+# The endpoints are read off before any slack query, since a later search
+# frees the paths of an earlier one.
+set captures {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count $drive_paths -endpoint_path_count 1 -slack_max 0.0] {
+    set cell [get_cells -of_objects [get_property $path_end endpoint]]
+    set name [get_full_name $cell]
+    if {[string match sg13g2_slgcp_* [get_property $cell ref_name]] && ![dict exists $captures $name]
+            && ![dict exists $gate_moves $name]} {
+        dict set captures $name [get_property $path_end slack]
+    }
+}
+set gate_delays {}
+dict for {name capture_slack} $captures {
+    set gate [sta::sta_to_db_inst [get_cells $name]]
+    set room 1e9
+    set hold_pins {}
+    set setup_pins {}
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "CLK"} {
+            lappend hold_pins [sta_pin $iterm]
+        }
+    }
+    foreach sink [gate_sinks $gate] {
+        foreach iterm [$sink getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"} {
+                continue
+            } elseif {[$iterm isInputSignal]} {
+                lappend hold_pins [sta_pin $iterm]
+            } elseif {[$iterm isOutputSignal]} {
+                lappend setup_pins [sta_pin $iterm]
+            }
+        }
+    }
+    foreach pin $hold_pins {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $room} {
+            set room $slack
+        }
+    }
+    foreach pin $setup_pins {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $room} {
+            set room $slack
+        }
+    }
+    set count [expr {min($capture_most, int(ceil((-$capture_slack + $gate_room) / $capture_step)))}]
+    while {$count > 0 && $room < $count * $capture_step + $gate_room} {
+        incr count -1
+    }
+    puts [format "flow: gate %s captures a failing path at %.3f ns, %.3f ns of room, %d buffers in front of its clock" \
+        $name $capture_slack $room $count]
+    if {$count > 0} {
+        dict set gate_delays $name $count
+    }
+}
+
 # Clock leaves
 # A leaf buffer can end up far from its registers, as in merge_mend, where
 # the leaves of two bank gates sat 420 um from their pending_addr registers
@@ -349,7 +419,7 @@ foreach link {0 1 2 3} {
 }
 
 if {[dict size $weak] == 0 && [dict size $splits] == 0 && [dict size $leaves] == 0 && !$valid_delay
-        && [llength $port_delays] == 0 && [dict size $isolated] == 0 && [dict size $gate_moves] == 0 && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0.0} {
+        && [llength $port_delays] == 0 && [dict size $isolated] == 0 && [dict size $gate_moves] == 0 && [dict size $gate_delays] == 0 && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0.0} {
     save_stage 6_1_drive
     set channel [open $build/6_1_drive.unchanged w]
     puts $channel 6_1_eco
@@ -480,6 +550,17 @@ dict for {name move} $gate_moves {
         }
     }
     puts "flow: $name moved from [$lower getName] to [$upper getName]"
+}
+
+dict for {name count} $gate_delays {
+    set clock [get_pins $name/CLK]
+    set box [[sta::sta_to_db_inst [get_cells $name]] getBBox]
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $capture_cell -net [get_nets -of_objects $clock] -load_pins $clock \
+            -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+            -buffer_name ${name}_capture_$index -net_name ${name}_captured_$index
+    }
+    puts "flow: $count $capture_cell in front of $name/CLK"
 }
 
 puts "flow: after [dict size $weak] buffers resized and [dict size $splits] sinks moved, setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ns\
