@@ -25,10 +25,65 @@ set block [ord::get_db_block]
 source flow/bus_nets.tcl
 set bus_slow [bus_slow_nets $bus_eco_slew]
 
+# The bus net rule buffers only loads beyond the reach and upsizes only
+# buffers. A logic gate whose loads all lie within the reach therefore
+# first takes the next drive strength of its function that the kit has
+# and the flow may use. In the layout arming_fifth a nor2b_1 of the event bus with
+# every load within 100 um read 0.610 ns in the function round and
+# 0.611 ns here, over the 0.6 ns target, and the bus plan check failed.
+# The function round keeps its rule as it was, since that layout met setup
+# at sign-off by 5 ps on the function and drive rounds.
+proc stronger_master {master} {
+    if {![regexp {^(sg13g2_.+)_([0-9]+)$} $master -> base size]} {
+        return ""
+    }
+    foreach next {2 4 8 16} {
+        set name ${base}_$next
+        if {$next <= $size || [[ord::get_db] findMaster $name] eq "NULL"} {
+            continue
+        }
+        foreach pattern $::dont_use {
+            if {[string match $pattern $name]} {
+                return ""
+            }
+        }
+        return $name
+    }
+    return ""
+}
+
+proc upsize_bus_gates {slow_nets} {
+    set reach [dbu $::bus_reach]
+    set upsized 0
+    dict for {net entry} $slow_nets {
+        lassign $entry bus driver slew
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            continue
+        }
+        set origin [bus_location $driver]
+        set far 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [bus_distance $origin [bus_location $iterm]] > $reach} {
+                incr far
+            }
+        }
+        set stronger [stronger_master $master]
+        if {$far == 0 && $stronger ne ""} {
+            puts "flow: slow bus net [$net getName]: [$inst getName] from $master to $stronger"
+            $inst swapMaster [[ord::get_db] findMaster $stronger]
+            incr upsized
+        }
+    }
+    puts "flow: $upsized gates on slow bus nets upsized"
+}
+
 set repair [expr {$hold_wns < 0.03 || [dict size $bus_slow]}]
 if {$repair} {
     set masters [start_incremental_round]
 
+    upsize_bus_gates $bus_slow
     repair_bus_nets $bus_slow shift_bus
 
     unset_dont_use $delay_cells
