@@ -107,20 +107,20 @@ The repeaters of each bus are listed below. The event bus uses sg13g2_buf_8
 because it carries the bank address, whose read takes most of the period,
 and the larger cell needs fewer stages over its 1.9 mm. The gather and the
 links have more bits and time to spare, so sg13g2_buf_4 serves them. The
-counts are those that the flow placed at global placement in the run
-disable_mend. Link 0 takes the most because its receiver also drives the SYNC
+counts are those that the flow placed at global placement in the layout
+arming_sixth of the run arming_mend. Link 0 takes the most because its receiver also drives the SYNC
 lane in the south centre through the fanout buffers of synthesis, and each
 buffer gets its own chain.
 
 ==========  =============  ============  =================  =========  ===========
 Bus         Cell           Spacing (um)  Run layers         Repeaters  Target (ns)
 ==========  =============  ============  =================  =========  ===========
-Link 0      sg13g2_buf_4   600           Metal3, Metal4     227        0.6
-Link 1      sg13g2_buf_4   600           Metal3, Metal4     63         0.6
+Link 0      sg13g2_buf_4   600           Metal3, Metal4     191        0.6
+Link 1      sg13g2_buf_4   600           Metal3, Metal4     86         0.6
 Link 2      sg13g2_buf_4   600           Metal3, Metal4     70         0.6
-Link 3      sg13g2_buf_4   600           Metal3, Metal4     98         0.6
-Event       sg13g2_buf_8   800           Metal4, Metal5     131        0.6
-Gather      sg13g2_buf_4   600           Metal4, Metal5     396        0.6
+Link 3      sg13g2_buf_4   600           Metal3, Metal4     75         0.6
+Event       sg13g2_buf_8   800           Metal4, Metal5     144        0.6
+Gather      sg13g2_buf_4   600           Metal4, Metal5     372        0.6
 ==========  =============  ============  =================  =========  ===========
 
 The vertical runs belong on Metal4 and the horizontal runs on Metal3 or
@@ -152,7 +152,10 @@ driver. A buffer smaller than sg13g2_buf_8 that drives such a net is
 upsized instead, unless it is a planned repeater, whose cell the bus plan
 check holds. The new buffers are named eco_bus_N in the function round and
 shift_bus_N in the shift round, so the repeater counts of section 2.3
-still hold.
+still hold. A logic gate on such a net whose loads all lie within 100 um
+leaves nothing to buffer; the shift round gives it the next drive strength
+of its function that the kit has and the flow may use, before it applies
+the rule above.
 
 The read is made on extracted routes, so the detours and the estimate
 error that the 0.2 ns margin of section 2.1 covers at placement are already
@@ -183,25 +186,27 @@ inverters that drive a bus net, the planned ones of section 2 and those of
 the flow's repair. Slack is the worst setup slack at the slow corner with
 5% OCV over the paths of each station register, taken one register at a
 time, and slew the worst transition on any pin of a bus net there. The
-figures below come from the fourth layout of the run disable_mend (commit
-5a34f99), with the 985 planned repeaters of section 2 and the ECO bus net
-rule of section 2.4.
+figures below come from the layout arming_sixth of the run arming_mend
+(commit 30e2b5c), with the 938 planned repeaters of section 2 and the ECO
+bus net rules of section 2.4.
 
 ==========  ============  ================  ========  =========  ==========  =========
 Bus         Length (um)   Layers            Stations  Repeaters  Slack (ns)  Slew (ns)
 ==========  ============  ================  ========  =========  ==========  =========
-Link 0      978           Metal1-TopMetal1  1         348        7.381       0.386
-Link 1      1,325         Metal1-TopMetal1  1         81         7.102       0.395
-Link 2      1,205         Metal1-Metal5     1         94         7.391       0.368
-Link 3      1,394         Metal1-TopMetal1  1         127        7.246       0.424
-Event       2,100         Metal1-TopMetal1  1         167        6.934       0.318
-Gather      2,369         Metal1-TopMetal1  2         401        7.208       0.493
+Link 0      973           Metal1-TopMetal1  1         322        6.856       0.237
+Link 1      1,088         Metal1-TopMetal1  1         117        7.485       0.410
+Link 2      916           Metal1-Metal5     1         89         7.308       0.323
+Link 3      1,071         Metal1-TopMetal1  1         99         7.399       0.293
+Event       2,078         Metal1-TopMetal1  1         175        5.973       0.497
+Gather      2,145         Metal1-TopMetal1  2         384        7.040       0.492
 ==========  ============  ================  ========  =========  ==========  =========
 
-Every bus has its planned stations, meets setup with more than 6.9 ns to
+Every bus has its planned stations, meets setup with more than 5.9 ns to
 spare and stays under the 0.6 ns slew target on every bus net. The function
-ECO round buffered five nets at their drivers by the rule of section 2.4
-(one on link 3 and four on the gather), which read 0.51 to 1.12 ns before
-it, and the shift round none. The repeater counts cover every buffer that
-drives a bus net, the rule's among them. The worst slew is at a gather
-station 1 data pin (0.493 ns).
+ECO round buffered 14 nets at their drivers by the rule of section 2.4 (one
+on link 1, two on link 3, one on the event bus and ten on the gather),
+which read 0.503 to 2.444 ns before it. The shift round buffered one gather
+net (0.524 ns) and gave the sg13g2_nor2b_1 that drives an event bus net
+with every load within reach (0.611 ns) an sg13g2_nor2b_2. The repeater
+counts cover every buffer that drives a bus net, the rule's among them.
+The worst slew is at an event bus select pin (_35071_/S, 0.497 ns).
