@@ -46,6 +46,12 @@ disable_first   6_final        -0.963    -1.599    +0.031     0         0      3
 disable_second  sign-off       +0.258    0.000     +0.044     0         0      3,543,519   disable_mend.rst
 disable_mend    sign-off       +0.259    0.000     +0.044     0         0      3,544,283   disable_mend.rst
 disable_stitch  sign-off       +0.238    0.000     +0.044     0         0      3,543,866   disable_mend.rst
+arming_first    4_1_cts        n/a       n/a       n/a        not run   n/a    n/a         arming_mend.rst
+arming_second   slack items    -0.223    -2.428    +0.051     0         0      n/a         arming_mend.rst
+arming_third    6_final        -0.460    n/a       n/a        0         n/a    n/a         arming_mend.rst
+arming_fourth   slack items    -0.033    -0.051    +0.051     0         n/a    n/a         arming_mend.rst
+arming_fifth    sign-off       +0.005    0.000     +0.051     0         0      3,541,485   arming_mend.rst
+arming_sixth    sign-off       +0.005    0.000     +0.051     0         0      3,541,489   arming_mend.rst
 ==============  =============  ========  ========  =========  ========  =====  ==========  ===============
 
 The area is the placed standard cells and SRAMs. The first run used a
@@ -123,3 +129,12 @@ crossing, port skew and capacitance items at sign-off. disable_mend, a
 clean clone of 1d00f77, ended SIGNOFF FAIL on the crossing item alone.
 disable_stitch, a clean clone of 5a34f99 with the scan stitch of 2755244,
 ended SIGNOFF PASS.
+arming_first to arming_sixth are the six layouts of the RTL of bc0263d.
+arming_first (bc0263d) stopped in the tree stage. arming_second (f95e556)
+and arming_fourth (d62caa7) ran only the sign-off command's parasitics and
+slack items, whose figures the row gives; arming_third (c5a3c26) gives the
+flow's own figures after extraction. Their logs did not outlast the
+machine they were built on, so the area is not given. arming_fifth
+(1a35af1), a clean clone, ended SIGNOFF PASS and failed the bus plan
+check; arming_sixth (30e2b5c), its ECO stage rebuilt in a second clone,
+ended SIGNOFF PASS with every own check passing except idle power.
