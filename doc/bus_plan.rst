@@ -108,9 +108,9 @@ because it carries the bank address, whose read takes most of the period,
 and the larger cell needs fewer stages over its 1.9 mm. The gather and the
 links have more bits and time to spare, so sg13g2_buf_4 serves them. The
 counts are those that the flow placed at global placement in the layout
-arming_sixth of the run arming_mend. Link 0 takes the most because its receiver also drives the SYNC
-lane in the south centre through the fanout buffers of synthesis, and each
-buffer gets its own chain.
+arming_sixth of the run arming_mend. Link 0 takes the most because its
+receiver also drives the SYNC lane in the south centre through the fanout
+buffers of synthesis, and each buffer gets its own chain.
 
 ==========  =============  ============  =================  =========  ===========
 Bus         Cell           Spacing (um)  Run layers         Repeaters  Target (ns)
